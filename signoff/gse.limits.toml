@@ -78,3 +78,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_mcand_per_s"            # FIGURE mcand_per_s of the workload run
 min = 400
+
+# Outline at RTL freeze: 2:1 at 52% starting utilization, 337.392 x 170.910 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 57664
