@@ -26,12 +26,12 @@ foreach inst [[block] getInsts] {
     }
 }
 
-# The core holds cells and SRAMs at the starting utilization, as a 2:1 rectangle.
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [expr {sqrt($core_area / $core_aspect)}]
-set site_count  [expr {int(ceil($core_width / $site_width))}]
+# The outline was sized at the freeze to hold cells and SRAMs at the starting
+# utilization, as a 2:1 rectangle. It stays fixed since then, so a later RTL
+# change moves the utilization, which the layout check holds near the target.
+set site_count  $core_sites
+set row_count   $core_rows
 set core_width  [expr {$site_count * $site_width}]
-set row_count   [expr {int(round($core_area / $core_width / $row_height))}]
 set core_height [expr {$row_count * $row_height}]
 
 initialize_floorplan -site $site_name -rows $row_count -sites $site_count -core_space $core_margin

@@ -21,7 +21,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 # =============================================================================
 
 set core_utilization 0.52
-set core_aspect      0.5
+
+# Outline held at the RTL freeze (333.072 by 166.590 um core)
+set core_sites       6168
+set core_rows        617
 set core_margin      2.16
 set site_name        asap7sc7p5t
 set row_height       0.270
