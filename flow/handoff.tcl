@@ -1,0 +1,72 @@
+# -----------------------------------------------------------------------------
+# handoff.tcl : block views for the top level at one corner
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set corner     $::env(CORNER)
+set suffix     [dict get {ss SS ff FF} $corner]
+set cell_libs  $::env(HANDOFF_LIBS)
+set views_dir  $::env(HANDOFF_DIR)
+set_thread_count $thread_count
+
+# =============================================================================
+# Libraries
+# =============================================================================
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag $vt_tags {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach master $sram_masters {
+    read_lef $platform/lef/$master.lef
+}
+
+# The cell views may come from an updated copy of the kit, which can hold
+# them uncompressed, so either name is taken. A missing view stops the run.
+define_corners $corner
+foreach vt {RVT LVT SLVT} {
+    foreach pattern [list SEQ_${vt}_${suffix}_nldm_220123.lib INVBUF_${vt}_${suffix}_nldm_220122.lib.gz \
+                          SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz AO_${vt}_${suffix}_nldm_211120.lib.gz \
+                          OA_${vt}_${suffix}_nldm_211120.lib.gz] {
+        set path $cell_libs/asap7sc7p5t_$pattern
+        if {![file exists $path] && [file exists [file rootname $path]]} {
+            set path [file rootname $path]
+        }
+        read_liberty -corner $corner $path
+    }
+}
+foreach master $sram_masters {
+    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+}
+
+# =============================================================================
+# Layout and parasitics
+# =============================================================================
+
+read_db $::env(HANDOFF_DB)
+source $::env(HANDOFF_LAYER_RC)
+
+# The extracted wires are read back before the constraints, so that timing
+# and the port budgets, which refer to the clock tree's arrival, see them.
+file mkdir $views_dir
+extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
+write_spef $views_dir/gse_$corner.spef
+read_spef $views_dir/gse_$corner.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_VIEWS)
+
+puts [format "handoff %s setup %.1f ps hold %.1f ps" $corner \
+    [worst_slack -max] [worst_slack -min]]
+
+# =============================================================================
+# Timing model, netlist and abstract
+# =============================================================================
+
+write_timing_model -library_name gse_$corner $views_dir/gse_$corner.lib
+
+if {$corner eq "ss"} {
+    write_verilog $views_dir/gse.v
+    write_abstract_lef $views_dir/gse.lef
+}

@@ -1,0 +1,68 @@
+# -----------------------------------------------------------------------------
+# handoff.mk : views of the ECO layout for the top level
+# -----------------------------------------------------------------------------
+
+HANDOFF_DIR       ?= build/handoff
+HANDOFF_SOURCE    ?= build/eco/final
+HANDOFF_DB        ?= build/eco/eco.odb
+HANDOFF_KIT       ?= build/eco/kit
+HANDOFF_LIBS      ?= $(HANDOFF_KIT)/lib
+HANDOFF_LAYER_RC  ?= $(HANDOFF_KIT)/setRC.tcl
+HANDOFF_RCX_RULES ?= $(HANDOFF_KIT)/rcx_patterns.rules
+HANDOFF_CHANGES   ?= $(HANDOFF_SOURCE)/gse_changes.csv
+HANDOFF_SDC_FUNC  ?= $(SDC_FUNC)
+HANDOFF_SDC_SHIFT ?= $(SDC_SHIFT)
+
+HANDOFF_WORK  := $(HANDOFF_DIR)/work
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,gse.gds gse.v gse.lef gse_ss.lib gse_ff.lib \
+                     gse_ss.spef gse_ff.spef gse_func.sdc gse_shift.sdc gse_changes.csv)
+
+.PHONY: handoff
+.PRECIOUS: $(HANDOFF_WORK)/views_%.sha
+handoff: $(HANDOFF_VIEWS)
+
+# =============================================================================
+# Timing views, netlist and abstract
+# =============================================================================
+
+# The views take the functional constraints without their driving cells, so
+# that no arc of the timing model carries the delay of a port's driver.
+$(HANDOFF_WORK)/gse_views.sdc: $(HANDOFF_SDC_FUNC)
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF_WORK)/views_%.sha: $(HANDOFF_DB) $(HANDOFF_WORK)/gse_views.sdc FORCE
+	@$(HASH) $@ $(HANDOFF_DB) $(HANDOFF_LAYER_RC) $(HANDOFF_RCX_RULES) \
+	    $(wildcard $(HANDOFF_LIBS)/asap7sc7p5t_*_$(if $(filter ss,$*),SS,FF)_nldm_*) \
+	    $(HANDOFF_WORK)/gse_views.sdc flow/handoff.tcl flow/settings.tcl
+
+# Each corner is written in a session of its own, so that the fast model
+# never takes the slow corner's delays.
+$(HANDOFF_DIR)/gse_%.lib: $(HANDOFF_WORK)/views_%.sha
+	$(call run_logged,env CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) \
+	    HANDOFF_LIBS=$(HANDOFF_LIBS) HANDOFF_LAYER_RC=$(HANDOFF_LAYER_RC) \
+	    HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) SDC_VIEWS=$(HANDOFF_WORK)/gse_views.sdc \
+	    $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_WORK)/views_$*.log)
+
+$(HANDOFF_DIR)/gse_%.spef: $(HANDOFF_DIR)/gse_%.lib ;
+$(HANDOFF_DIR)/gse.v $(HANDOFF_DIR)/gse.lef: $(HANDOFF_DIR)/gse_ss.lib ;
+
+# =============================================================================
+# Copied views
+# =============================================================================
+
+$(HANDOFF_DIR)/gse.gds: $(HANDOFF_SOURCE)/gse.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/gse_changes.csv: $(HANDOFF_CHANGES)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/gse_func.sdc: $(HANDOFF_SDC_FUNC)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/gse_shift.sdc: $(HANDOFF_SDC_SHIFT)
+	@mkdir -p $(dir $@)
+	cp $< $@
