@@ -1,0 +1,300 @@
+.. ============================================================================
+.. integration.rst : hand-off views and top-level rules for gse
+.. ============================================================================
+
+=====================================
+Anahuac-GSE Integration Notes
+=====================================
+
+1. Design
+=========
+
+The block ``gse`` is a flat hard macro of 337.392 um by 170.910 um on ASAP7.
+It contains about 108,500 placed cells and 14 SRAM macros, runs on two
+related clocks and is fed from the bumps of the chip above it. Every signal
+port meets a register inside the block, the wide ports stand on the south edge in
+the adjacent router's pin order, and the configuration slave stands on the
+north edge. The ports and their transfers are defined in the Anahuac-GSE
+Interface Specification.
+
+The views below are those of the layout after the kit-update ECO. Until that
+layout is signed off, the frozen layout R4 (RTL 24ee5f6) is the reference, and
+every figure of sections 4 to 8 is from R4 unless its table says otherwise.
+
+2. Views
+========
+
+``make handoff`` writes the views into ``build/handoff/``. Nothing there is
+committed. The views are listed below.
+
+===================  =====================================================  =========================================
+File                 Contents                                               Made from
+===================  =====================================================  =========================================
+``gse.gds``          Layout, with empty cells for the 14 SRAMs              copied from the ECO's merged GDS
+``gse.v``            Flat netlist, physical cells included                  the ECO database
+``gse.lef``          Abstract: outline, pins, supply pins, obstructions     the ECO database
+``gse_ss.lib``       Timing model at SS (0.63 V, 100 C)                     the ECO database, extracted wires
+``gse_ff.lib``       Timing model at FF                                     the ECO database, extracted wires
+``gse_ss.spef``      Parasitics for the SS model                            extraction of the ECO database
+``gse_ff.spef``      Parasitics for the FF model                            extraction of the ECO database
+``gse_func.sdc``     Functional constraints, as signed off                  ``constraints/gse_func.sdc``
+``gse_shift.sdc``    Scan shift constraints, as signed off                  ``constraints/gse_shift.sdc``
+``gse_changes.csv``  Changed instances: instance, master before and after,  the ECO's list of changes
+                     reason
+===================  =====================================================  =========================================
+
+Each corner is written in a session of its own, with only that corner's
+libraries loaded, so that the FF model never carries the SS clock-to-output.
+The layout is extracted first and its SPEF is read back before the
+constraints, so that the models carry the routed wires and the port budgets
+count from the routed clock tree. The models are written from the functional
+constraints without their ``set_driving_cell`` lines, so that no arc carries
+the delay of a port's driver. For the ECO layout the cell libraries are the
+updated kit's, without the banned cells, and the wire capacitance of M1 to M7
+is the updated kit's, in both the layer values and the extraction rules. One
+set of extraction rules serves both corners, so the two SPEF files hold the
+same wires.
+
+The models cover the functional mode only, with ``scan_en`` at 0. Shift mode
+is timed at the top from the netlist, the SPEF and ``gse_shift.sdc``. Both SDC
+files source the port budget helper of the sign-off installation, which
+counts each budget from the mean clock arrival at the block's registers.
+
+The views of R4, written by ``make handoff`` from its routed database, were
+opened as follows. The scratch scripts of these steps ran in the build
+folder and are not part of the repository.
+
+=====================================  =========================================================
+Check                                  Result
+=====================================  =========================================================
+LEF with the kit's technology LEF      one BLOCK ``gse``, 337.392 by 170.91 um, 810 signal and
+                                       2 supply pins, signal pins on M5 and M7
+GDS in KLayout                         one top cell ``gse``, box 0,0 to 337.392,170.91 um
+Both models in OpenSTA                 read and linked below a test top of 808 flops at the
+                                       ports, every port path met at SS and at FF
+Netlist, SPEF and ``gse_func.sdc``     SS setup +9.7 ps, FF hold +7.0 ps, no negative slack,
+in OpenSTA                             160 unconnected outputs without parasitics
+=====================================  =========================================================
+
+Sign-off read +19.4 ps of setup and +7.1 ps of hold on the same layout in run
+W3, with its own extraction. The 10 ps gap in setup was not analysed further.
+
+3. Physical Abstract
+====================
+
+The pins and layers that the top meets are listed below.
+
+==============  ===============================================================
+Item            Value
+==============  ===============================================================
+Outline         337.392 um by 170.910 um, origin at the lower left corner
+Signal pins     645 on the south edge, 165 on the north edge, on M5 and M7
+Supply pins     ``VDD`` and ``VSS`` straps, M8 horizontal and M9 vertical
+Obstructions    M1 to M9 where the block has metal, and the implant layers
+==============  ===============================================================
+
+The block routes its signals on M1 to M7 and keeps M8 and M9 for its straps,
+so the top must not route signals over it. The top's grid joins the straps.
+
+The SRAMs have abstract views without layout, so the GDS holds empty cells
+for them, and DRC and LVS at the top take them as black boxes, as the block's
+sign-off did.
+
+4. Clocks
+=========
+
+Both clocks enter on the north edge. ``clk_cfg`` is divided from ``clk_core``
+at the top, and the block times the two as one synchronous pair with no
+synchronizer between them. The clock pins are listed below.
+
+==========  ===================  ==========  ==========================================================================
+Pin         Functional           Shift       Phase
+==========  ===================  ==========  ==========================================================================
+clk_core    1,250 ps (800 MHz)   10,000 ps   reference
+clk_cfg     2,500 ps (400 MHz)   10,000 ps   rises on every other rising edge of clk_core, high for one clk_core period
+==========  ===================  ==========  ==========================================================================
+
+The top must deliver the rising edges of the two clocks to the block's pins
+within 10 ps of each other at every corner and in both modes. The block's constraints add these
+10 ps to the uncertainty of every path between the two clocks (48 ps for setup
+and 18 ps for hold). In shift mode both clocks run at 100 MHz and in phase.
+
+The block's own trees add the insertion delay below, from each clock pin to
+the mean of its registers, in run W3. The timing models include it.
+
+==========  ========  ========  ========
+Clock       SS        TT        FF
+==========  ========  ========  ========
+clk_core    243.7 ps  188.3 ps  159.4 ps
+clk_cfg     218.4 ps  166.6 ps  139.0 ps
+==========  ========  ========  ========
+
+The skew between the port registers of ``clk_core`` was 21.4 ps at SS in run
+W3.
+
+5. Port Timing
+==============
+
+5.1 Budgets
+-----------
+
+The budgets below are the time allowed outside the block, measured from the
+clock edge at the block's pin. The constraints drive every input with a
+``BUFx4_ASAP7_75t_R`` and load every output with 4 fF, or 8 fF on the host
+queue outputs.
+
+=========  ========  ==================  ==========  ==========================================================================
+Interface  Clock     Input, output       Shift mode  Ports
+=========  ========  ==================  ==========  ==========================================================================
+Fetch      clk_core  500 ps              4,000 ps    ``mem_rsp_*``, ``mem_req_*``
+Host       clk_core  625 ps              4,000 ps    ``qry_*``, ``res_*``
+AXI4-Lite  clk_cfg   1,250 ps            4,000 ps    ``s_axil_*``
+Scan data  clk_core  625 ps              4,000 ps    ``scan_in``, ``scan_out``
+Resets     none      1,250 ps            1,250 ps    ``core_rst_n``, ``cfg_rst_n``, to the first synchronizer stage
+=========  ========  ==================  ==========  ==========================================================================
+
+Every minimum input and output delay is 0 ps. ``scan_en`` is held by case
+analysis in each mode and has no budget.
+
+5.2 Port registers
+------------------
+
+Each port meets the registers listed below. The valid and ready outputs leave
+their register through a gate with the second stage of their domain's reset
+synchronizer, which holds them at 0 during reset.
+
+=======================================================  =========================================================================
+Ports                                                    Registers
+=======================================================  =========================================================================
+``mem_rsp_data``, ``mem_rsp_tag``, ``mem_rsp_beat``      ``u_fetch.head_*`` and the skid buffer ``u_fetch.skid_*``
+``mem_rsp_valid``                                        enable of ``u_fetch.head_*``
+``mem_rsp_ready``                                        ``u_fetch.response_ready``
+``mem_req_valid``, ``mem_req_data``                      ``u_fetch.request_valid``, ``u_fetch.request_data``
+``mem_req_ready``                                        enable of ``u_fetch.request_data``
+``qry_valid``, ``qry_last``, ``qry_data``                ``u_query.beat_data``, ``u_query.beat_last``
+``qry_ready``                                            ``u_query.ready_reg``
+``res_valid``, ``res_last``, ``res_data``                ``u_results.res_valid_q``, ``u_results.res_last``, ``u_results.res_data``
+``res_ready``                                            ``u_results.res_data``, ``out_index`` and ``output_done``
+``s_axil_*`` inputs                                      ``u_csr`` address, data, strobe and handshake registers
+``s_axil_*`` outputs                                     ``u_csr.*ready_q``, ``bvalid_q``, ``rvalid_q`` and ``s_axil_rdata``
+``core_rst_n``, ``cfg_rst_n``                            ``u_core_reset_sync.stage1``, ``u_cfg_reset_sync.stage1``
+=======================================================  =========================================================================
+
+``s_axil_awprot``, ``s_axil_arprot`` and address bits 1:0 are not read.
+``s_axil_bresp`` and ``s_axil_rresp`` are tied to OKAY.
+
+5.3 Timing at the pins
+----------------------
+
+The timing models of R4 were timed below a test top whose flops meet every
+port with an ideal clock at the block's pins. The figures below are the worst
+of each interface, with times from the clock edge at the pin. A negative hold
+time means that the input may change that long before the edge.
+
+================  ==============  ==================  ==================  ==============
+Interface         Setup, SS       Clock to output,    Clock to output,    Hold, FF
+                                  latest at SS        earliest at FF
+================  ==============  ==================  ==================  ==============
+Fetch             502 ps          389 ps              80 ps               -65 ps
+Query, result     500 ps          320 ps              80 ps               -68 ps
+AXI4-Lite         384 ps          423 ps              71 ps               -45 ps
+Scan data         355 ps          364 ps              94 ps               -72 ps
+================  ==============  ==================  ==================  ==============
+
+6. Resets
+=========
+
+Each reset is asynchronous at its pin, active low, and enters a two-stage
+synchronizer in its own domain. Both clocks must run while either reset is
+asserted. The rules are listed below.
+
+==========  ===============  ===================================================================
+Reset       Minimum length   Rule
+==========  ===============  ===================================================================
+core_rst_n  8 clk_core       The adjacent router must be reset with it. ``qry_ready`` stays 0
+                             for 256 cycles after release while the visited table clears.
+cfg_rst_n   8 clk_cfg        The registers return to their reset values and must be written again.
+==========  ===============  ===================================================================
+
+The two resets may be asserted alone, together or in any order, and their
+release needs no timing relation to either clock. While a domain's
+synchronized reset is asserted, every valid and ready output of that domain is
+0. The effect of each reset is given in the Anahuac-GSE Interface
+Specification, section 6.
+
+7. Scan
+=======
+
+The block has 24 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, with
+``scan_en`` at 1 in shift. Every flop except the four stages of the reset
+synchronizers is in a chain, 17,095 flops in all. In the functional mode
+``scan_en`` must be held at 0. The chains are listed below.
+
+======  =================================================================  =================================
+Flops   Chains                                                             ``scan_out`` against ``scan_in``
+======  =================================================================  =================================
+712     0, 1, 2, 4, 5, 7, 8, 9, 11, 12, 14, 15, 16, 18, 19, 21, 22         same polarity
+713     3, 6, 10, 13, 17, 20, 23                                           inverted
+======  =================================================================  =================================
+
+Each scan flop shifts through its inverting output, so a chain of odd length
+inverts. Chain 23 holds the ``clk_cfg`` flops at its end and is the only chain
+that passes from one clock tree to the other. Both clocks run at 100 MHz and
+in phase during shift. The lengths are those of the routed netlist of R4, shifted
+in simulation by ``make check-scan``. An ECO that adds or removes flops
+changes them, and its list of changes shows it.
+
+8. Power
+========
+
+The block has one supply, ``VDD`` and ``VSS``, on its M8 and M9 straps. M8
+runs east to west, 0.544 um wide on a 7.2 um pitch, and M9 runs south to
+north, 1.6 um wide on a 21.6 um pitch.
+
+The static IR analysis assumes the bumps of the Anahuac-GSE Engine
+Specification, section 10: 16 um bumps on a 43.2 um grid for each rail, each
+centered on an M9 strap of its own net, 32 for VDD and 24 for VSS over the
+block. Each strap is fed at 2 um steps under its bump, as
+``signoff/gse_bumps.toml`` lists. The SRAMs count at 37 mW in all. The drops
+of run W3 are given below.
+
+====  ================  =====  ==================
+Rail  Drop              Limit  Share of the limit
+====  ================  =====  ==================
+VDD   1.16% (8.1 mV)    2.5%   46%
+VSS   1.43% (10.0 mV)   2.5%   57%
+====  ================  =====  ==================
+
+The 2.5% of each rail is the block's share of the chip's drop, so the drop
+of the chip above the bumps must fit in its own share. A top that feeds the
+block from fewer or smaller bumps than these must analyse the block again.
+The block drew 61.0 mW in the workload run of W3, 37.4 mW of it in the SRAMs.
+
+9. Estimates
+============
+
+The SRAM macros have typical Liberty views only, and the same view serves
+every corner. The following rest on them and are estimates.
+
+* Every slack of a path that starts or ends at an SRAM, at SS and at FF.
+  Those paths carry a derate of 10% in place of the missing corners.
+* The load of the SRAM pins on their drivers and on the clock leaves that
+  reach them.
+
+The port arcs of the timing models pass no SRAM, since every port meets a
+flop. The power and IR figures take each SRAM at the power of the
+requirements (2.0 mW or 3.0 mW) and not from its view.
+
+10. ECO Figures
+===============
+
+The figures of the ECO layout are listed below beside those of the frozen
+layout.
+
+=============================================  ===========  =========  =========  =========  ==========
+Run                                            Setup, SS    Hold, FF   IR drop    Banned     Changed
+                                                                                  cells      instances
+=============================================  ===========  =========  =========  =========  ==========
+W3, frozen layout R4                           +19.4 ps     +7.1 ps    1.43%      n/a        n/a
+ECO sign-off run (to be recorded)
+=============================================  ===========  =========  =========  =========  ==========
