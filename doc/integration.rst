@@ -53,7 +53,11 @@ the delay of a port's driver. For the ECO layout the cell libraries are the
 updated kit's, without the banned cells, and the wire capacitance of M1 to M7
 is the updated kit's, in both the layer values and the extraction rules. One
 set of extraction rules serves both corners, so the two SPEF files hold the
-same wires.
+same wires. The writer stops on any cell that the libraries lack, other than
+fill, decap and tap cells, because such a cell would leave its arcs out of the
+model without an error. ``make handoff-bad`` shows it refusing the frozen
+layout against the updated libraries, on the 1,923 banned instances of seven
+masters that the frozen layout holds.
 
 The models cover the functional mode only, with ``scan_en`` at 0. Shift mode
 is timed at the top from the netlist, the SPEF and ``gse_shift.sdc``. Both SDC

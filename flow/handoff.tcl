@@ -47,6 +47,23 @@ foreach master $sram_masters {
 read_db $::env(HANDOFF_DB)
 source $::env(HANDOFF_LAYER_RC)
 
+# A cell that the libraries lack, such as one the kit update banned, would
+# leave its arcs out of the model without an error, so the run stops on it.
+set untimed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    if {[get_lib_cells -quiet */[$master getName]] eq ""} {
+        dict incr untimed [$master getName]
+    }
+}
+if {[dict size $untimed]} {
+    dict for {name count} $untimed {
+        puts "handoff: no timing view for $name ($count instances)"
+    }
+    error "handoff: [dict size $untimed] masters without a timing view"
+}
+
 # The extracted wires are read back before the constraints, so that timing
 # and the port budgets, which refer to the clock tree's arrival, see them.
 file mkdir $views_dir

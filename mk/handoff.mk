@@ -66,3 +66,21 @@ $(HANDOFF_DIR)/gse_func.sdc: $(HANDOFF_SDC_FUNC)
 $(HANDOFF_DIR)/gse_shift.sdc: $(HANDOFF_SDC_SHIFT)
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# =============================================================================
+# Bad input
+# =============================================================================
+
+HANDOFF_BAD_DB ?= $(FLOW_DIR)/route.odb
+
+.PHONY: handoff-bad
+
+# The frozen layout still holds the cells that the kit update bans, so its
+# views must not be written against the updated libraries.
+handoff-bad: $(HANDOFF_BAD_DB) $(HANDOFF_WORK)/gse_views.sdc
+	$(call expect_failure,handoff_banned, \
+	    env CORNER=ss HANDOFF_DIR=$(CHECKS_DIR)/bad/handoff HANDOFF_DB=$(HANDOFF_BAD_DB) \
+	    HANDOFF_LIBS=$(HANDOFF_LIBS) HANDOFF_LAYER_RC=$(HANDOFF_LAYER_RC) \
+	    HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) SDC_VIEWS=$(HANDOFF_WORK)/gse_views.sdc \
+	    $(PNR_RUN) flow/handoff.tcl, \
+	    "no timing view for INVx1_ASAP7_75t_SL (1863 instances)" "7 masters without a timing view")
