@@ -4,7 +4,7 @@
 
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_SOURCE    ?= build/eco/final
-HANDOFF_DB        ?= build/eco/eco.odb
+HANDOFF_DB        ?= build/eco/route.odb
 HANDOFF_KIT       ?= build/eco/kit
 HANDOFF_LIBS      ?= $(HANDOFF_KIT)/lib
 HANDOFF_LAYER_RC  ?= $(HANDOFF_KIT)/setRC.tcl
