@@ -255,10 +255,10 @@ The block has one supply, ``VDD`` and ``VSS``, on its M8 and M9 straps. M8
 runs east to west, 0.544 um wide on a 7.2 um pitch, and M9 runs south to
 north, 1.6 um wide on a 21.6 um pitch.
 
-The static IR analysis assumes the bumps of the Anahuac-GSE Engine
-Specification, section 10: 16 um bumps on a 43.2 um grid for each rail, each
-centered on an M9 strap of its own net, 32 for VDD and 24 for VSS over the
-block. Each strap is fed at 2 um steps under its bump, as
+The static IR analysis assumes the bumps that the Anahuac-GSE Engine
+Specification gives in section 10. Each rail has 16 um bumps on a 43.2 um
+grid, each centered on an M9 strap of its own net, with 32 for VDD and 24 for
+VSS over the block. Each strap is fed at 2 um steps under its bump, as
 ``signoff/gse_bumps.toml`` lists. The SRAMs count at 37 mW in all. The drops
 of run W3 are given below.
 
