@@ -20,6 +20,9 @@ set final_dir $flow_dir/final
 file mkdir $final_dir
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/gse_$corner.spef
+
+# Timing sees the extracted wires only once they are read back.
+read_spef $final_dir/gse_$corner.spef
 report_stage final_$corner
 
 # The views take the constraints without driving cells, so that no arc of
