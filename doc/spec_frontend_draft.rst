@@ -158,7 +158,9 @@ inserts, and bind only below ``N`` = 7. The response port bound
 
 The figures below were measured in the testbench's ``+test=workload`` run
 (seed 1) at the current RTL, with a probe that is not part of the project.
-They cover all layer-0 expansions of the run, not only the rate window.
+They cover all layer-0 expansions of the run, not only the rate window. The
+beat counts include 104 beats of upper-layer lists, which hold 344 IDs and are
+read in full. Restarts of the word fetch (section 3) were not counted.
 
 ======================================== ===========================
 Figure                                   Value
@@ -171,6 +173,8 @@ Mean new neighbors ``N``                 15.19
 IDs found on arrival                     7,492 of 18,776 checked
 Found and still held at the turn         7,326
 Found and evicted before the turn        166 (2.2%)
+Found, with an eviction in the set since 363 (4.8%)
+Survivor words, all beats ``ceil(m/2)``  6,375 in 2,408 beats
 Evictions, searches                      1,128, 6
 ``mcand_per_s``                          368.6
 ======================================== ===========================
@@ -180,10 +184,12 @@ this workload and the out-of-order column applies. The distribution of ``N``
 is wide (27 lists with ``N`` = 0, 7 with ``N`` = 32), so the bounds are summed
 over the lists. Today the 576 lists take 18,432 SRAM cycles against 17,486
 datapath cycles, which allows 379 M candidates/s. With the check they take
-about 16,328 SRAM cycles (16 writes and ``ceil((N + 4.4) / 2) + 2`` reads a
-list), below the datapath's 17,486, which allows 400 M candidates/s. The
-margin is 7% of SRAM cycles, and the gap of 11 M candidates/s between today's
-bound and the measured 368.6 comes from stalls that the check does not remove.
+about 16,328 SRAM cycles by the estimate of section 6, and 15,954 by the
+measured survivor words (9,216 writes, at most 6,375 survivor reads and 363
+reads of touched found IDs). Both lie below the datapath's 17,486, which allows
+400 M candidates/s. The lookups fall to about 11,300. The margin is 7% to 9% of
+SRAM cycles, and the gap of 11 M candidates/s between today's bound and the
+measured 368.6 comes from stalls that the check does not remove.
 The rate on the workload is therefore expected between 390 and 400 M
 candidates/s, and the goal is not assured by this change alone.
 
