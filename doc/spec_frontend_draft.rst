@@ -46,6 +46,12 @@ no ``EMPTY_ID``, and its survivors are read in ``ceil(m / 2)`` words for ``m``
 survivors. An ``EMPTY_ID`` in a received list is not checked and is kept as a
 survivor, and the ID stream drops it as today.
 
+The checks of a beat must be made while the beat before it is written, so that
+no beat is held longer than its four writes. A beat buffer of one entry would
+hold each beat for its checks and then its writes, and vector beats would wait
+behind it at the fetch unit's response head. The beat buffer therefore holds
+two beats, one being checked and one being written.
+
 The table below lists the state that is added per list slot.
 
 ================== ====== ================================================
@@ -190,8 +196,12 @@ reads of touched found IDs). Both lie below the datapath's 17,486, which allows
 400 M candidates/s. The lookups fall to about 11,300. The margin is 7% to 9% of
 SRAM cycles, and the gap of 11 M candidates/s between today's bound and the
 measured 368.6 comes from stalls that the check does not remove.
-The rate on the workload is therefore expected between 390 and 400 M
-candidates/s, and the goal is not assured by this change alone.
+In the rate window those stalls are vectors that return late and vector beats
+that wait behind a list beat held in the beat buffer. The check makes the
+vector requests earlier, because the lists are streamed faster, but it does
+not shorten the hold of a list beat. The rate on the workload is therefore
+expected between 390 and 400 M candidates/s, and the goal is not assured by
+this change alone.
 
 8. Cost
 =======
