@@ -213,10 +213,11 @@ Part                             Flops     Gates (two-input equivalent)
 ================================ ========= ==============================
 Records, found masks, touched    6,208     about 1,000 for enables
 Eviction compare (512 x 10 bits) 0         about 7,000
+Second beat of the beat buffer   262       about 300
 Check issue and forwarding       about 300 about 1,500
 Beat packing and word fetch      about 100 about 1,500
 Stage-3 guard and flush          about 50  about 500
-Total                            6,658     about 11,500
+Total                            6,920     about 11,800
 ================================ ========= ==============================
 
 This is about 15% of the block's placed cells, or three times the visited
