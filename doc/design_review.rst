@@ -13,7 +13,8 @@ The plan was reviewed before design work by working concrete cases through it.
 A second set of cases was raised against the plan later, and the model, the
 units and the runs found more faults, which are listed in section 1.3. Each
 row gives the failing case, its severity, the fix or the reason for none, and
-the test or run that covers it. Section 2 gives the state of each cover.
+the test or run that covers it. Section 1.4 holds the review of a later change
+to the front end. Section 2 gives the state of each cover.
 
 1.1 First review
 ----------------
@@ -198,8 +199,134 @@ The findings below came from the model, the unit benches and the runs.
        stall remains.
      - Rate run record.
 
+1.4 Review of the front-end change
+----------------------------------
+
+The arrival check in the front end, the third change aimed at the throughput
+goal, was put through the design review of the change, and its findings are
+listed below. The change was not built, so every fix is the one that the
+review proposed and no cover has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - A1
+     - Read as testing every position skipped earlier in the list, the guard
+       retests a position that an earlier carrier approved. With the set {5
+       older, 1028}, list [5, 2055, 99] then offers 2055, 5 and 99, and the
+       model 2055 and 99.
+     - High
+     - Test only the positions skipped since the previous item of the same
+       list, and disarm their records when the carrier leaves stage 3. Change
+       not built.
+     - None, change not built. A directed case and random few-set lists against
+       the model would cover it.
+   * - A2
+     - The last positions of a list are skipped and then touched by an item of
+       the same list after its slot was released. The guard then misses them,
+       or the restart reads the next list's ID, or the search hangs.
+     - High
+     - Keep the slot, its arrived bits, records and token until the list's end
+       marker leaves stage 3, index the guard by the item's own slot, and
+       rewind the word fetch on a restart. Change not built.
+     - None, change not built. A directed case with all 16 slots busy and a
+       short list latency would cover it, with slot assertions.
+   * - A3
+     - A restart in the cycle of a list SRAM read pushes the stale word after
+       the flush, ahead of the restart word.
+     - Medium
+     - The flush also cancels the read in flight. Change not built.
+     - None, change not built. A directed restart in the cycle of a word read
+       would cover it.
+   * - A4
+     - The checks lengthen the hold of a list beat. A beat of eight bank-0 IDs
+       needs at least eight check cycles, and at ``N`` = 16 about 59% of beats
+       take more than their four writes.
+     - Medium
+     - Give a waiting beat's checks priority over drains, or add a third beat
+       entry. Change not built.
+     - None, change not built. The workload's stall count of held list beats
+       would cover it.
+   * - A5
+     - The change adds about 2,764 um2 of cells against 15 um2 of headroom at
+       52% in the frozen core, which gives 57.0%, or a die of about 63,050 um2
+       against the limit of 57,664 um2.
+     - High
+     - None within the frozen outline, whose limit stands. Change not built.
+     - None, change not built. Synthesis and the layout check of utilization
+       would cover it.
+   * - A6
+     - A touched found ID packed into the same word as a later survivor is
+       emitted after that survivor, looked up and offered while the model skips
+       it. Such an ID takes up to three reads, not one.
+     - Medium
+     - Give every word-queue entry a mask of the halves it emits and count the
+       extra reads. Change not built.
+     - None, change not built. A directed beat with seven survivors and a read
+       count would cover it.
+   * - A7
+     - An eviction that sets its touched bits two cycles later lets the next
+       item miss them. Table from [5, 77, 1032, 2059] and list [9, 1032] offers
+       9 against the model's 9 and 1032.
+     - Low
+     - Set the touched bits in the cycle after the eviction, or compare the
+       previous cycle's eviction at the carrier. Change not built.
+     - None, change not built. A directed back-to-back case with an assertion
+       would cover it.
+   * - A8
+     - The workload figures mixed upper-layer beats into the checked IDs and
+       survivor words, and the summed SRAM cycles (16,328) did not follow from
+       the budget (15,892).
+     - Low
+     - Recounted for layer 0, with the figures that include upper-layer beats
+       named, in the arrival check run record, sections 3 and 4.
+     - None (document).
+   * - A9
+     - The rate tables gave 0.50 candidates a cycle at ``N`` = 16, above the
+       response port's ``N / (2N + 4)`` of 0.44.
+     - Low
+     - The port bound stands beside the rates in the arrival check run record,
+       section 4.
+     - None (document).
+   * - A10
+     - The forwarding of checks from the pending and last-write registers is
+       never used, because a drain or a stage-1 read always holds a bank whose
+       pending register is valid.
+     - Low
+     - Remove the forwarding. Change not built.
+     - None, change not built. An assertion that no check is issued on a bank
+       with a pending write would cover it.
+   * - A11
+     - Restarts are neither counted nor bounded. A list in which each item
+       evicts the next one's set gives about 16 restarts.
+     - Low
+     - Skip a found ID only when no item in flight ahead of it shares its set,
+       which removes the restart and findings A2 and A3. Change not built.
+     - None, change not built. An adversarial list and a restart count would
+       cover it.
+   * - A12
+     - ``EMPTY_ID`` kept as a survivor costs list SRAM reads in short lists.
+     - Low
+     - Treat ``EMPTY_ID`` as skipped, with no record. Change not built.
+     - None, change not built. A list with empty halves against the model would
+       cover it.
+   * - A13
+     - The reset of 5,120 record flops (about 300 um2) was not costed, and the
+       beat buffer had no layer flag per slot.
+     - Low
+     - Reset only the valid bits and add 16 layer flags. Change not built.
+     - None, change not built. Synthesis and an upper-walk test with no checks
+       would cover it.
+
 2. Status
 =========
 
 The state of each cover is kept, with the run that gave it, in the runs table
-and in the README. Finding 2.5 and 3.2 leave the rate goal open.
+and in the README. Finding 2.5 and 3.2 leave the rate goal open. The findings of
+section 1.4 have no cover, because the change that they concern was not built.
