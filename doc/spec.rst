@@ -220,21 +220,42 @@ Ports                500 ps outside on the fetch ports, 625 ps on the query and 
 =============
 
 The heap takes one update every 2 cycles and the two arrays retire one
-candidate every 2 cycles, so the datapath sustains 400 M candidates/s at
-800 MHz. An extraction merges with the next offer, so it takes no candidate
-slot. Three bounds lie outside the datapath. ``N`` is the number of new
-neighbors of an expansion and ``L`` the time from an extraction to the arrival
-of the last vector of its expansion.
+candidate every 2 cycles, so the datapath sustains 0.5 candidates a cycle, or
+400 M candidates/s at 800 MHz. An extraction merges with the next offer, so it
+takes no candidate slot. ``N`` is the number of new neighbors of an expansion
+and ``L`` the time from an extraction to the arrival of the last vector of its
+expansion.
 
-* The response port carries a vector in two beats and a list in four, so it
-  allows at most ``N / (2N + 4)`` candidates a cycle, 0.47 at ``N`` = 32.
-* The visited table looks up one list ID a cycle, so an expansion takes at least
-  as many cycles as its list has IDs. Below ``N`` = 16 of 32 this, and not the
-  arrays, bounds the rate.
-* The ring holds ``D`` expansions, so the rate reaches 0.5 candidates a cycle
-  only if ``D >= 1 + L / (2N)``. With the testbench's latency of 80 to 160
-  cycles on both the list and the vectors, ``L`` is about 260 cycles, which asks
-  for ``D`` of 17 at ``N`` = 8 and 23 at ``N`` = 6. ``D`` is set to 24.
+The bounds on the rate for a list of 32 IDs are given below in candidates a
+cycle.
+
+=============== ================ ==============================================
+Bound           Candidates/cycle Reason
+=============== ================ ==============================================
+Datapath        0.5              Two cycles a candidate in the arrays and heap
+Response port   N / (2N + 4)     Two beats a vector and four a list
+List SRAM       N / 32           16 writes and 16 reads of a list that waits
+Visited table   N / 32           One lookup a list ID
+=============== ================ ==============================================
+
+Of the engine's own bounds, the list SRAM binds below ``N`` = 16 and the
+datapath above. This holds for a list that waits in the list SRAM, as nearly
+every list does on the workload, and the visited table gives the same bound for
+a list that does not. The response port allows less than 0.5 at every ``N``
+(0.40 at ``N`` = 8, 0.44 at 16 and 0.47 at 32), so over all cycles it binds
+from ``N`` = 14, where it falls below ``N / 32``. The window figure of section
+8 leaves out the cycles in which the arrays are idle while a response beat
+moves. The port therefore does not bound that figure, and the list SRAM lowers
+it only through the stalls that it causes.
+
+In the workload run at seed 1 (RTL 24ee5f6) the rate window holds 3,879
+candidates in 7,747 busy cycles, two a candidate, so the window figure would
+reach at most about 400.6 M candidates/s even with no stall.
+
+The ring holds ``D`` expansions, so the rate reaches 0.5 candidates a cycle
+only if ``D >= 1 + L / (2N)``. With the testbench's latency of 80 to 160 cycles
+on both the list and the vectors, ``L`` is about 260 cycles, which asks for
+``D`` of 17 at ``N`` = 8 and 23 at ``N`` = 6. ``D`` is set to 24.
 
 8. Throughput Measurement
 =========================
