@@ -308,6 +308,43 @@ The run gives no back-pressure, so its figures show the engine's own rate at the
 testbench's latency. It does not fail on a low figure, because sign-off judges
 the goal.
 
+5.1 Stall Causes
+----------------
+
+The file ``tb/gse_tb_stalls.sv`` is bound into ``gse`` in the builds of
+``tb/Makefile`` and reads internal signals of the engine. It is not among the
+bench files of ``design.json``, because the sign-off bench must not reach inside
+``dut`` and also runs on netlists. It checks nothing and only prints.
+
+It counts the stall cycles of the rate window, that is the cycles counted in
+``WINDOW_CYCLES`` in which no candidate beat is in the arrays, and follows the
+controller's window exactly, search by search. A candidate issued by the staging
+unit keeps the arrays busy two cycles later, so each stall is charged to the
+reason why no candidate was issued two cycles before. An END marker at the head
+of the candidate FIFO is charged to ``stall_heap`` while ``feed_ready`` is low
+and to ``stall_other`` otherwise. The other causes are tried in the order of the
+table below, and the first that applies is taken.
+
+=============================== =============================================================================
+Figure                          The staging unit issued no candidate because
+=============================== =============================================================================
+``stall_not_requested``         the candidate FIFO was empty while the list unit and visited table were idle
+``stall_front_end``             the candidate FIFO was empty while the list unit or visited table held IDs
+``stall_heap``                  the arrays' result queue was full (``feed_ready`` low)
+``stall_list_beat``             the head vector's beat waited behind a list beat held at the fetch head
+``stall_staging_full``          the head vector's beat was refused by a full staging write buffer
+``stall_vector_late``           the head vector had been requested and the memory had not yet returned it
+``stall_other``                 an END marker took the issue cycle, or none of the above applied
+=============================== =============================================================================
+
+A vector whose two beats have passed the port but are not yet in the staging
+SRAMs keeps the cause that held it before they arrived. ``FIGURE
+window_new_neighbors`` gives the offers of the window over the END markers that
+the controller took in it, the mean ``N`` of the window. The probe also prints
+a line with the counted cycles, those with a candidate beat and the stalls. In
+the workload runs at seeds 1 to 3 the two parts added up to the change of
+``WINDOW_CYCLES`` exactly.
+
 6. Readings of the Specification
 ================================
 

@@ -9,7 +9,7 @@ BINARY    := $(BUILD)/verilator/Vgse_tb
 FILE_LIST := $(BUILD)/gse_tb.f
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
-SIM_FILES := $(RTL_FILES) $(patsubst $(ROOT)/%,%,$(wildcard $(ROOT)/tb/models/*.v)) tb/gse_tb_monitor.sv tb/gse_tb.sv
+SIM_FILES := $(RTL_FILES) $(patsubst $(ROOT)/%,%,$(wildcard $(ROOT)/tb/models/*.v)) tb/gse_tb_monitor.sv tb/gse_tb.sv tb/gse_tb_stalls.sv
 
 TESTS     := workload basic ef1 ef255 ip k16 limits revisit csr core_reset cfg_reset both_reset
 PERIOD_NS := 1.25
@@ -31,7 +31,7 @@ all: run
 
 build: $(BINARY)
 
-$(FILE_LIST): $(ROOT)/design.json
+$(FILE_LIST): $(ROOT)/design.json $(MAKEFILE)
 	@mkdir -p $(BUILD)
 	@printf '%s\n' $(SIM_FILES) > $@
 
