@@ -196,10 +196,13 @@ module gse_tb_stalls (
   // Report
   // ==========================================================================
 
+  // Only the workload run prints, since the other runs stall on purpose.
   final begin
+    string  test_name = "";
     longint stalls = 0;
+    void'($value$plusargs("test=%s", test_name));
     foreach (total_stall[c]) stalls += total_stall[c];
-    if (total_busy + stalls > 0) begin
+    if (test_name == "workload" && total_busy + stalls > 0) begin
       $display("stall causes: %0d counted cycles, %0d with a candidate beat, %0d stalled, %0d window offers",
                total_busy + stalls, total_busy, stalls, total_offers);
       for (int c = 0; c < CAUSES; c++)
