@@ -129,6 +129,13 @@ module gse_nbr_list (
   // the beat buffer holds its beat a cycle longer. Reads never go first once
   // the next list beat has waited a cycle, because the fetch unit's skid then
   // fills behind it and the response port stops.
+  //
+  // Beats that arrive while the buffer is busy wait in a hold queue, so that
+  // a burst of list beats leaves the fetch unit's head at once and the vector
+  // beats behind it reach the staging unit.
+  localparam int HOLD_BEATS = 3;
+  localparam int HOLD_BITS  = (HOLD_BEATS > 1) ? $clog2(HOLD_BEATS) : 1;
+
   logic         beat_waited;
   logic         beat_valid;
   logic [3:0]   beat_slot;
@@ -137,12 +144,29 @@ module gse_nbr_list (
   logic [1:0]   beat_word;
   logic         beat_done;
   logic         beat_write;
+  logic         beat_free;
+  logic         beat_load;
   logic         read_first;
   logic [3:0]   arrived [16];
 
+  logic [3:0]     hold_slot  [HOLD_BEATS];
+  logic [1:0]     hold_index [HOLD_BEATS];
+  logic [255:0]   hold_data  [HOLD_BEATS];
+  logic [HOLD_BITS-1:0] hold_head;
+  logic [HOLD_BITS-1:0] hold_tail;
+  logic [HOLD_BITS:0]   hold_count;
+  logic           hold_empty;
+  logic           hold_push;
+  logic           hold_pop;
+
   assign beat_write = beat_valid & ~take_read;
   assign beat_done  = beat_write & (beat_word == 2'd3);
-  assign lrsp_ready = ~rst & (~beat_valid | ((beat_word == 2'd3) & ~read_first));
+  assign beat_free  = ~beat_valid | ((beat_word == 2'd3) & ~read_first);
+  assign hold_empty = hold_count == '0;
+  assign lrsp_ready = ~rst & ((hold_count != (HOLD_BITS+1)'(HOLD_BEATS)) | beat_free);
+  assign hold_pop   = beat_free & ~hold_empty;
+  assign beat_load  = beat_free & (~hold_empty | lrsp_valid);
+  assign hold_push  = lrsp_valid & lrsp_ready & ~(beat_free & hold_empty);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -153,16 +177,39 @@ module gse_nbr_list (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      hold_head  <= '0;
+      hold_tail  <= '0;
+      hold_count <= '0;
+    end else begin
+      if (hold_push)
+        hold_tail <= (hold_tail == HOLD_BITS'(HOLD_BEATS - 1)) ? '0 : hold_tail + 1'b1;
+      if (hold_pop)
+        hold_head <= (hold_head == HOLD_BITS'(HOLD_BEATS - 1)) ? '0 : hold_head + 1'b1;
+      hold_count <= hold_count + (HOLD_BITS+1)'(hold_push) - (HOLD_BITS+1)'(hold_pop);
+    end
+    if (hold_push) begin
+      hold_slot[hold_tail]  <= lrsp_slot;
+      hold_index[hold_tail] <= lrsp_beat;
+      hold_data[hold_tail]  <= lrsp_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       beat_valid <= 1'b0;
       beat_word  <= '0;
-    end else if (lrsp_valid && lrsp_ready) begin
+    end else if (beat_load) begin
       beat_valid <= 1'b1;
       beat_word  <= '0;
     end else if (beat_write) begin
       beat_valid <= ~beat_done;
       beat_word  <= beat_word + 2'd1;
     end
-    if (lrsp_valid && lrsp_ready) begin
+    if (beat_load && !hold_empty) begin
+      beat_slot  <= hold_slot[hold_head];
+      beat_index <= hold_index[hold_head];
+      beat_data  <= hold_data[hold_head];
+    end else if (beat_load) begin
       beat_slot  <= lrsp_slot;
       beat_index <= lrsp_beat;
       beat_data  <= lrsp_data;
