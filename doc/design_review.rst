@@ -194,9 +194,10 @@ The findings below came from the model, the unit benches and the runs.
      - List beats that wait for the list SRAM fill the fetch unit's skid
        register and stop vector beats on the response port.
      - Medium
-     - A waiting list beat now goes ahead of word reads. The rest of the
-       stall remains.
-     - Rate run record.
+     - A waiting list beat goes ahead of word reads, and a hold queue of
+       three beats takes a list burst off the fetch unit's head. List beats
+       still stall the port when two lists arrive together.
+     - Rate run records, workload stall causes.
 
 2. Status
 =========

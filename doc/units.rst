@@ -102,10 +102,16 @@ word is written the beat is marked as arrived for its slot. A beat write has
 the SRAM unless fewer than two words are waiting for the ID stream, counting a
 read in flight, and no list beat has been waiting on ``lrsp_*`` since the
 cycle before. In that case a word read goes first and the beat waits a cycle.
-A waiting beat is served first because the fetch unit's skid register fills
-behind it, and the response port then stops. ``lrsp_ready`` is 1 when the
-buffer is empty, or when it holds only its last word and that word is written
-in the cycle.
+
+A beat that arrives while the buffer is busy is taken into a hold queue of
+three beats, and the buffer loads from the queue in arrival order as it frees.
+A list arrives as four beats that are due together, so the buffer and the queue
+take a whole list without holding the fetch unit's head register. The buffer
+can load in a cycle when it is empty, or when it holds only its last word and
+that word is written in the cycle. ``lrsp_ready`` is 1 when the queue has a
+free place or the buffer can load. A beat waits on ``lrsp_*`` only while the
+queue is full, and it is then served ahead of word reads, because the fetch
+unit's skid register fills behind it and the response port stops.
 
 The words of the list at the head of the queue are taken in order. A word of a
 beat that the beat buffer holds is taken from the buffer directly, so the part

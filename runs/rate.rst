@@ -11,10 +11,11 @@ Run Record: Workload Rate Window
 
 The workload run was measured with a scratch copy of the top level that
 classified every counted stall cycle of the rate window, that is every cycle in
-which no candidate beat entered the arrays and no response beat moved. The
-probe was not committed. With the window opening at expansion ``D`` and
-``MAX_EXPANSIONS`` 48 (seed 1), it found about 330 counted stall cycles in six
-searches:
+which no candidate beat entered the arrays and no response beat moved. That
+probe was not committed, and its figures below cannot be rebuilt. The testbench
+now prints the stall causes itself (section 5). With the window opening at
+expansion ``D`` and ``MAX_EXPANSIONS`` 48 (seed 1), it found about 330 counted
+stall cycles in six searches:
 
 ============================================ ========= ==============================
 Cause                                        Cycles    Where
@@ -95,3 +96,13 @@ Synthesis was not run for this change, so the cell count and logic depth were
 not measured. The change adds two flip-flops and a few gates, and the new read
 priority term adds one gate to the list SRAM's address select. The full bench
 was run at seed 1 only, and the workload run at seeds 1 to 3.
+
+5. Second Attempt
+=================
+
+The workload run now prints ``FIGURE stall_<cause>`` for every cause of a
+counted stall (verification plan, section 5.1). At this record's committed
+design it gave 672 stall cycles at seed 1, of which 362 were vector beats
+behind a held list beat and 288 vectors not yet returned. A hold queue of three
+list beats in the list unit then raised the figure to 385.3, 384.8 and 385.8 M/s
+at seeds 1 to 3, as the run record of the list beat hold queue gives.
