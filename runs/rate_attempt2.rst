@@ -110,6 +110,8 @@ whose enable now follows the hold queue's ready.
 
 The full top-level testbench passed all 12 runs at seed 1 in Verilator, and
 the workload run also in the four-state simulator with the same figures. The
+three reset runs passed from random starts (``make -C tb random-start``), and
+``core_reset`` and ``both_reset`` in the four-state simulator. The
 list and fetch unit bench passed at seeds 1 to 3 in Verilator and at seed 1 in
 the four-state simulator. Its ID stream with 5% new IDs rose from 69 to 71
 items per 100 cycles to 70 to 78. The staging and distance bench passed at seed
@@ -131,7 +133,17 @@ run once on commit c1e166c and passed::
     PASS  bench        16 of 16 items passed, 75 s
     figures: bench_mcand_per_s=385.3 bench_port_mcand_per_s=230.3 bench_port_bound_mcand_per_s=353.5 bench_mean_new_neighbors=15.19 bench_cycles=40771
 
+Two changes of the read priority were tried in scratch copies with the hold
+queue and dropped. Letting a word read go first while fewer than three words
+wait gave 384.2, 387.8 and 385.6 M/s, and letting it go first whenever a beat
+has not waited gave 383.5, 385.7 and 383.1 M/s, no steady gain over 385.3,
+384.8 and 385.8.
+
 The goal of 400 M/s is still not reached. Of the remaining stalls, most are
 vectors requested late, since in the window the list unit and the visited
 table supply about 14 new IDs per expansion from lists of 32 at one ID a
-cycle, and the rest are list beats of two lists that arrive together.
+cycle, and the rest are list beats of two lists that arrive together. A scratch
+count at seeds 1 and 2, over the whole of each search rather than the window,
+found the head vector of such a stall requested about 147 cycles before on
+average, so the lead that the front end builds does not cover the long end of
+the memory's latency.
