@@ -104,9 +104,11 @@ read in flight, and no list beat has been waiting on ``lrsp_*`` since the
 cycle before. In that case a word read goes first and the beat waits a cycle.
 
 A beat that arrives while the buffer is busy is taken into a hold queue of
-three beats, and the buffer loads from the queue in arrival order as it frees.
-A list arrives as four beats that are due together, so the buffer and the queue
-take a whole list without holding the fetch unit's head register. The buffer
+two beats, and the buffer loads from the queue in arrival order as it frees.
+The buffer and the queue take three of the four beats of a list that arrive
+together, so most of a list burst leaves the fetch unit's head register at
+once. The depth is set by the frozen outline (run record of the second rate
+attempt, section 5). The buffer
 can load in a cycle when it is empty, or when it holds only its last word and
 that word is written in the cycle. ``lrsp_ready`` is 1 when the queue has a
 free place or the buffer can load. A beat waits on ``lrsp_*`` only while the

@@ -133,7 +133,7 @@ module gse_nbr_list (
   // Beats that arrive while the buffer is busy wait in a hold queue, so that
   // a burst of list beats leaves the fetch unit's head at once and the vector
   // beats behind it reach the staging unit.
-  localparam int HOLD_BEATS = 3;
+  localparam int HOLD_BEATS = 2;
   localparam int HOLD_BITS  = (HOLD_BEATS > 1) ? $clog2(HOLD_BEATS) : 1;
 
   logic         beat_waited;

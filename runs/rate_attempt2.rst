@@ -117,6 +117,29 @@ the four-state simulator. Its ID stream with 5% new IDs rose from 69 to 71
 items per 100 cycles to 70 to 78. The staging and distance bench passed at seed
 1. The case files were not changed.
 
+5. Depth at the Frozen Outline
+==============================
+
+The outline has been fixed since the RTL freeze (specification, section 11),
+so added cells raise the starting utilization, which the layout check holds
+within 0.5 of 52%. The floorplan of the three-beat queue read 52.62%, so the
+queue was cut to two beats, which reads 52.36% (cell area 12,140.7 um2 against
+11,928.2 um2 at freeze). The runs below were made at the two-beat RTL with the
+committed testbench, in the two-state simulator at seed 1 unless noted.
+
+=========================== ============================ ==========================
+Figure                      Three beats                  Two beats
+=========================== ============================ ==========================
+mcand_per_s, seeds 1, 2, 3  385.3, 384.8, 385.8          383.2, 384.4, 381.9
+stall_vector_late           155, 245, 210                190, 196, 208
+stall_list_beat             140, 64, 70                  153, 118, 145
+Starting utilization        52.62%                       52.36%
+Top bench, 12 runs          pass                         pass
+=========================== ============================ ==========================
+
+Placement, the clock tree and routing of the two-beat RTL are given in the
+runs table (layout R5).
+
 4. Not Run
 ==========
 
