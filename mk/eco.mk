@@ -2,14 +2,16 @@
 # eco.mk : kit update views and their checks
 # -----------------------------------------------------------------------------
 
-ECO_KIT_DIR   ?= build/eco/kit
-FROZEN_DEF    ?= /var/cache/gse-build/flow/final/gse.def
-BANNED_DESIGN ?= $(FROZEN_DEF)
-KIT_NLDM      ?= $(PLATFORM_DIR)/lib/NLDM
+ECO_KIT_DIR    ?= build/eco/kit
+FROZEN_DEF     ?= $(FINAL_DIR)/gse.def
+BANNED_DESIGN  ?=
+KIT_NLDM       ?= $(PLATFORM_DIR)/lib/NLDM
 ECO_MACRO_LIBS := $(addprefix $(KIT_NLDM)/,fakeram7_64x256.lib fakeram_256x128.lib fakeram_256x64.lib)
-BANNED_LIST   := $(ECO_KIT_DIR)/banned_cells.txt
+BANNED_LIST    := $(ECO_KIT_DIR)/banned_cells.txt
+KIT_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_LAYER_RC   := $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: kit-update check-banned
+.PHONY: kit-update check-banned check-rc check-bad-eco
 
 # =============================================================================
 # Kit update
@@ -29,6 +31,30 @@ $(BANNED_LIST): $(ECO_KIT_DIR)/kit.sha
 # Checks
 # =============================================================================
 
+# BANNED_DESIGN names the DEF or netlist to check, such as the ECO's own.
 check-banned: $(BANNED_LIST)
+	@test -n "$(BANNED_DESIGN)" || { echo "check-banned: set BANNED_DESIGN"; exit 1; }
 	python3 scripts/banned_count.py --banned $(BANNED_LIST) $(BANNED_DESIGN) \
 	    --table $(ECO_KIT_DIR)/banned_count.txt
+
+check-rc: $(BANNED_LIST)
+	python3 scripts/rc_check.py --kit-rules $(KIT_RULES) --rules $(ECO_KIT_DIR)/rcx_patterns.rules \
+	    --kit-rc $(KIT_LAYER_RC) --rc $(ECO_KIT_DIR)/setRC.tcl
+
+# The frozen layout keeps its banned cells, so its DEF is a bad input too.
+check-bad-eco: $(BANNED_LIST)
+	$(call expect_failure,banned_case, \
+	    python3 scripts/banned_count.py --banned $(BANNED_LIST) tests/cases/banned_bad/gse.v, \
+	    "AOI211x1_ASAP7_75t_R                       1" "INVx1_ASAP7_75t_SL                         1" \
+	    "MISS 2 banned instances of 2 masters")
+	$(call expect_failure,banned_frozen, \
+	    python3 scripts/banned_count.py --banned $(BANNED_LIST) $(FROZEN_DEF), \
+	    "MISS 1923 banned instances of 7 masters")
+	$(call expect_failure,rc_unscaled_rules, \
+	    python3 scripts/rc_check.py --kit-rules $(KIT_RULES) --rules $(KIT_RULES) \
+	    --kit-rc $(KIT_LAYER_RC) --rc $(ECO_KIT_DIR)/setRC.tcl, \
+	    "MISS rules line 77: M1 OVER capacitance 9.49676e-05" "wanted 0.00010446436")
+	$(call expect_failure,rc_unscaled_layer_rc, \
+	    python3 scripts/rc_check.py --kit-rules $(KIT_RULES) --rules $(ECO_KIT_DIR)/rcx_patterns.rules \
+	    --kit-rc $(KIT_LAYER_RC) --rc $(KIT_LAYER_RC), \
+	    "MISS layer RC: set_layer_rc -layer M2 capacitance 1.84542E-01" "wanted 0.2029962")
