@@ -292,3 +292,116 @@ The RTL is frozen at commit 24ee5f6. Sign-off measured a die of 337.392 um by
 the whole runs W2 and W3 of the runs table. From this point an RTL change needs a
 reason from a report, a review or a failing test, and its run record names
 that reason.
+
+12. Kit Update
+==============
+
+The kit update that follows sign-off bans a set of standard cells and raises
+the wire capacitance per unit length by 10% on M1 to M7. The updated views are
+written by ``make kit-update`` from the installed kit into ``build/eco/kit``,
+and the kit itself is never changed. The ECO is timed and checked against
+these views.
+
+12.1 Banned Cells
+-----------------
+
+A cell is banned when its Liberty data meet either of two rules:
+
+* It is an inverting AND-OR or OR-AND gate in any threshold voltage, with a
+  series stack of three or more transistors in either network. The output
+  function must be the complement of an expression that uses only AND and OR,
+  both at least once, and every input exactly once. Nested forms such as
+  A2O1A1I and O2A1O1I are included. The pull-down depth of the un-inverted
+  expression adds over an AND and takes the maximum over an OR, and the
+  pull-up depth is the dual. NAND and NOR cells, majority gates and XOR cells
+  are not AND-OR gates by this rule.
+* It is an SLVT inverter or buffer (one input, output equal to the input or
+  its complement) of the least Liberty area in its class. These are INVx1,
+  INVxp33 and INVxp67 at 0.04374 um2, and HB1xp67 at 0.05832 um2. BUFx2
+  (0.0729 um2) is larger than HB1xp67 and stays allowed.
+
+Non-inverting AO and OA cells are kept, although their first stage can hold
+the same stack. The update names the AOI and OAI cells only, and the stack of
+an AO or OA cell drives just the input of its own output inverter, whose load
+is inside the cell's characterized tables. The frozen layout holds 30,475 such
+instances of 57 masters, so banning them would change more than a quarter of
+its cells.
+
+The rule gives 100 masters, one list for every corner, in
+``build/eco/kit/banned_cells.txt``. The table below gives each banned cell,
+its stack depths and its instances in the frozen layout at commit 24ee5f6,
+counted from the routed DEF by ``scripts/banned_count.py``.
+
+=============== ====== ====== ========== ========================
+Cell            Down   Up     Flavours   Instances (R, L, SL)
+=============== ====== ====== ========== ========================
+AOI211x1        2      3      R, L, SL   21, 6, 21
+AOI221x1        2      3      R, L, SL   1, 4, 7
+INVx1           --     --     SL         1863
+A2O1A1Ixp33     3      2      R, L, SL   0
+A2O1A1O1Ixp25   3      3      R, L, SL   0
+AOI211xp5       2      3      R, L, SL   0
+AOI221xp5       2      3      R, L, SL   0
+AOI222xp33      2      3      R, L, SL   0
+AOI311xp33      3      3      R, L, SL   0
+AOI31xp33       3      2      R, L, SL   0
+AOI31xp67       3      2      R, L, SL   0
+AOI321xp33      3      3      R, L, SL   0
+AOI322xp5       3      3      R, L, SL   0
+AOI32xp33       3      2      R, L, SL   0
+AOI331xp33      3      3      R, L, SL   0
+AOI332xp33      3      3      R, L, SL   0
+AOI333xp33      3      3      R, L, SL   0
+AOI33xp33       3      2      R, L, SL   0
+O2A1O1Ixp33     2      3      R, L, SL   0
+O2A1O1Ixp5      2      3      R, L, SL   0
+OAI211xp5       3      2      R, L, SL   0
+OAI221xp5       3      2      R, L, SL   0
+OAI222xp33      3      2      R, L, SL   0
+OAI311xp33      3      3      R, L, SL   0
+OAI31xp33       2      3      R, L, SL   0
+OAI31xp67       2      3      R, L, SL   0
+OAI321xp33      3      3      R, L, SL   0
+OAI322xp33      3      3      R, L, SL   0
+OAI32xp33       2      3      R, L, SL   0
+OAI331xp33      3      3      R, L, SL   0
+OAI332xp33      3      3      R, L, SL   0
+OAI333xp33      3      3      R, L, SL   0
+OAI33xp33       2      3      R, L, SL   0
+HB1xp67         --     --     SL         0
+INVxp33         --     --     SL         0
+INVxp67         --     --     SL         0
+=============== ====== ====== ========== ========================
+
+The frozen layout holds 1,923 banned instances of 7 masters, 1.8% of its
+108,549 logic cells. Most of the family is absent because the flow already
+excludes the fractional-drive cells.
+
+12.2 Wire Capacitance
+---------------------
+
+Both parasitic views of the kit are scaled. The router's layer RC
+(``setRC.tcl``) gets 1.1 times the capacitance of M1 to M7 and of the signal
+and clock wire averages, which stand for layers below M8. The extraction rules
+(``rcx_patterns.rules``) get 1.1 times the coupling and fringe capacitance of
+every table for a wire on M1 to M7, including its coupling to M8 and M9,
+because the rules book that coupling on the lower wire. Resistance, via
+resistance and every value of M8, M9 and the pad layer stay as the kit has
+them. The kit's layer RC names no M8 or M9 value, so those layers keep the
+technology LEF's values as before.
+
+12.3 Checks
+-----------
+
+Two checks hold the views and the ECO to the update. Each is seen to fail on
+its bad inputs in ``make check-bad-eco``.
+
+============== ================================================ ==========================================
+Target         Passes when                                      Bad inputs
+============== ================================================ ==========================================
+check-banned   ``BANNED_DESIGN`` (DEF or netlist) holds no      A small netlist with two banned cells, and
+               banned master                                    the frozen routed DEF
+check-rc       every capacitance of M1 to M7 is exactly 1.1     The kit's own rules and layer RC in place
+               times the kit's, and every other value equals    of the scaled ones
+               the kit's
+============== ================================================ ==========================================
