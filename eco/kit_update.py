@@ -479,7 +479,9 @@ def main():
     print(f"\n{len(banned_all)} banned masters")
     for name in sorted(banned_all):
         print(f"  {name:34s} {banned_all[name]}")
-    print(f"{len(kept_all)} AO/OA masters with a three-transistor stack are kept")
+    print(f"\n{len(kept_all)} AO/OA masters with a three-transistor stack are kept")
+    for name in sorted(kept_all):
+        print(f"  {name:34s} {kept_all[name]}")
 
     # Layer RC of the flow
     with open(os.path.join(arguments.platform, "setRC.tcl")) as handle:
