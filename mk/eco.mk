@@ -58,3 +58,31 @@ check-bad-eco: $(BANNED_LIST)
 	    python3 scripts/rc_check.py --kit-rules $(KIT_RULES) --rules $(ECO_KIT_DIR)/rcx_patterns.rules \
 	    --kit-rc $(KIT_LAYER_RC) --rc $(KIT_LAYER_RC), \
 	    "MISS layer RC: set_layer_rc -layer M2 capacitance 1.84542E-01" "wanted 0.2029962")
+
+# =============================================================================
+# Margin of the frozen layout
+# =============================================================================
+
+# The frozen layout is extracted and timed by sign-off, once with the kit's
+# rules and once with the updated ones, and both sets of parasitics are then
+# timed alike for the totals and failing endpoints.
+FROZEN_LAYOUT ?= $(FINAL_DIR)
+MARGIN_DIR    ?= build/eco/margin
+MARGIN_JOBS   ?= 3
+
+.PHONY: kit-margin
+
+# $(1) kit or update, the rules that made the parasitics
+margin_env = MARGIN_OUT=$(MARGIN_DIR)/$(1) FLOW_DIR=$(MARGIN_DIR)/$(1) THREADS=$(MARGIN_JOBS) \
+    MARGIN_DEF=$(FROZEN_LAYOUT)/gse.def \
+    MARGIN_SPEF_SS=$(MARGIN_DIR)/signoff_$(1)/parasitics/SS.spef \
+    MARGIN_SPEF_FF=$(MARGIN_DIR)/signoff_$(1)/parasitics/FF.spef
+
+kit-margin: kit-views $(BANNED_LIST)
+	signoff run signoff/gse.toml --only slack -j $(MARGIN_JOBS) -D layout=$(FROZEN_LAYOUT) \
+	    --out $(MARGIN_DIR)/signoff_kit
+	signoff run signoff/gse_kit_rc.toml --only slack -j $(MARGIN_JOBS) -D layout=$(FROZEN_LAYOUT) \
+	    --out $(MARGIN_DIR)/signoff_update
+	$(call run_logged,env $(call margin_env,kit) $(PNR_RUN) eco/margin.tcl,$(MARGIN_DIR)/kit/margin.log)
+	$(call run_logged,env $(call margin_env,update) $(PNR_RUN) eco/margin.tcl,$(MARGIN_DIR)/update/margin.log)
+	paste $(MARGIN_DIR)/kit/summary.txt $(MARGIN_DIR)/update/summary.txt
