@@ -195,7 +195,43 @@ is cut into 24 chains whose lengths differ by one flop at most. The
 from one clock tree to the other. Run R1 has
 17,095 scan flops in 24 chains of 712 and 713.
 
-8. Picture
+8. Kit Update Margin
+====================
+
+The frozen block keeps a setup margin of +19.4 ps at SS and a hold margin of
++7.1 ps at FF in the functional mode, as sign-off measured in run W3. The kit
+update raises the wire capacitance of M1 to M7 by 10%, and this margin is what
+the ECO has left to absorb it. The routed layout at commit 24ee5f6 was timed
+again in run K1 by sign-off's own extraction and timing, once with the kit's
+extraction rules and once with the updated ones, with the kit's cells in both.
+The results are given in the following table, in ps. The slacks are
+sign-off's. The endpoint counts come from the project's own timing of the same
+parasitics (``make kit-margin``), whose worst slacks lie within 2.0 ps of
+sign-off's.
+
+==========================  ==========  ==========  ===========================================
+Figure                      Kit rules   Updated     Worst path (updated rules)
+==========================  ==========  ==========  ===========================================
+Setup, func, SS             +19.4       +8.3        ``u_heap.compare_q[71]`` to level 4 SRAM ``ce_in``
+Hold, func, FF              +7.1        +9.9        ``mem_rsp_data[252]`` to ``u_fetch.skid_data[252]``
+Setup, shift, SS            +1193.7     +1192.6     ``core_rst_n`` to the reset synchronizer
+Failing endpoints           0           0           setup at SS and hold at FF
+Setup endpoints under 20    3           29          at SS
+Hold endpoints under 20     243         191         at FF
+Total wire capacitance      170.8 pF    187.8 pF    every net of the extracted layout
+==========================  ==========  ==========  ===========================================
+
+The update takes 11.1 ps of the setup margin and leaves +8.3 ps, so it does
+not use up the reserve, and no endpoint fails at either corner. Hold improves
+by 2.8 ps, because the added capacitance slows the short paths too. The ECO
+therefore has no timing repair to make for the capacitance alone. Its work is
+the replacement of the 1,923 banned instances, most of them INVx1 in SLVT,
+within the 8.3 ps left at SS. The replacements near the level 4 heap SRAM
+inputs need the most care, because they hold the worst setup paths. Under
+the new rules no pin of the frozen layout is over its slew or capacitance
+limit (run K1).
+
+9. Picture
 ==========
 
 ``doc/gse_placed.png`` shows the placed layout of the latest run with its

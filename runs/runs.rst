@@ -35,7 +35,7 @@ listed below. C1 ran synthesis, floorplan and placement, the proof of the
 placed netlist, the layout check and the check's bad case, on 8 threads. C2
 ran the whole CI target while W2 ran beside it on 6 jobs, so its time is an
 upper bound. The RTL column of W1 and W2 gives the RTL of the layout that
-they judged.
+they judged. K1 times the layout of W3 with the updated wire capacitance.
 
 ====  =======  ================================================  ======================  ==========================
 Run   RTL      What                                              Result                  Record
@@ -50,4 +50,5 @@ C3    e5cafe1  ``.ci/run`` in a fresh clone, empty HOME, alone   passes in 9m45s
 W1    6567236  whole sign-off of R2, both modes, every corner    FAIL, 8 checks          ``w1_whole_signoff.rst``
 W2    24ee5f6  whole sign-off of R4, both modes, every corner    FAIL, goals and record  ``w1_whole_signoff.rst``
 W3    24ee5f6  ``make signoff`` from a clean checkout, 57130ba   OPEN, goals             ``w3_make_signoff.rst``
+K1    24ee5f6  slack of W3's layout with the kit update's rules  setup +8.3, hold +9.9   ``k1_kit_margin.rst``
 ====  =======  ================================================  ======================  ==========================
