@@ -109,7 +109,7 @@ limited by the Liberty views or the SDC, as sign-off notes.
     port_buffers         0 ports meet logic with no buffer or pad between
 
 The electrical check was not run with the kit's rules in this run. W3 passed
-it on the same layout, as one of the checks that passed there.
+it on the same layout.
 
 5. Outcome
 ==========
