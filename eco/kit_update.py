@@ -4,12 +4,9 @@
 # -----------------------------------------------------------------------------
 """Usage: kit_update.py --platform PLATFORM_DIR --out DIR
 
-Writes the updated kit into DIR: lib/ holds every standard-cell Liberty view
-that the flow and sign-off read, at SS, TT and FF, without the banned cells;
-setRC.tcl and rcx_patterns.rules carry 10% more wire capacitance on M1 to M7;
-banned_cells.txt lists the banned masters, one a line. The ban is derived from
-each cell's Liberty function and area, as the specification's kit update
-section states.
+Writes the kit update into DIR: the Liberty views without the banned cells,
+the layer RC and extraction rules with the new wire capacitance, and
+banned_cells.txt. The kit itself is only read.
 """
 
 import argparse

@@ -15,7 +15,7 @@ import os
 import re
 import sys
 
-KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
 
 def def_masters(text):
@@ -37,17 +37,12 @@ def def_masters(text):
 
 def verilog_masters(text):
     text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"\bendmodule\b", ";", text)
     masters = collections.Counter()
     for statement in text.split(";"):
         words = statement.split()
         if not words or words[0] in KEYWORDS:
             continue
-        if words[0] == "endmodule":
-            words = words[1:]
-            if not words:
-                continue
-            if words[0] in KEYWORDS:
-                continue
         match = re.match(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", statement)
         if match is None:
             sys.exit(f"cannot parse '{' '.join(words)[:80]}'")
