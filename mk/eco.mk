@@ -10,6 +10,8 @@ ECO_MACRO_LIBS := $(addprefix $(KIT_NLDM)/,fakeram7_64x256.lib fakeram_256x128.l
 BANNED_LIST    := $(ECO_KIT_DIR)/banned_cells.txt
 KIT_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_LAYER_RC   := $(PLATFORM_DIR)/setRC.tcl
+KIT_VIEWS      := $(wildcard $(KIT_NLDM)/asap7sc7p5t_*VT_*_nldm_2*.lib*) $(ECO_MACRO_LIBS) \
+                  $(KIT_RULES) $(KIT_LAYER_RC)
 
 .PHONY: kit-update check-banned check-rc check-bad-eco
 
@@ -21,7 +23,7 @@ kit-update: $(BANNED_LIST)
 
 $(ECO_KIT_DIR)/kit.sha: FORCE
 	@mkdir -p $(ECO_KIT_DIR)
-	@$(HASH) $@ eco/kit_update.py scripts/strip_macro_power.py PLATFORM_DIR=$(PLATFORM_DIR)
+	@$(HASH) $@ eco/kit_update.py scripts/strip_macro_power.py $(KIT_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(BANNED_LIST): $(ECO_KIT_DIR)/kit.sha
 	$(call run_logged,python3 eco/kit_update.py --platform $(PLATFORM_DIR) --out $(ECO_KIT_DIR),$(ECO_KIT_DIR)/kit_update.log)
