@@ -384,10 +384,10 @@ Both parasitic views of the kit are scaled. The router's layer RC
 (``setRC.tcl``) gets 1.1 times the capacitance of M1 to M7 and of the signal
 and clock wire averages, which stand for layers below M8. The extraction rules
 (``rcx_patterns.rules``) get 1.1 times the coupling and fringe capacitance of
-every table for a wire on M1 to M7, including its coupling to M8 and M9,
-because the rules book that coupling on the lower wire. Resistance, via
-resistance and every value of M8, M9 and the pad layer stay as the kit has
-them. The kit's layer RC names no M8 or M9 value, so those layers keep the
+every table for a wire on M1 to M7, including the tables toward M8 and M9,
+because a wire's capacitance comes from the tables of its own layer.
+Resistance, via resistance and every table of M8, M9 and the pad layer stay
+as the kit has them. The kit's layer RC names no M8 or M9 value, so those layers keep the
 technology LEF's values as before.
 
 12.3 Checks

@@ -400,11 +400,11 @@ def scale_layer_rc(source):
 def scale_rules(source):
     """Scales the extraction rules. Each row of a capacitance table (OVER,
     UNDER, OVERUNDER, DIAGUNDER) holds spacing, coupling capacitance, fringe
-    capacitance and resistance, so the middle two are scaled for wires on
-    metal levels 1 to 7 (M1 to M7), including their coupling to M8 and M9,
-    because the rules book that coupling on the lower wire. RESOVER rows hold
-    spacings and resistance only and are copied, as are the tables of M8, M9
-    and the pad layer."""
+    capacitance and resistance. A wire's capacitance comes from the tables
+    of its own metal level, so the middle two columns are scaled in every
+    table of levels 1 to 7 (M1 to M7), those toward M8 and M9 included, and
+    the tables of M8, M9 and the pad layer are copied. RESOVER rows hold
+    spacings and resistance only and are copied too."""
     lines = []
     level = None
     table = None
