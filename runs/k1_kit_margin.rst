@@ -23,10 +23,17 @@ of ``make kit-margin``, with the layout's folder given and 3 jobs:
     signoff run signoff/gse_kit_rc.toml --only slack -j 3 -D layout=FROZEN --out OUT/signoff_update
     signoff run signoff/gse_kit_rc.toml --only electrical -j 3 -D layout=FROZEN --out OUT/signoff_update_electrical
 
-Each slack run took about 9 minutes. The two sign-off runs were made by hand
-into other folders and moved under ``build/eco/margin``, and the project's
-own timing (``eco/margin.tcl``) then read the parasitics of each for the
-totals and the endpoint counts, on 3 threads in 10 seconds each.
+Each slack run took about 9 minutes. The two sign-off runs were first made by
+hand into other folders and moved under ``build/eco/margin``, and the
+project's own timing (``eco/margin.tcl``) then read the parasitics of each for
+the totals and the endpoint counts, on 3 threads in 10 seconds each. The whole
+target was then run once as committed, as ``make kit-margin
+FROZEN_LAYOUT=FROZEN MARGIN_DIR=build/eco/margin_make``, in 21 minutes with
+exit status 0, and gave the same figures to the last digit.
+
+The 45 updated Liberty views and the three SRAM views were also read into the
+timer at all three corners, with every banned master looked up. All were read,
+and no banned master was found.
 
 2. Sign-off Slack
 =================
