@@ -26,14 +26,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # =============================================================================
-# Mode
-# =============================================================================
-
-# Scan enable is held high in shift mode, which selects the scan input of
-# every scan flop and holds every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
-
-# =============================================================================
 # On-chip variation
 # =============================================================================
 
@@ -63,8 +55,12 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 
 # Scan chains
-set_input_delay  {*}$core_outside -max 4000 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0    [get_ports {scan_in[*]}]
+# Scan enable is not held by case analysis in this mode. It is timed as a
+# tester input, so that its buffer tree and both the shift and the capture
+# cycle of every scan flop and clock gate are checked at 100 MHz.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core_outside -max 4000 $scan_inputs
+set_input_delay  {*}$core_outside -min 0    $scan_inputs
 set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0    [get_ports {scan_out[*]}]
 

@@ -42,6 +42,12 @@ scan_out       out   24     Scan chain outputs
 both edges at the block's pins at the same time. Section 6 states the skew that
 the integration must hold between the two pins.
 
+During scan shift both clocks run at 100 MHz in phase, and every port is
+timed against ``clk_core`` with 4 ns outside the block. ``scan_en`` is such an
+input as well, so the tester may switch it between shift and capture cycles at
+any rising edge of ``clk_core``, provided that it changes no earlier than that
+edge and no later than 4 ns after it.
+
 2.2 Query port
 --------------
 

@@ -195,9 +195,13 @@ Each unit's clock gate is enabled while its domain's synchronized reset is
 asserted, so that a gate that is closed at power-up cannot keep its unit out of
 reset.
 
-The sign-off modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` =
-1, both clocks at 100 MHz in phase). The 24 scan chains are stitched by
-location after the first global placement, with lengths within 5% of each other.
+The sign-off modes are ``func`` and ``shift``. In ``func`` the scan enable is
+held at 0 by case analysis. In ``shift`` both clocks run at 100 MHz in phase
+and ``scan_en`` is not held at a constant. It is timed as an input of
+``clk_core`` with the tester's budget of the interface specification (section
+2.1), so that its buffer tree, the shift paths and the capture paths of every
+scan flop are all timed at 10 ns. The 24 scan chains are stitched by location
+after the first global placement, with lengths within 5% of each other.
 
 6. Timing Budgets
 =================
