@@ -37,7 +37,7 @@ define run_logged
 	@$(1) > $(2) 2>&1 || (tail -n 25 $(2); exit 1)
 endef
 
-.PHONY: all synth floorplan place cts route finish ci-flow early equivalence check check-final check-cases image image-final clean FORCE
+.PHONY: all synth floorplan place cts route finish ci-flow early equivalence check check-final check-cases enable-tree image image-final clean FORCE
 all: place
 
 # =============================================================================
@@ -148,6 +148,20 @@ check: $(FLOW_DIR)/place.odb
 check-final: $(FINAL_DIR)/gse.def
 	python3 scripts/check_layout.py --def $(FINAL_DIR)/gse.def \
 	    --area $(FLOW_DIR)/reports/floorplan_area.txt --south-pins $(SOUTH_PINS)
+
+# Fanout, depth and slew of the scan enable tree in shift mode, from the
+# final views as they stand
+ENABLE_TREE_DIR ?= build/enable_tree
+
+enable-tree:
+	@mkdir -p $(ENABLE_TREE_DIR)
+	@for corner in ss ff; do \
+	    env CORNER=$$corner LAYOUT_DEF=$(FINAL_DIR)/gse.def LAYOUT_SPEF=$(FINAL_DIR)/gse_$$corner.spef \
+	        SDC_FILE=$(SDC_SHIFT) openroad -no_init -exit scripts/scan_enable_tree.tcl \
+	        > $(ENABLE_TREE_DIR)/$$corner.log 2>&1; \
+	    grep -q '^latest_arrival' $(ENABLE_TREE_DIR)/$$corner.log || \
+	        { tail -n 25 $(ENABLE_TREE_DIR)/$$corner.log; exit 1; }; \
+	    tail -n 7 $(ENABLE_TREE_DIR)/$$corner.log; done
 
 # The layout check must reject a placement with known faults.
 check-cases:

@@ -195,6 +195,11 @@ is cut into 24 chains whose lengths differ by one flop at most. The
 from one clock tree to the other. Run R1 has
 17,095 scan flops in 24 chains of 712 and 713.
 
+The timing repairs after placement, the clock tree and global routing leave
+``scan_en`` free, so that they build its buffer tree. In layout R4 the enable
+reaches the 17,095 scan flops and 131 clock gates through 1,206 buffers and
+inverters, at most 36 deep and with at most 37 loads on one net (run G1).
+
 8. Picture
 ==========
 
