@@ -34,8 +34,8 @@ The equivalence proofs, the early sign-off runs and the timed CI run are
 listed below. C1 ran synthesis, floorplan and placement, the proof of the
 placed netlist, the layout check and the check's bad case, on 8 threads. C2
 ran the whole CI target while W2 ran beside it on 6 jobs, so its time is an
-upper bound. The RTL column of W1 and W2 gives the RTL of the layout that
-they judged.
+upper bound. The RTL column of W1, W2 and G1 gives the RTL of the layout
+that they judged. G1 ran only the timing checks that its record names.
 
 ====  =======  ================================================  ======================  ==========================
 Run   RTL      What                                              Result                  Record
@@ -50,4 +50,5 @@ C3    e5cafe1  ``.ci/run`` in a fresh clone, empty HOME, alone   passes in 9m45s
 W1    6567236  whole sign-off of R2, both modes, every corner    FAIL, 8 checks          ``w1_whole_signoff.rst``
 W2    24ee5f6  whole sign-off of R4, both modes, every corner    FAIL, goals and record  ``w1_whole_signoff.rst``
 W3    24ee5f6  ``make signoff`` from a clean checkout, 57130ba   OPEN, goals             ``w3_make_signoff.rst``
+G1    24ee5f6  timing of R4 with ``scan_en`` free in shift       PASS, 5 checks          ``g1_scan_enable.rst``
 ====  =======  ================================================  ======================  ==========================
