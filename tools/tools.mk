@@ -7,3 +7,4 @@ SYNTH_RUN    := gatesyn $(SYNTH_SCRIPT)
 PNR_RUN      := laypnr -exit
 EQUIV_RUN    := tools/equivalence.sh
 FLOW_HOOKS   :=
+ECO_HOOKS    := tools/eco_hooks.tcl
