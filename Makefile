@@ -181,4 +181,4 @@ FORCE:
 # Checks, sign-off and continuous integration
 # =============================================================================
 
-include mk/checks.mk mk/signoff.mk mk/ci.mk
+include mk/checks.mk mk/signoff.mk mk/ci.mk mk/eco.mk
