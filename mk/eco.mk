@@ -22,7 +22,7 @@ ECO_ENV := env FLOW_DIR=$(ECO_DIR) FROZEN_DIR=$(FROZEN_DIR) ECO_KIT_DIR=$(ECO_KI
 .PHONY: eco eco-replace eco-repair eco-route eco-finish eco-baseline eco-changes check-eco \
     check-bad-eco-changes eco-signoff-quick
 
-eco: eco-finish eco-changes check-eco
+eco: eco-finish eco-changes check-eco check-bad-eco-changes
 
 eco-replace: $(ECO_DIR)/replace.odb
 eco-repair: $(ECO_DIR)/repair.odb
@@ -91,3 +91,17 @@ check-eco: $(ECO_FINAL)/gse.def $(FROZEN_DIR)/final/gse.def
 
 eco-signoff-quick: kit-views $(ECO_FINAL)/gse.gds
 	signoff run signoff/gse_eco.toml --only slack,electrical,frozen -j 4 --out build/signoff/eco_quick
+
+# The change count and the layout check must reject the ECO's bad inputs.
+check-bad-eco-changes:
+	$(call expect_failure,eco_changes, \
+	    python3 scripts/eco_changes.py --frozen tests/cases/eco_changes_bad/frozen.def \
+	    --eco tests/cases/eco_changes_bad/eco.def --banned tests/cases/eco_changes_bad/banned_cells.txt \
+	    --replaced tests/cases/eco_changes_bad/replaced.txt, \
+	    "MISS 1 banned instances left in the ECO layout" \
+	    "MISS 3 of 21 logic cells (14.29%) changed beyond the banned cells' replacements")
+	$(call expect_failure,layout_frozen, \
+	    python3 scripts/check_layout.py --def tests/cases/layout_bad/placed.def \
+	    --area tests/cases/layout_bad/floorplan_area.txt --south-pins tests/cases/layout_bad/south_pins.tcl \
+	    --frozen tests/cases/layout_bad/frozen.def, \
+	    "FAIL  12 of 14 SRAMs at their frozen places and orientations")
