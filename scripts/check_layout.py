@@ -280,6 +280,20 @@ def check_layers(report, design, settings):
     report.check(not high, f"signal wires above M{limit}: {high}")
 
 
+def check_frozen(report, design, frozen_path):
+    """Macros and die of a layout against the frozen one that it started from."""
+    frozen = read_def(frozen_path)
+    report.check(design["die"] == frozen["die"], f"die {design['die']} as frozen")
+    macros = {name: part for name, part in frozen["components"].items() if part["master"].startswith("fakeram")}
+    moved = [name for name, part in macros.items()
+             if design["components"].get(name, {}).get("master") != part["master"]
+             or design["components"][name]["place"] != part["place"]
+             or design["components"][name]["orient"] != part["orient"]]
+    report.check(len(macros) == 14 and not moved,
+                 f"{len(macros) - len(moved)} of {len(macros)} SRAMs at their frozen places and orientations"
+                 + (f", first off {moved[0]}" if moved else ""))
+
+
 def measure_cells(report, design, sizes, core_area):
     cells = [part["master"] for part in design["components"].values()]
     standard = [master for master in cells if not master.startswith("fakeram")]
@@ -303,6 +317,7 @@ def main():
     parser.add_argument("--south-pins", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
+    parser.add_argument("--frozen", help="DEF of the frozen layout that an ECO started from")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -321,6 +336,8 @@ def main():
     check_pins(report, design, settings, south_pins)
     check_chains(report, design, settings)
     check_layers(report, design, settings)
+    if arguments.frozen:
+        check_frozen(report, design, arguments.frozen)
     measure_cells(report, design, sizes, core_area)
     if report.failures:
         print(f"LAYOUT CHECK FAIL: {len(report.failures)} failed")
