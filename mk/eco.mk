@@ -98,7 +98,7 @@ check-bad-eco-changes:
 	    python3 scripts/eco_changes.py --frozen tests/cases/eco_changes_bad/frozen.def \
 	    --eco tests/cases/eco_changes_bad/eco.def --banned tests/cases/eco_changes_bad/banned_cells.txt \
 	    --replaced tests/cases/eco_changes_bad/replaced.txt, \
-	    "MISS 1 banned instances left in the ECO layout" \
+	    "MISS 1 tap cells differ from the frozen layout" "MISS 1 banned instances left in the ECO layout" \
 	    "MISS 3 of 21 logic cells (14.29%) changed beyond the banned cells' replacements")
 	$(call expect_failure,layout_frozen, \
 	    python3 scripts/check_layout.py --def tests/cases/layout_bad/placed.def \

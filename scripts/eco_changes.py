@@ -5,10 +5,10 @@
 """Usage: eco_changes.py --frozen DEF --eco DEF --banned LIST --replaced MAP
                       [--list FILE] [--limit PERCENT]
 
-Exit status 1 when a layout cannot be read, when a banned cell is left, when
-the replacement map disagrees with the layouts, or when the changes beyond
-the banned cells' replacements reach the limit share of the frozen layout's
-logic cells.
+Exit status 1 when a layout cannot be read, when a banned cell is left or a
+tap cell changed, when the replacement map disagrees with the layouts, or
+when the changes beyond the banned cells' replacements reach the limit share
+of the frozen layout's logic cells.
 """
 
 import argparse
@@ -31,8 +31,8 @@ class Miss(Exception):
 # =============================================================================
 
 def read_components(path):
-    """Logic cells of a DEF by name: master and placement."""
-    cells, physical = {}, 0
+    """Logic cells and tap cells of a DEF by name (master and placement), and the fill count."""
+    cells, taps, fill = {}, {}, 0
     section, statement = False, ""
     try:
         handle = open(path)
@@ -58,16 +58,18 @@ def read_components(path):
             statement = ""
             if MACRO.match(master):
                 continue
-            if PHYSICAL.match(master):
-                physical += 1
-                continue
             place = (match.group(4), match.group(5), match.group(6)) if match.group(3) else None
-            cells[name] = (master, place)
+            if master.startswith("TAPCELL"):
+                taps[name] = (master, place)
+            elif PHYSICAL.match(master):
+                fill += 1
+            else:
+                cells[name] = (master, place)
     if not section:
         raise Miss(f"no COMPONENTS section in {path}")
     if statement:
         raise Miss(f"unfinished statement '{statement[:80]}' in {path}")
-    return cells, physical
+    return cells, taps, fill
 
 
 def read_banned(path):
@@ -154,8 +156,8 @@ def main():
 
     try:
         banned = read_banned(arguments.banned)
-        frozen, frozen_physical = read_components(arguments.frozen)
-        eco, eco_physical = read_components(arguments.eco)
+        frozen, frozen_taps, frozen_fill = read_components(arguments.frozen)
+        eco, eco_taps, eco_fill = read_components(arguments.eco)
         replaced = read_replaced(arguments.replaced)
         if not frozen:
             raise Miss(f"no logic cells in {arguments.frozen}")
@@ -172,7 +174,8 @@ def main():
 
     print(f"{'frozen logic cells':<34} {len(frozen):>8}")
     print(f"{'ECO logic cells':<34} {len(eco):>8}")
-    print(f"{'fill, decap and tap cells':<34} {frozen_physical:>8} {eco_physical:>8}  (not counted)")
+    print(f"{'fill and decap cells':<34} {frozen_fill:>8} {eco_fill:>8}  (not counted)")
+    print(f"{'tap cells':<34} {len(frozen_taps):>8} {len(eco_taps):>8}  (not counted, must not change)")
     for change in ("removed", "resized", "added", "moved"):
         print(f"{'banned replacements ' + change:<34} {counts[(True, change)]:>8}")
     for change in ("removed", "resized", "added", "moved"):
@@ -187,6 +190,9 @@ def main():
                 handle.write("\t".join(row[:5]) + "\n")
 
     failures = []
+    taps_changed = [name for name in frozen_taps.keys() | eco_taps.keys() if frozen_taps.get(name) != eco_taps.get(name)]
+    if taps_changed:
+        failures.append(f"MISS {len(taps_changed)} tap cells differ from the frozen layout")
     if left:
         failures.append(f"MISS {len(left)} banned instances left in the ECO layout, first {left[0]}")
     if share >= arguments.limit:

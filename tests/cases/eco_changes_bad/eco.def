@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 10000 ) ;
 COMPONENTS 26 ;
     - u_ram fakeram_256x64 + PLACED ( 10000 2000 ) N ;
-    - TAP_0 TAPCELL_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+    - TAP_0 TAPCELL_ASAP7_75t_R + PLACED ( 0 270 ) FS ;
     - u_c0 BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;
     - u_c1 BUFx2_ASAP7_75t_R + PLACED ( 540 270 ) N ;
     - u_c2 BUFx2_ASAP7_75t_R + PLACED ( 1080 540 ) N ;
