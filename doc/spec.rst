@@ -292,3 +292,38 @@ The RTL is frozen at commit 24ee5f6. Sign-off measured a die of 337.392 um by
 the whole runs W2 and W3 of the runs table. From this point an RTL change needs a
 reason from a report, a review or a failing test, and its run record names
 that reason.
+
+12.4 ECO and Changed Instances
+------------------------------
+
+The ECO starts from the frozen routed layout and never changes its outline,
+ports, pin order, SRAM places or power grid. Each banned instance is replaced
+where it stands, as the table below gives. A cell of two is placed next to
+the old cell's origin, and the pair keeps the old cell's threshold voltage.
+The flow's excluded cells (the fractional drives among them) never reach the
+layout, so only these three banned masters can occur.
+
+================ ========================== ==========================================
+Banned master    Replacement                Wiring
+================ ========================== ==========================================
+AOI211x1         AND2x2 and NOR3x1          AND2 of A1 and A2 drives NOR3 input A
+AOI221x1         AO22x1 and NOR2x1          AO22 of A1, A2, B1 and B2 drives NOR2 input A
+INVx1 (SLVT)     INVx1 (LVT) in place       same footprint and pins, so its wires stay
+================ ========================== ==========================================
+
+A logic cell is any standard-cell instance other than fill, decap and tap
+cells. Fill and decap cells are removed before the repairs and placed again
+in the free space after routing, so their number and names follow the free
+space and they are not counted. Tap cells are not counted either, and the
+ECO must leave every one of them as it was. A logic cell is changed when it
+is added, removed, resized (a new master, a threshold voltage swap
+included), or moved (the same master at a new place or orientation). A cell
+that is both resized and moved counts once.
+
+The banned cells' replacements are the banned instances that were removed or
+given an allowed master, and the cells added in their place. Every other
+changed logic cell counts against the limit of the requirements, so that
+fewer than 5% of the frozen layout's 108,549 logic cells may change beyond
+the replacements. ``scripts/eco_changes.py`` counts both from the frozen and
+ECO DEFs and writes the list of changed instances with their masters before
+and after and the reason for each.
