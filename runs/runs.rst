@@ -25,6 +25,7 @@ R1    6567236  final views     +27.2     0         -2.3     0         0     32,0
 R2    6567236  final views     +27.7     0         +8.9     0         0     32,465      ``r2_signoff_timing.rst``
 R3    24ee5f6  final views     +25.9     0         +5.4     0         0     n/a         ``r3_clock_leaves.rst``
 R4    24ee5f6  final views     +19.4     0         +7.1     0         0     32,353      ``w1_whole_signoff.rst``
+K1    24ee5f6  kit-update ECO  +24.8     0         +9.6     0         0     n/a         ``eco1.rst``
 ====  =======  ==============  ========  ========  =======  ========  ====  ==========  ======================
 
 2. Proofs, Early Sign-off and CI
