@@ -89,8 +89,9 @@ check-eco: $(ECO_FINAL)/gse.def $(FROZEN_DIR)/final/gse.def
 	python3 scripts/check_layout.py --def $(ECO_FINAL)/gse.def --frozen $(FROZEN_DIR)/final/gse.def \
 	    --area $(FROZEN_DIR)/reports/floorplan_area.txt --south-pins $(FROZEN_DIR)/south_pins.tcl
 
-eco-signoff-quick: kit-views $(ECO_FINAL)/gse.gds
-	signoff run signoff/gse_eco.toml --only slack,electrical,frozen -j 4 --out build/signoff/eco_quick
+eco-signoff-quick: kit-views $(ECO_FINAL)/gse.gds $(FROZEN_DIR)/final/gse.def
+	signoff run signoff/gse_eco.toml --only slack,electrical,frozen -j 4 -D frozen=$(FROZEN_DIR)/final \
+	    --out build/signoff/eco_quick
 
 # The change count and the layout check must reject the ECO's bad inputs.
 check-bad-eco-changes:
