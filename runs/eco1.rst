@@ -24,6 +24,14 @@ The stages were run twice from the same inputs, and the replaced, repaired
 and routed databases, the final DEF and the netlist were identical in both
 runs. The sign-off figures below are those of the first run's layout.
 
+A fresh clone of commit e54dadb, merged with commit f3213b6 of the kit
+update, was then built with ``make THREADS=4 eco`` from an empty build
+folder. It ran synthesis, the flow to the routed layout, the kit update, the
+ECO stages, the change count, the layout check and the bad inputs in 8
+minutes 20 seconds, and exited with status 0. Its routed DEF of the frozen
+layout was identical to that of R4, and its ECO database, final DEF and
+netlist were identical to those of K1.
+
 2. Banned Cells
 ===============
 
@@ -164,9 +172,8 @@ Sign-off slack, electrical, frozen    10 min 32 s
 The whole sign-off of ``signoff/gse_eco.toml`` was not run, so its DRC,
 LVS, equivalence, gate-level simulation, power, IR drop, placement, routing
 and clock checks on the ECO layout are open. The project's scan shift,
-reset and gate-level checks were not run on the ECO netlist. The ECO was not
-built from a clean checkout, where ``FROZEN_DIR`` defaults to the main
-build's flow folder and the frozen layout is rebuilt first. The update's
-views were its first usable output, and the ECO must be run again if they
-change. The frozen check holds the grid on V7 to M9 only, since the M1, M2
-and M5 straps share their layers with signal wires.
+reset and gate-level checks were not run on the ECO netlist, and no sign-off
+followed the build from a clean checkout. The update's views at commit
+f3213b6 were identical to those that K1 used, and the ECO must be run again
+if they change. The frozen check holds the grid on V7 to M9 only, since the
+M1, M2 and M5 straps share their layers with signal wires.
