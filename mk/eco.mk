@@ -20,7 +20,7 @@ ECO_KIT_FILES = $(BANNED_LIST) $(sort $(wildcard $(ECO_KIT_DIR)/setRC.tcl $(ECO_
 ECO_ENV := env FLOW_DIR=$(ECO_DIR) FROZEN_DIR=$(FROZEN_DIR) ECO_KIT_DIR=$(ECO_KIT_DIR) FLOW_HOOKS=$(ECO_HOOKS)
 
 .PHONY: eco eco-replace eco-repair eco-route eco-finish eco-baseline eco-changes check-eco \
-    check-bad-eco-changes eco-signoff-quick
+    check-bad-eco-changes eco-equivalence eco-signoff-quick
 
 eco: eco-finish eco-changes check-eco check-bad-eco-changes
 
@@ -88,6 +88,10 @@ eco-changes: $(ECO_FINAL)/gse.def $(FROZEN_DIR)/final/gse.def
 check-eco: $(ECO_FINAL)/gse.def $(FROZEN_DIR)/final/gse.def
 	python3 scripts/check_layout.py --def $(ECO_FINAL)/gse.def --frozen $(FROZEN_DIR)/final/gse.def \
 	    --area $(FROZEN_DIR)/reports/floorplan_area.txt --south-pins $(FROZEN_DIR)/south_pins.tcl
+
+# The ECO's netlist against the RTL, as the placed netlist is proved
+eco-equivalence: $(ECO_FINAL)/gse.def $(SYNTH_NETLIST)
+	$(call run_logged,env EQUIV_DIR=$(ECO_DIR)/equivalence $(EQUIV_RUN) $(ECO_FINAL)/gse.v,$(ECO_DIR)/equivalence/equivalence.log)
 
 eco-signoff-quick: kit-views $(ECO_FINAL)/gse.gds $(FROZEN_DIR)/final/gse.def
 	signoff run signoff/gse_eco.toml --only slack,electrical,frozen -j 4 -D frozen=$(FROZEN_DIR)/final \
