@@ -22,7 +22,7 @@ ECO_ENV := env FLOW_DIR=$(ECO_DIR) FROZEN_DIR=$(FROZEN_DIR) ECO_KIT_DIR=$(ECO_KI
 .PHONY: eco eco-replace eco-repair eco-route eco-finish eco-baseline eco-changes check-eco \
     check-bad-eco-changes eco-equivalence eco-signoff-quick
 
-eco: eco-finish eco-changes check-eco check-bad-eco-changes
+eco: eco-finish eco-changes check-eco eco-equivalence check-bad-eco-changes
 
 eco-replace: $(ECO_DIR)/replace.odb
 eco-repair: $(ECO_DIR)/repair.odb
