@@ -149,6 +149,20 @@ The layout check on the ECO DEF passed, with the 14 SRAMs at their frozen
 places and orientations, 645 south pins in order, 24 chains of 712 to 713
 flops, 108,781 cells and an SLVT share of 11.5%.
 
+In the clean-checkout build, the equivalence tool proved the ECO netlist
+equal to the RTL with ``make eco-equivalence`` in 51 s, with ``scan_en`` held
+at 0 and the 137,991 fill, decap and tap cells left out. The project's own
+checks were then run on the ECO netlist, with the results below.
+
+==================  =======================================================  ==========
+Check               Result                                                   Wall time
+==================  =======================================================  ==========
+``check-scan``      SCAN SHIFT PASS, 24 chains of 712 to 713 flops           5 s
+``check-cells``     CELL COUNT PASS, SLVT 12,464 of 108,781 cells (11.5%)    6 s
+``check-gate``      GATE RANDOM PASS, the three reset tests from random      9 min 48 s
+                    starts
+==================  =======================================================  ==========
+
 6. Run Time
 ===========
 
@@ -169,11 +183,11 @@ Sign-off slack, electrical, frozen    10 min 32 s
 7. Not Run
 ==========
 
-The whole sign-off of ``signoff/gse_eco.toml`` was not run, so its DRC,
-LVS, equivalence, gate-level simulation, power, IR drop, placement, routing
-and clock checks on the ECO layout are open. The project's scan shift,
-reset and gate-level checks were not run on the ECO netlist, and no sign-off
-followed the build from a clean checkout. The update's views at commit
+The whole sign-off of ``signoff/gse_eco.toml`` was not run, so its DRC, LVS,
+equivalence, gate-level simulation, power, IR drop, placement, routing and
+clock checks on the ECO layout are open, and no sign-off followed the build
+from a clean checkout. The four-state reset check runs on the RTL, which the
+ECO leaves as it is, and was not run again. The update's views at commit
 f3213b6 were identical to those that K1 used, and the ECO must be run again
 if they change. The frozen check holds the grid on V7 to M9 only, since the
 M1, M2 and M5 straps share their layers with signal wires.

@@ -56,7 +56,14 @@ Open, and listed in `signoff/pending`:
   50,000, mostly in the heap.
 
 The block is flat, with one level, so flat timing across a hierarchy does not
-apply. No kit-update ECO has been made.
+apply.
+
+The kit-update ECO (`make eco`, run K1 in `runs/eco1.rst`) replaces the
+1,923 banned cells of the frozen layout and repairs it under the raised wire
+capacitance, into `build/eco/final`. Sign-off's slack, electrical and frozen
+checks pass on it, with setup +24.8 ps at SS and hold +9.6 ps at FF, and
+0.99% of the logic cells change beyond the banned cells' replacements. Its
+whole sign-off has not been run.
 
 The RTL is frozen at commit 24ee5f6, with a die area of 57,664 um2 as sign-off
 measured it in runs W2 and W3. A later RTL change needs a reason from a report, a
@@ -72,6 +79,7 @@ review or a failing test.
 | `tests/` | Case generator and generated cases (`tests/cases/`) |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Floorplan, power grid, pins, scan, placement, clock tree and routing scripts |
+| `eco/` | Kit-update ECO stages on the frozen layout |
 | `tools/` | Tool commands, synthesis script, versions and log excerpts (`tools/README.rst`) |
 | `scripts/` | Layout, scan, reset, gate-level and cell-count checks of the project |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
