@@ -27,6 +27,7 @@ R3    24ee5f6  final views     +25.9     0         +5.4     0         0     n/a 
 R4    24ee5f6  final views     +19.4     0         +7.1     0         0     32,353      ``w1_whole_signoff.rst``
 P3    24ee5f6  placement       -4.3      -4.3      +7.6     n/a       n/a   31,190      ``rate_attempt2.rst``
 P4    c1e166c  placement       +9.5      0         +10.4    n/a       n/a   31,647      ``rate_attempt2.rst``
+X1    24ee5f6  kit-update ECO  +24.8     0         +9.6     0         0     n/a         ``eco1.rst``
 ====  =======  ==============  ========  ========  =======  ========  ====  ==========  ======================
 
 2. Proofs, Early Sign-off and CI
