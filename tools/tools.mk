@@ -2,8 +2,9 @@
 # tools.mk : commands of the synthesis, layout and proof tools
 # -----------------------------------------------------------------------------
 
-SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_RUN    := gatesyn $(SYNTH_SCRIPT)
-PNR_RUN      := laypnr -exit
-EQUIV_RUN    := tools/equivalence.sh
-FLOW_HOOKS   :=
+SYNTH_SCRIPT     := tools/synth.tcl
+SYNTH_RUN        := gatesyn $(SYNTH_SCRIPT)
+PNR_RUN          := laypnr -exit
+EQUIV_RUN        := tools/equivalence.sh
+MUTANT_EQUAL_RUN := tools/mutant_equal.sh
+FLOW_HOOKS       :=
