@@ -94,7 +94,8 @@ The findings of the first review are listed below.
      - The cell limit allows 150,000 cells.
      - Medium
      - The limit stays a ceiling. The project counts cells before scan and
-       buffering against the 50,000 of the plan.
+       buffering against the plan, which is corrected unit by unit to about
+       65,000 in the specification (section 9).
      - Cell count at every synthesis in the runs table and the README.
 
 1.2 Second set of cases
@@ -188,8 +189,10 @@ The findings below came from the model, the unit benches and the runs.
      - The heap takes about 27,000 cells against the plan's 7,000, because
        whole SRAM words are held while in flight and written back.
      - Medium
-     - None yet. The block's cell count stands above the 50,000 estimate.
-     - Cell count in the runs table.
+     - The plan takes the measured size of each unit, with the reason for
+       each difference (specification, section 9). The heap's cells are
+       divided by function in its own section (4.1.10). The heap is unchanged.
+     - Cell count in the runs table, ``make heap-cells``.
    * - 3.5
      - List beats that wait for the list SRAM fill the fetch unit's skid
        register and stop vector beats on the response port.

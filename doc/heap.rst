@@ -283,10 +283,53 @@ Least period met                   1.05 ns with 15 ps to spare (28,189 cells), 0
 Worst path at 1.05 ns              Entry register, through the compare cycle, to a compare result
 ================================== ==========================
 
-The unit is larger than the 7,000 cells of the size estimate. Most of the
-difference is the 1,568 bits of SRAM words held by the stages, which are
-written back whole because the SRAM has no write mask, and about 70 compares
-of 56 bits.
+The unit is larger than the 7,000 cells of the first size estimate. In the
+synthesis of the whole block (``make synth``, RTL 24ee5f6) it has 23,508
+cells without buffers, inverters and ties. ``scripts/heap_cells.py`` divides
+them by function in the table below. A register belongs to the group of its
+name, and a cell without a register name to the group of the nearest register
+or SRAM pin that it feeds, so logic shared by several groups is counted once,
+with the nearest.
+
+=============== ======================================================== ====== ==========
+Group           Register names                                           Cells  Flip-flops
+=============== ======================================================== ====== ==========
+Level registers ``flop_q``, nodes 0 to 15                                5,662  896
+Words in flight ``stage_word_q``, ``stage_address_q``, ``read_*``, SRAMs 8,773  1,616
+Keys in flight  ``stage_carry_q``, ``entry_key_q``                       3,333  224
+Compare results ``compare_q``                                            3,557  102
+Control         Phase, counts, sizes, entry, stage operations, fill      1,710  89
+Outputs         ``ext_*``, ``offer_*``                                   473    36
+Total                                                                    23,508 2,963
+=============== ======================================================== ====== ==========
+
+The seven stage words of 224 bits are held because each level is written back
+whole, as the SRAM has no write mask. The compares of 56-bit keys (the
+four-way winners, the insertion and chain compares and the admission bound)
+lie mostly in the groups of the compare results, the level registers and the
+keys in flight, which they feed.
+
+Forwarding lies in several of these groups, so it was measured apart, by
+synthesizing the block with the same script from a copy of the RTL with one
+kind of forwarding removed (``make heap-cells``). Each copy is wrong as a
+heap and serves only to count. The results are given below.
+
+==================================================== ================ ==========
+Forwarding removed                                   Heap cells       Difference
+==================================================== ================ ==========
+None                                                 23,508
+SRAM write data to a read of the same word           22,138           1,370
+Chain of replace-max results to the operation behind 21,306           2,202
+==================================================== ================ ==========
+
+The two kinds together take about 3,600 cells, or 15% of the unit. Synthesis
+is driven by timing, so cells also move between groups from run to run and the
+differences are approximate.
+
+Node 0 of ``flop_q`` holds no heap entry. Its 56 flip-flops are never written
+after power-up, but they are read where a node index is formed with both low
+bits at 0, and synthesis keeps every register. No run has yet shown whether
+they can reach an output, so they are listed here and left unchanged.
 
 4.1.11 Verification
 ~~~~~~~~~~~~~~~~~~~

@@ -11,7 +11,7 @@ CELL_NETLIST  ?= $(SYN_DIR)/gse.v
 SLVT_NETLISTS ?= $(SCAN_NETLIST)
 GATE_NETLIST  ?= $(FLOW_DIR)/final/gse.v
 
-.PHONY: check-scan check-reset check-cells check-gate check-bad check-bad-gate
+.PHONY: check-scan check-reset check-cells check-gate check-bad check-bad-gate heap-cells
 
 # =============================================================================
 # Checks on the design
@@ -32,6 +32,21 @@ check-cells:
 # starts
 check-gate:
 	python3 scripts/gate_random.py --netlist $(GATE_NETLIST) --out $(CHECKS_DIR)/gate_random
+
+# Heap cells by function, then the heap cells of each copy of the RTL with one
+# kind of forwarding removed
+HEAP_VARIANTS ?= $(sort $(wildcard tests/cases/heap_variants/*.patch))
+
+heap-cells: $(SYNTH_NETLIST)
+	python3 scripts/heap_cells.py --netlist $(SYNTH_NETLIST) --table $(CHECKS_DIR)/heap_cells.txt
+	@for patch in $(HEAP_VARIANTS); do \
+	    copy=$(CHECKS_DIR)/heap_variants/$$(basename $$patch .patch); \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && \
+	    patch -s -p1 -d $$copy < $$patch && \
+	    $(MAKE) --no-print-directory synth SYN_DIR=$$copy/syn RTL_FILES="$(addprefix $$copy/,$(RTL_FILES))" && \
+	    python3 scripts/cell_count.py --netlist $$copy/syn/gse.v --table $$copy/cell_count.txt \
+	        | grep -E '^u_heap ' | sed "s|^|$$(basename $$patch .patch): |" || exit 1; \
+	done
 
 # =============================================================================
 # Bad inputs

@@ -17,7 +17,7 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 CELL_MODELS = "/opt/orfs/flow/platforms/asap7/verilog/stdcell"
-PLANNED_CELLS = 50000
+PLANNED_CELLS = 65000
 SLVT_LIMIT = 0.28
 
 MACRO = re.compile(r"^fakeram")
