@@ -144,8 +144,10 @@ mem_rsp_data   in    256    Beat data
 Responses to different requests may arrive in any order and may interleave,
 and the beats of one request may arrive in any order. Every beat of every
 request arrives exactly once. The engine may hold ``mem_rsp_ready`` at 0 for
-any time. The adjacent router is reset with ``core_rst_n``, so no response to a
-request made before a core reset arrives after it.
+any time, and the cycles in which it is 1 are not specified, so neither the
+router nor a check may depend on them. The adjacent router is reset with
+``core_rst_n``, so no response to a request made before a core reset arrives
+after it.
 
 2.6 AXI4-Lite slave
 -------------------

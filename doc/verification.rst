@@ -355,29 +355,82 @@ The points below are not checked, or are checked only in part.
 8. Mutants
 ==========
 
-Sign-off draws mutants of the RTL and runs the testbench on each. The
-survivors of the last draw that the runs above cannot catch are listed below.
-The first two change no output under any input by the reasoning given, which
-was not proved by a tool. A probe in a copy of the RTL found that no cycle of
-the twelve runs meets the condition under which either mutant acts, so the runs
-add no evidence beyond the reasoning. The third changes the timing of outputs
-and nothing else.
+Sign-off draws mutants of the RTL and runs the testbench on each. Three
+mutants of the last whole draw survived the twelve runs. Each is kept as a
+patch of the RTL in the test cases and is either killed by a unit bench or
+given to the equivalence tool. Their outcome is listed below.
+
+=============================================== ============================ =====================================================
+Mutant                                          Outcome                      Command
+=============================================== ============================ =====================================================
+11, ``gse_distance``: the held distance is not  Killed by the unit bench of  ``make check-mutants-killed``
+counted before the arrays are fed               the staging and distance
+                                                units
+97, ``gse_nbr_list``: ``exp_ready`` ignores the Undecided, so not proved     ``make check-mutants-equal``
+core reset
+101, ``gse_nbr_list``: a slot is released while Undecided, so not proved     ``make check-mutants-equal``
+the beat buffer holds one of its beats
+=============================================== ============================ =====================================================
+
+8.1 Mutant 11
+-------------
+
+Mutant 11 lets ``feed_ready`` leave out a result held in the output register,
+so the arrays take a candidate a cycle sooner and ``mem_rsp_ready`` and later
+transfers move. The interface specification leaves the cycles of
+``mem_rsp_ready`` free (section 2.5), so the testbench cannot check them. The
+unit interfaces fix ``feed_ready`` exactly (section 6.4), and the unit bench
+``tb/units/tb_staging_distance.sv`` now counts the tokens between the feed and
+the taken results and checks ``feed_ready`` in every cycle after reset. On the
+RTL it passes in Verilator and in the four-state simulator. On the mutant it
+stops at the first miss, ``feed_ready 1 with 7 tokens held`` at seed 1. Sign-off
+runs only the top-level testbench on its mutants, so its own count still has
+mutant 11 as a survivor.
+
+8.2 Mutants 97 and 101
+----------------------
+
+``tools/mutant_equal.sh`` applies a patch to a copy of the RTL, builds the copy
+into cells and proves it equal to the reference of the unchanged RTL. Outputs
+are compared after a common reset, and the resets may fall again at any cycle.
+With free inputs the tool finds differences that need response beats that no
+request asked for. On ``gse_nbr_list`` alone, mutant 101 ended NOT-EQUIVALENT
+after 74 s at frame 3,460, after list beats for slots that held no request. Each
+proof therefore wraps both sides in a test case that passes only the response
+beats that an issued request still owes, as the interface specification
+requires. Mutant 97 is proved on the whole engine because it acts only in a
+core reset, which also reaches the controller, and its change shows at the
+list unit's own port. Mutant 101 is proved on its unit. The runs of the script
+with one thread are listed below.
+
+======= ============================= ================ ========= ===========================================================
+Mutant  Scope                         Exit             Time      Report
+======= ============================= ================ ========= ===========================================================
+97      ``gse_env``, whole engine     2, INCONCLUSIVE  1,496 s   No relation between the registers was found, 531 registers have no partner
+101     ``nbr_list_env``, list unit   2, INCONCLUSIVE  1,313 s   No relation between the registers was found, no run reached a difference
+======= ============================= ================ ========= ===========================================================
+
+Both proofs are undecided, so neither mutant is proved equal, and
+``make check-mutants-equal`` fails. It stays in the pending list and out of
+``make signoff``. The reasoning below still stands, and a probe in a copy of
+the RTL found that no cycle of the twelve runs meets the condition under which
+either mutant acts.
 
 =============================================== ========================================================================================
 Mutant                                          Reasoning
 =============================================== ========================================================================================
-``gse_nbr_list``: ``exp_ready`` ignores the     The change acts only while the core reset is asserted. The list unit and the controller
-core reset                                      take that reset together. Every register that an accepted token moves is then cleared
+97                                              The change acts only while the core reset is asserted. The list unit and the controller
+                                                take that reset together. Every register that an accepted token moves is then cleared
                                                 (pointers, counts, ``lreq_valid``, ``exp_valid``, ``outstanding``, the ring) or written
                                                 again with its valid flag before it is next read (token kinds, single IDs, the list
                                                 request). No port output is combinational from ``exp_ready``.
-``gse_nbr_list``: a slot is released while the  The guard holds only if the beat buffer keeps a beat of a slot whose list is finished. A
-beat buffer holds one of its beats              list finishes only after its last word is taken, and a beat that is read from the buffer
+101                                             The guard holds only if the beat buffer keeps a beat of a slot whose list is finished. A
+                                                list finishes only after its last word is taken, and a beat that is read from the buffer
                                                 is also written to the SRAM one word a cycle, because a write yields only to an SRAM read
                                                 for the head list, which a direct take excludes. So the last write is no later than the
                                                 last take, and a new beat cannot belong to a slot that is not yet released.
-``gse_distance``: the held distance is not      The buffer still cannot overflow: with the distance held it takes at most 8 entries
-counted before the arrays are fed               instead of 7. A candidate enters the arrays a cycle sooner, which moves
-                                                ``mem_rsp_ready`` and later transfers in ``workload`` and ``revisit``. Results, requests
-                                                and their order are unchanged, so no check of the testbench fails.
 =============================================== ========================================================================================
+
+The proof fails as it must on a mutant that changes the outputs. With the
+bad patch of the test cases (Anahuac-GSE Test Cases, section 7) on the list
+unit, ``make check-bad-mutant`` saw NOT-EQUIVALENT at ``exp_ready`` after 4 s.

@@ -12,6 +12,7 @@ SLVT_NETLISTS ?= $(SCAN_NETLIST)
 GATE_NETLIST  ?= $(FLOW_DIR)/final/gse.v
 
 .PHONY: check-scan check-reset check-cells check-gate check-bad check-bad-gate heap-cells
+.PHONY: check-mutants check-mutants-equal check-mutants-killed check-bad-mutant
 
 # =============================================================================
 # Checks on the design
@@ -49,6 +50,37 @@ heap-cells: $(SYNTH_NETLIST)
 	done
 
 # =============================================================================
+# Mutants that the top-level testbench leaves alive
+# =============================================================================
+
+MUTANTS_DIR ?= $(CHECKS_DIR)/mutants
+MUTANT_ENV  := tests/cases/mutants/gse_env.sv
+LIST_ENV    := tests/cases/mutants/nbr_list_env.sv
+
+check-mutants: check-mutants-equal check-mutants-killed
+
+# Each mutant must be proved equal to the RTL while the responses keep the
+# interface's rule. Mutant 97 acts only in a core reset, which reaches the
+# controller too, so it is proved on the engine, and mutant 101 on its unit.
+check-mutants-equal:
+	@mkdir -p $(MUTANTS_DIR)
+	$(MUTANT_EQUAL_RUN) tests/cases/mutants/m097.patch $(MUTANT_ENV) $(MUTANTS_DIR) \
+	    > $(MUTANTS_DIR).m097.log 2>&1; cat $(MUTANTS_DIR).m097.log
+	$(MUTANT_EQUAL_RUN) tests/cases/mutants/m101.patch $(LIST_ENV) $(MUTANTS_DIR) \
+	    > $(MUTANTS_DIR).m101.log 2>&1; cat $(MUTANTS_DIR).m101.log
+	@grep -q "^PROVED m097" $(MUTANTS_DIR).m097.log && grep -q "^PROVED m101" $(MUTANTS_DIR).m101.log
+
+# The unit bench of the staging and distance units must fail on mutant 11.
+check-mutants-killed:
+	@rm -rf $(MUTANTS_DIR)/m011 && mkdir -p $(MUTANTS_DIR)/m011
+	@cp -r rtl tb tools $(MUTANTS_DIR)/m011/
+	patch -s -p1 -d $(MUTANTS_DIR)/m011 < tests/cases/mutants/m011.patch
+	$(call expect_failure,m011, \
+	    ( $(MAKE) --no-print-directory -f $(MUTANTS_DIR)/m011/tb/units/Makefile two-state-staging_distance; \
+	    status=$$?; cat $(MUTANTS_DIR)/m011/build/units/staging_distance/two_state.log; exit $$status ), \
+	    "feed_ready 1 with 7 tokens held")
+
+# =============================================================================
 # Bad inputs
 # =============================================================================
 
@@ -82,6 +114,12 @@ check-bad:
 	    python3 scripts/cell_count.py --netlist tests/cases/cells_bad/unparsed.v \
 	    --table $(CHECKS_DIR)/bad/cell_count.txt, \
 	    "cannot parse 'XOR2x2_ASAP7_75t_R _004_")
+
+# A mutant that changes the outputs must fail its proof.
+check-bad-mutant:
+	$(call expect_failure,mutant_equal, \
+	    $(MUTANT_EQUAL_RUN) tests/cases/mutants/bad_single_limit.patch $(LIST_ENV) $(MUTANTS_DIR), \
+	    "MISS bad_single_limit: not equivalent")
 
 # The gate-level bad case needs the routed netlist, so it runs in sign-off.
 check-bad-gate:

@@ -11,7 +11,7 @@ ci: kit-views
 	@mkdir -p $(CI_DIR)
 	$(MAKE) -j 2 ci-function ci-layout
 	$(MAKE) early
-	$(MAKE) check-bad
+	$(MAKE) check-bad check-mutants-killed
 
 # =============================================================================
 # Function: model, unit benches and sign-off checks of the RTL

@@ -29,5 +29,6 @@ signoff-run: kit-views finish
 signoff: kit-views finish bumps-check
 	$(MAKE) SCAN_NETLIST=$(FINAL_DIR)/gse.v SLVT_NETLISTS=$(FINAL_DIR)/gse.v \
 	    GATE_NETLIST=$(FINAL_DIR)/gse.v \
-	    check-final check-scan check-reset check-cells check-gate check-bad check-bad-gate
+	    check-final check-scan check-reset check-cells check-gate check-bad check-bad-gate \
+	    check-mutants-killed check-bad-mutant
 	signoff run signoff/gse.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)

@@ -156,6 +156,7 @@ module tb_staging_distance;
   int  stall_percent;
   int  gap_percent;
   bit  running;
+  logic rst_before;
 
   // ==========================================================================
   // Token push
@@ -270,12 +271,31 @@ module tb_staging_distance;
   end
 
   // ==========================================================================
+  // Result buffer room
+  // ==========================================================================
+  // A token holds its place from the feed until its result is taken, so the
+  // count below covers the eight entries and the output register.
+  localparam int RESULT_ENTRIES = 8;
+
+  int held;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      held <= 0;
+    end else begin
+      held <= held + int'((feed_valid && !feed_beat) || feed_end) - int'(dist_valid && dist_ready);
+      if (!rst_before && feed_ready !== (held + 1 < RESULT_ENTRIES)) begin
+        $error("feed_ready %0d with %0d tokens held", feed_ready, held);
+        errors++;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Reset behaviour
   // ==========================================================================
   // Every ready is 0 through reset. Valids are registered, so they are 0
   // from the second cycle of reset. Outside reset no control output is unknown.
-  logic rst_before;
-
   always @(posedge clk) begin
     rst_before <= rst;
     if (rst && (push_ready !== 1'b0 || vrsp_ready !== 1'b0 || pop_ready !== 1'b0)) begin

@@ -52,6 +52,10 @@ Open, and listed in `signoff/pending`:
 - The sustained rate is 368.6 M/s against 400. Within the rate window the
   workload graph yields about 12 new neighbors an expansion, and below 16 the
   list SRAM and the visited table set the rate (`runs/rate.rst`).
+- Mutants 97 and 101, which the testbench leaves alive, are not proved equal
+  to the RTL. Both proofs of `make check-mutants-equal` ended undecided, so the
+  reasoning of the verification plan (section 8) stands in their place.
+  Mutant 11 is killed by the unit bench of the staging and distance units.
 
 The block is flat, with one level, so flat timing across a hierarchy does not
 apply. No kit-update ECO has been made.
