@@ -306,8 +306,8 @@ Total                                                                    23,508 
 The seven stage words of 224 bits are held because each level is written back
 whole, as the SRAM has no write mask. The compares of 56-bit keys (the
 four-way winners, the insertion and chain compares and the admission bound)
-lie mostly in the groups of the compare results, the level registers and the
-keys in flight, which they feed.
+have no registers of their own, so they are counted in the groups of the
+registers that they feed.
 
 Forwarding lies in several of these groups, so it was measured apart, by
 synthesizing the block with the same script from a copy of the RTL with one
@@ -323,8 +323,8 @@ Chain of replace-max results to the operation behind 21,306           2,202
 ==================================================== ================ ==========
 
 The two kinds together take about 3,600 cells, or 15% of the unit. Synthesis
-is driven by timing, so cells also move between groups from run to run and the
-differences are approximate.
+is driven by timing, so removing one part also changes the sizing of the rest,
+and the differences are approximate.
 
 Node 0 of ``flop_q`` holds no heap entry. Its 56 flip-flops are never written
 after power-up, but they are read where a node index is formed with both low

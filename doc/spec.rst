@@ -266,16 +266,16 @@ The workload run of the testbench prints two figures over all its searches:
 
 The first plan put the block at about 50,000 cells before scan and buffering,
 of which the two distance arrays took 20,000 at ``LANES`` = 16. ``LANES`` may
-lie between 8 and 16, and the first synthesis fixed it at 16 (runs table), so
-the arrays cannot be made larger to meet that figure, nor is it a limit. The
-plan is corrected to the cells of each unit in the synthesized netlist of the
-frozen RTL (commit 24ee5f6), counted by ``make check-cells`` without buffers,
-inverters, ties and macros. The table below gives both figures.
+lie between 8 and 16, and the first synthesis fixed it at 16 (runs table).
+The estimate is a planning figure, not a limit, so it is corrected to the
+cells of each unit in the synthesized netlist of the frozen RTL (commit
+24ee5f6), as ``make check-cells`` counts them without buffers, inverters, ties
+and macros. The table below gives both figures.
 
 =================== ============================================ ======== ======== =====================================================================
 Plan item           Units                                        Planned  Measured Reason for the difference
 =================== ============================================ ======== ======== =====================================================================
-Distance arrays     gse_distance                                 20,000   10,549   Each lane serves one dimension of each beat, so the two arrays hold 32 products of 9 by 9 bits, and the result buffer is 8 entries
+Distance arrays     gse_distance                                 20,000   10,549   Each lane serves one dimension of each beat, so the two arrays hold 32 products of 9 by 9 bits. The figure includes the result buffer
 Heap                gse_heap                                     7,000    23,508   The stages hold the SRAM words that they read (1,568 bits) and forward results between operations in flight (section 4.1.10)
 Visited table       gse_visited                                  5,000    2,388    The tags and epochs are in the four SRAMs, so the logic is the fold, two tag compares a bank and the epoch
 Fetch and staging   gse_fetch, gse_staging, gse_nbr_list         5,000    9,532    The staging write buffers and arrival bits take 1,536 flip-flops, and the list unit buffers a beat and its words
