@@ -410,7 +410,10 @@ Mutant  Scope                         Exit             Time      Report
 101     ``nbr_list_env``, list unit   2, INCONCLUSIVE  1,313 s   No relation between the registers was found, no run reached a difference
 ======= ============================= ================ ========= ===========================================================
 
-Both proofs are undecided, so neither mutant is proved equal, and
+A second run of each with every register kept in synthesis (the same script
+with ``--registers keep`` added to the build of the copy, not committed) ended
+the same way, after 1,348 s for mutant 97 and 686 s for mutant 101. Both
+proofs are undecided, so neither mutant is proved equal, and
 ``make check-mutants-equal`` fails. It stays in the pending list and out of
 ``make signoff``. The reasoning below still stands, and a probe in a copy of
 the RTL found that no cycle of the twelve runs meets the condition under which
