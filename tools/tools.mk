@@ -2,9 +2,10 @@
 # tools.mk : commands of the synthesis, layout and proof tools
 # -----------------------------------------------------------------------------
 
-SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_RUN    := gatesyn $(SYNTH_SCRIPT)
-PNR_RUN      := laypnr -exit
-EQUIV_RUN    := tools/equivalence.sh
-FLOW_HOOKS   :=
-ECO_HOOKS    := tools/eco_hooks.tcl
+SYNTH_SCRIPT     := tools/synth.tcl
+SYNTH_RUN        := gatesyn $(SYNTH_SCRIPT)
+PNR_RUN          := laypnr -exit
+EQUIV_RUN        := tools/equivalence.sh
+MUTANT_EQUAL_RUN := tools/mutant_equal.sh
+FLOW_HOOKS       :=
+ECO_HOOKS        := tools/eco_hooks.tcl
