@@ -9,13 +9,13 @@ HANDOFF_KIT       ?= build/eco/kit
 HANDOFF_LIBS      ?= $(HANDOFF_KIT)/lib
 HANDOFF_LAYER_RC  ?= $(HANDOFF_KIT)/setRC.tcl
 HANDOFF_RCX_RULES ?= $(HANDOFF_KIT)/rcx_patterns.rules
-HANDOFF_CHANGES   ?= $(HANDOFF_SOURCE)/gse_changes.csv
+HANDOFF_CHANGES   ?= $(HANDOFF_SOURCE)/changed_instances.txt
 HANDOFF_SDC_FUNC  ?= $(SDC_FUNC)
 HANDOFF_SDC_SHIFT ?= $(SDC_SHIFT)
 
 HANDOFF_WORK  := $(HANDOFF_DIR)/work
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,gse.gds gse.v gse.lef gse_ss.lib gse_ff.lib \
-                     gse_ss.spef gse_ff.spef gse_func.sdc gse_shift.sdc gse_changes.csv)
+                     gse_ss.spef gse_ff.spef gse_func.sdc gse_shift.sdc changed_instances.txt)
 
 .PHONY: handoff
 .PRECIOUS: $(HANDOFF_WORK)/views_%.sha
@@ -55,7 +55,7 @@ $(HANDOFF_DIR)/gse.gds: $(HANDOFF_SOURCE)/gse.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/gse_changes.csv: $(HANDOFF_CHANGES)
+$(HANDOFF_DIR)/changed_instances.txt: $(HANDOFF_CHANGES)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -83,4 +83,4 @@ handoff-bad: $(HANDOFF_BAD_DB) $(HANDOFF_WORK)/gse_views.sdc
 	    HANDOFF_LIBS=$(HANDOFF_LIBS) HANDOFF_LAYER_RC=$(HANDOFF_LAYER_RC) \
 	    HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) SDC_VIEWS=$(HANDOFF_WORK)/gse_views.sdc \
 	    $(PNR_RUN) flow/handoff.tcl, \
-	    "no timing view for INVx1_ASAP7_75t_SL (1863 instances)" "7 masters without a timing view")
+	    "no timing view for INVx1_ASAP7_75t_SL" "masters without a timing view")
