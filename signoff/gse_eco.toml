@@ -116,8 +116,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
-modes  = ["func"]
-reason = "asynchronous reset pins, each taken into its own clock domain by a two-stage synchronizer"
+modes  = ["func", "shift"]
+reason = "asynchronous reset pins, each taken into its own clock domain by a two-stage synchronizer; shift mode leaves scan_en free, so the synchronizers' data inputs are timed there too"
 
 # ----------------------------------------------------------------------------
 # Power
