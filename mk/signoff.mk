@@ -26,9 +26,30 @@ bumps-check: finish
 signoff-run: kit-views finish
 	signoff run signoff/gse.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
-signoff: kit-views finish bumps-check
+SIGNOFF_ECO_OUT := build/signoff/gse_eco
+ECO_CHECKS_DIR  := build/checks/eco
+
+.PHONY: signoff-checks signoff-frozen signoff-eco
+
+# Own checks of the frozen block, then the ECO, its views and its own checks
+signoff-checks: kit-views finish bumps-check
 	$(MAKE) SCAN_NETLIST=$(FINAL_DIR)/gse.v SLVT_NETLISTS=$(FINAL_DIR)/gse.v \
 	    GATE_NETLIST=$(FINAL_DIR)/gse.v \
 	    check-final check-scan check-reset check-cells check-gate check-bad check-bad-gate \
 	    check-mutants-killed check-bad-mutant
+	$(MAKE) eco handoff handoff-bad check-rc check-bad-eco
+	$(MAKE) BANNED_DESIGN=$(ECO_FINAL)/gse.def check-banned
+	$(MAKE) SCAN_NETLIST=$(ECO_FINAL)/gse.v SLVT_NETLISTS=$(ECO_FINAL)/gse.v \
+	    GATE_NETLIST=$(ECO_FINAL)/gse.v CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	    check-scan check-cells check-gate
+
+signoff-frozen:
 	signoff run signoff/gse.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+
+signoff-eco:
+	signoff run signoff/gse_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT)
+
+# The frozen block and the ECO are judged side by side, and make ends with
+# the status of both runs.
+signoff: signoff-checks
+	$(MAKE) -j 2 signoff-frozen signoff-eco
