@@ -37,7 +37,7 @@ define run_logged
 	@$(1) > $(2) 2>&1 || (tail -n 25 $(2); exit 1)
 endef
 
-.PHONY: all synth floorplan place cts route finish ci-flow early equivalence check check-final check-cases enable-tree image image-final clean FORCE
+.PHONY: all synth floorplan place cts route finish ci-flow early equivalence check check-final check-cases enable-tree image image-final image-eco clean FORCE
 all: place
 
 # =============================================================================
@@ -185,6 +185,15 @@ image-final: $(FINAL_DIR)/gse.def
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(FLOW_DIR)/routed.png \
 	    -rd target=doc/images/gse_layout.png -rd width=640 -r scripts/shrink_image.py
+
+# The ECO's picture, for the README
+image-eco: build/eco/final/gse.def
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(FLOW_DIR)) \
+	    LAYOUT_DEF=build/eco/final/gse.def LAYOUT_IMAGE=$(FLOW_DIR)/eco.png \
+	    openroad -no_init -exit scripts/layout_image.tcl > $(FLOW_DIR)/image_eco.log 2>&1
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(FLOW_DIR)/eco.png \
+	    -rd target=doc/images/gse_eco_layout.png -rd width=640 -r scripts/shrink_image.py
 
 clean:
 	rm -rf $(SYN_DIR) $(FLOW_DIR) $(EQUIV_DIR)
