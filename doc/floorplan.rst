@@ -195,6 +195,13 @@ is cut into 24 chains whose lengths differ by one flop at most. The
 from one clock tree to the other. Run R1 has
 17,095 scan flops in 24 chains of 712 and 713.
 
+The timing repairs after placement, the clock tree and global routing leave
+``scan_en`` free, so that they build its buffer tree. In layout R4 the enable
+reaches the 17,095 scan flops and 131 clock gates through 1,206 buffers and
+inverters, at most 36 deep and with at most 37 loads on one net (run G1).
+
+8. Kit Update Margin
+====================
 
 The frozen block keeps a setup margin of +19.4 ps at SS and a hold margin of
 +7.1 ps at FF in the functional mode, as sign-off measured in run W3. The kit
@@ -230,14 +237,7 @@ the new rules no pin of the frozen layout is over its slew or capacitance
 limit (run K1).
 
 9. Picture
-=======
-The timing repairs after placement, the clock tree and global routing leave
-``scan_en`` free, so that they build its buffer tree. In layout R4 the enable
-reaches the 17,095 scan flops and 131 clock gates through 1,206 buffers and
-inverters, at most 36 deep and with at most 37 loads on one net (run G1).
-
-8. Kit Update Margin
-=======================
+==========
 
 ``doc/gse_placed.png`` shows the placed layout of the latest run with its
 SRAMs and cells. It is drawn by ``make image`` from the placed DEF.

@@ -338,7 +338,6 @@ the whole runs W2 and W3 of the runs table. From this point an RTL change needs 
 reason from a report, a review or a failing test, and its run record names
 that reason.
 
-<<<<<<< HEAD
 12. Kit Update
 ==============
 
@@ -451,7 +450,7 @@ check-rc       every capacitance of M1 to M7 is exactly 1.1     The kit's own ru
                times the kit's, and every other value equals    of the scaled ones
                the kit's
 ============== ================================================ ==========================================
-=======
+
 12.4 ECO and Changed Instances
 ------------------------------
 
@@ -486,4 +485,3 @@ fewer than 5% of the frozen layout's 108,549 logic cells may change beyond
 the replacements. ``scripts/eco_changes.py`` counts both from the frozen and
 ECO DEFs and writes the list of changed instances with their masters before
 and after and the reason for each.
->>>>>>> eco
