@@ -338,6 +338,14 @@ the whole runs W2 and W3 of the runs table. From this point an RTL change needs 
 reason from a report, a review or a failing test, and its run record names
 that reason.
 
+One RTL change followed the freeze. The list unit holds up to two waiting list
+beats beside its beat buffer, so that a list burst leaves the fetch unit's
+response head (commits c1e166c and 442c67f). Its reason is the stall report
+of the workload run, which put 362 of 672 counted stall cycles at seed 1 on
+list beats held at that head (run record of the second rate attempt). The
+floorplan holds the outline at the freeze size, so the die stays at
+57,664 um2, and the starting utilization of layout R5 is 52.36%.
+
 12. Kit Update
 ==============
 
