@@ -120,6 +120,40 @@ while {$round < 3} {
 }
 
 # =============================================================================
+# Clock leaves
+# =============================================================================
+
+# The raised capacitance slows the clock pins of the longest leaf nets, which
+# sign-off holds to 60 ps at TT. In run X2 one leaf read 60.3 ps at TT and
+# 135 ps at SS on the global routes, and the next 93 ps at SS, so a leaf
+# above 100 ps there gets the next stronger buffer of the same Vt.
+set clock_leaf_slew_ss 100.0
+set strong_leaf_buffers {BUFx12f BUFx16f BUFx16f BUFx24}
+
+estimate_parasitics -global_routing
+set stronger_leaves {}
+foreach net [get_nets clknet_leaf_*] {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $clock_leaf_slew_ss} continue
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set master [get_property $driver ref_name]
+    set stronger [string map $strong_leaf_buffers $master]
+    if {$stronger eq $master} continue
+    puts [format "clock leaf %s %.1f ps at SS: %s to %s" [get_full_name $net] $worst $master $stronger]
+    replace_cell $driver $stronger
+    lappend stronger_leaves [get_full_name $driver]
+}
+if {[llength $stronger_leaves]} {
+    global_route -start_incremental
+    legalize_cells $stronger_leaves
+    global_route -end_incremental
+}
+
+# =============================================================================
 # Nets for the router
 # =============================================================================
 
