@@ -382,15 +382,16 @@ its cells.
 
 The rule gives 100 masters, one list for every corner, in
 ``build/eco/kit/banned_cells.txt``. The table below gives each banned cell,
-its stack depths and its instances in the frozen layout at commit 24ee5f6,
-counted from the routed DEF by ``scripts/banned_count.py``.
+its stack depths and its instances in the frozen layouts R4 (RTL 24ee5f6) and
+R5 (RTL 442c67f, the layout that the ECO takes), counted from the routed DEF
+by ``scripts/banned_count.py``.
 
 =============== ====== ====== ========== ========================
-Cell            Down   Up     Flavours   Instances (R, L, SL)
+Cell            Down   Up     Flavours   R4; R5 (R, L, SL)
 =============== ====== ====== ========== ========================
-AOI211x1        2      3      R, L, SL   21, 6, 21
-AOI221x1        2      3      R, L, SL   1, 4, 7
-INVx1           --     --     SL         1863
+AOI211x1        2      3      R, L, SL   21, 6, 21; 15, 1, 13
+AOI221x1        2      3      R, L, SL   1, 4, 7; 1, 2, 15
+INVx1           --     --     SL         1863; 2216
 A2O1A1Ixp33     3      2      R, L, SL   0
 A2O1A1O1Ixp25   3      3      R, L, SL   0
 AOI211xp5       2      3      R, L, SL   0
@@ -426,8 +427,9 @@ INVxp33         --     --     SL         0
 INVxp67         --     --     SL         0
 =============== ====== ====== ========== ========================
 
-The frozen layout holds 1,923 banned instances of 7 masters, 1.8% of its
-108,549 logic cells. Most of the family is absent because the flow already
+Layout R4 holds 1,923 banned instances of 7 masters, 1.8% of its 108,549
+logic cells, and layout R5 holds 2,263 of the same 7 masters, 2.0% of its
+110,508 logic cells (run W4). Most of the family is absent because the flow already
 excludes the fractional-drive cells.
 
 12.2 Wire Capacitance
