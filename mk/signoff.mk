@@ -49,7 +49,8 @@ signoff-frozen:
 signoff-eco:
 	signoff run signoff/gse_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT)
 
-# The frozen block and the ECO are judged side by side, and make ends with
-# the status of both runs.
+# The two runs go one after the other, because side by side, with the CI
+# target beside them, they ran out of the machine's 48 GB (run W4).
 signoff: signoff-checks
-	$(MAKE) -j 2 signoff-frozen signoff-eco
+	$(MAKE) signoff-frozen
+	$(MAKE) signoff-eco

@@ -90,4 +90,4 @@ placed DEF, and the bad inputs of the project's own checks.
 `make signoff` builds the frozen layout to GDS, runs the project's own checks
 on it, applies the kit update and the ECO, builds the hand-off views, runs the
 own checks on the ECO, and then the whole sign-off of `signoff/gse.toml` and
-`signoff/gse_eco.toml` side by side.
+of `signoff/gse_eco.toml`, one after the other.
