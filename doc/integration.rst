@@ -17,9 +17,12 @@ the adjacent router's pin order, and the configuration slave stands on the
 north edge. The ports and their transfers are defined in the Anahuac-GSE
 Interface Specification.
 
-The views below are those of the layout after the kit-update ECO. Until that
-layout is signed off, the frozen layout R4 (RTL 24ee5f6) is the reference, and
-every figure of sections 4 to 8 is from R4 unless its table says otherwise.
+The views below are those of the layout after the kit-update ECO (run X3, the
+ECO of layout R5 at RTL 442c67f), whose sign-off is open only on the rate
+goal. The figures of sections 4 to 8 were measured on the earlier frozen
+layout R4 (RTL 24ee5f6) and were not measured again on R5 or its ECO. They
+stand as estimates for the handed-off layout, and section 10 gives the
+figures that were measured on it.
 
 2. Views
 ========
@@ -299,6 +302,7 @@ layout.
 Run                                            Setup, SS    Hold, FF   IR drop    Banned     Changed
                                                                                   cells      instances
 =============================================  ===========  =========  =========  =========  ==========
-W3, frozen layout R4                           +19.4 ps     +7.1 ps    1.43%      n/a        n/a
-ECO sign-off run (to be recorded)
+W3, frozen layout R4                           +19.4 ps     +7.1 ps    1.43%      1,923      n/a
+W5, frozen layout R5                           +22.6 ps     +8.0 ps    1.50%      2,263      n/a
+X3, ECO of R5, the handed-off layout           +10.8 ps     +9.0 ps    1.53%      0          2.67%
 =============================================  ===========  =========  =========  =========  ==========

@@ -28,6 +28,8 @@ R4    24ee5f6  final views     +19.4     0         +7.1     0         0     32,3
 P3    24ee5f6  placement       -4.3      -4.3      +7.6     n/a       n/a   31,190      ``rate_attempt2.rst``
 P4    c1e166c  placement       +9.5      0         +10.4    n/a       n/a   31,647      ``rate_attempt2.rst``
 X1    24ee5f6  kit-update ECO  +24.8     0         +9.6     0         0     n/a         ``eco1.rst``
+R5    442c67f  final views     +22.6     0         +8.0     0         0     32,746      ``w4_make_signoff.rst``
+X3    442c67f  kit-update ECO  +10.8     0         +9.0     0         0     32,874      ``w4_make_signoff.rst``
 ====  =======  ==============  ========  ========  =======  ========  ====  ==========  ======================
 
 2. Proofs, Early Sign-off and CI
@@ -56,4 +58,10 @@ W2    24ee5f6  whole sign-off of R4, both modes, every corner    FAIL, goals and
 W3    24ee5f6  ``make signoff`` from a clean checkout, 57130ba   OPEN, goals             ``w3_make_signoff.rst``
 G1    24ee5f6  timing of R4 with ``scan_en`` free in shift       PASS, 5 checks          ``g1_scan_enable.rst``
 K1    24ee5f6  slack of W3's layout with the kit update's rules  setup +8.3, hold +9.9   ``k1_kit_margin.rst``
+I1    442c67f  whole sign-off of R5, old shift SDC               FAIL, record; goals     ``w4_make_signoff.rst``
+X2    442c67f  ECO of R5 and its whole sign-off                  FAIL, 6 checks          ``w4_make_signoff.rst``
+W4    442c67f  ``make signoff`` from a clean checkout, e349a77   own checks pass, OOM    ``w4_make_signoff.rst``
+X3    442c67f  ECO sign-off in W4's checkout at 408e723          OPEN, goals             ``w4_make_signoff.rst``
+W5    442c67f  frozen sign-off in W4's checkout, ``--record``    OPEN, goals             ``w4_make_signoff.rst``
+C4    408e723  ``.ci/run`` in a fresh clone, empty HOME, loaded  passes in 12m27s        this table
 ====  =======  ================================================  ======================  ==========================

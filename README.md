@@ -12,16 +12,18 @@ update by ECO, and the ECO's layout is the one handed off.
 
 ## Targets and results
 
-The figures come from run W4, `make signoff` from a clean checkout of commit
-e349a77 (RTL 442c67f), which built the frozen layout R5, ran the project's own
-checks and the whole sign-off of the frozen block, and from run X3, the
-kit-update ECO of R5 and its whole sign-off, made in the same checkout at
-commit 408e723 (`runs/w4_make_signoff.rst`). The runs are listed in
+The figures come from three runs in one checkout (`runs/w4_make_signoff.rst`).
+Run W4, `make signoff` from a clean checkout of commit e349a77 (RTL 442c67f),
+built the frozen layout R5 and the ECO and ran the project's own checks on
+both. Its two sign-off runs ran out of memory side by side, so the frozen
+block's whole sign-off was made again there as run W5, and the ECO, rebuilt
+at commit 408e723 after the fixes of run X2, had its whole sign-off as run
+X3. Both sign-off runs wrote `runs/signoff.csv` with `--record`. The runs are listed in
 `runs/runs.rst`.
 
-| Target | Specification | Frozen block, W4 | ECO, X3 | State |
+| Target | Specification | Frozen block, W4 and W5 | ECO, X3 | State |
 |---|---|---|---|---|
-| Clock `clk_core` | 800 MHz at SS, 0.63 V, 100 C | setup @@W4_SETUP@@ ps at SS, hold @@W4_HOLD@@ ps at FF | setup @@X3_SETUP@@ ps, hold @@X3_HOLD@@ ps | @@CLK_STATE@@ |
+| Clock `clk_core` | 800 MHz at SS, 0.63 V, 100 C | setup +22.6 ps at SS, hold +8.0 ps at FF | setup +10.8 ps, hold +9.0 ps | met |
 | Clock `clk_cfg` | 400 MHz, synchronous to `clk_core` | timed with `clk_core` | timed with `clk_core` | met |
 | Scan shift | 100 MHz, 24 chains within 5% | `scan_en` timed as an input; 24 chains of 734 and 735 flops, shifted on the routed netlist | the same chains, shifted on the ECO netlist | met |
 | Port budgets | 500 ps router, 625 ps host queue, 1.25 ns AXI4-Lite | every port at its budget | every port at its budget | met |
@@ -30,17 +32,45 @@ commit 408e723 (`runs/w4_make_signoff.rst`). The runs are listed in
 | Pins | wide ports south in the router's order, AXI4-Lite north | 645 south, 165 north | unchanged | met |
 | Layers | signals on M1 to M7, supply on M8 and M9 | 0 router violations | 0 router violations | met |
 | SLVT share | at most 28% of cells | 14.2% of 110,508 cells | 12.0% of 111,781 cells | met |
-| Static IR drop | at most 2.5% per rail | @@W4_IR@@ | @@X3_IR@@ | met |
+| Static IR drop | at most 2.5% per rail | 1.50% (10.5 mV) | 1.53% (10.7 mV) | met |
 | Throughput | 400 M candidates/s sustained | 383.2 M/s in the workload run | same RTL | open |
 | Banned cells | none after the kit update | 1,923 of 7 masters (R4 count in the specification) | 0 | met |
 | Changed cells | under 5% beyond the replacements | n/a | 2.67% (2,949 of the frozen logic cells) | met |
-| DRC and LVS | none | @@W4_DRC@@ | @@X3_DRC@@ | met |
-| Coverage | 90% of lines and branches | @@W4_COV@@ | same RTL | met |
-| Power | reported | @@W4_POWER@@ | @@X3_POWER@@ | reported |
+| DRC and LVS | none | 0 markers judged, LVS clean | 0 markers judged, LVS clean | met |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches; mutants 96.7% | same RTL | met |
+| Power | reported | 62.2 mW in the workload run, 37.4 mW in the SRAMs | 62.5 mW, 37.5 mW in the SRAMs | reported |
 
 ## State
 
-@@STATE@@
+Both sign-off runs end in SIGNOFF OPEN, with every check passed but goals,
+whose only miss is the sustained rate, listed in `signoff/pending`. The
+block is not signed off, and release 1.0 has not been judged:
+`signoff run --release` was not run on either configuration.
+
+Closed: the full-size RTL with all 14 macros, its testbench and reference
+model; the frozen layout R5 to a merged GDS; the kit update (`eco/`), whose
+ECO leaves no banned cell, changes 2.67% of the logic cells beyond the
+replacements and passes every check of `signoff/gse_eco.toml` but the rate
+goal; the hand-off views of the ECO layout. The project's own scan shift,
+reset, gate-level random-start, cell count, banned-cell, RC, change-count and
+layout checks pass on both layouts, and each was seen to fail on its bad
+input. `scan_en` is timed in shift mode (run G1).
+
+Open, and listed in `signoff/pending`:
+
+- The sustained rate is 383.2 M/s against 400 after three attempts
+  (`runs/rate.rst`, `runs/rate_attempt2.rst`, `runs/rate_attempt3.rst`). The
+  window figure reaches 400.6 only with no stall at all. The third attempt,
+  a front-end arrival check, was designed and reviewed but not built, since
+  it does not fit the frozen outline.
+- Mutants 97 and 101 of the sign-off draw are not proved equal to the RTL:
+  both proofs of `make check-mutants-equal` ended undecided. Mutant 11 is
+  killed by the unit bench of the staging and distance units.
+
+The RTL was frozen at commit 24ee5f6. One change followed, with its reason
+(specification, section 11), and the outline stays at the freeze size of
+57,664 um2. The block is flat, with one level, so flat timing across a
+hierarchy does not apply.
 
 ## Hand-off
 
