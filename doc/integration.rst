@@ -30,21 +30,21 @@ figures that were measured on it.
 ``make handoff`` writes the views into ``build/handoff/``. Nothing there is
 committed. The views are listed below.
 
-===================  =====================================================  =========================================
-File                 Contents                                               Made from
-===================  =====================================================  =========================================
-``gse.gds``          Layout, with empty cells for the 14 SRAMs              copied from the ECO's merged GDS
-``gse.v``            Flat netlist, physical cells included                  the ECO database
-``gse.lef``          Abstract: outline, pins, supply pins, obstructions     the ECO database
-``gse_ss.lib``       Timing model at SS (0.63 V, 100 C)                     the ECO database, extracted wires
-``gse_ff.lib``       Timing model at FF                                     the ECO database, extracted wires
-``gse_ss.spef``      Parasitics for the SS model                            extraction of the ECO database
-``gse_ff.spef``      Parasitics for the FF model                            extraction of the ECO database
-``gse_func.sdc``     Functional constraints, as signed off                  ``constraints/gse_func.sdc``
-``gse_shift.sdc``    Scan shift constraints, as signed off                  ``constraints/gse_shift.sdc``
-``gse_changes.csv``  Changed instances: instance, master before and after,  the ECO's list of changes
-                     reason
-===================  =====================================================  =========================================
+=========================  =====================================================  =========================================
+File                       Contents                                               Made from
+=========================  =====================================================  =========================================
+``gse.gds``                Layout, with empty cells for the 14 SRAMs              copied from the ECO's merged GDS
+``gse.v``                  Flat netlist, physical cells included                  the ECO database
+``gse.lef``                Abstract: outline, pins, supply pins, obstructions     the ECO database
+``gse_ss.lib``             Timing model at SS (0.63 V, 100 C)                     the ECO database, extracted wires
+``gse_ff.lib``             Timing model at FF                                     the ECO database, extracted wires
+``gse_ss.spef``            Parasitics for the SS model                            extraction of the ECO database
+``gse_ff.spef``            Parasitics for the FF model                            extraction of the ECO database
+``gse_func.sdc``           Functional constraints, budgets as numbers             ``constraints/gse_func.sdc`` at SS
+``gse_shift.sdc``          Scan shift constraints, budgets as numbers             ``constraints/gse_shift.sdc`` at SS
+``changed_instances.txt``  Changed instances: instance, master before and after,  the ECO's list of changes
+                           reason
+=========================  =====================================================  =========================================
 
 Each corner is written in a session of its own, with only that corner's
 libraries loaded, so that the FF model never carries the SS clock-to-output.
@@ -63,9 +63,13 @@ layout against the updated libraries, on the 1,923 banned instances of seven
 masters that the frozen layout holds.
 
 The models cover the functional mode only, with ``scan_en`` at 0. Shift mode
-is timed at the top from the netlist, the SPEF and ``gse_shift.sdc``. Both SDC
-files source the port budget helper of the sign-off installation, which
-counts each budget from the mean clock arrival at the block's registers.
+is timed at the top from the netlist, the SPEF and ``gse_shift.sdc``. The
+source constraints count each port budget from the mean clock arrival at the
+block's registers, through a helper of the sign-off installation. The two SDC
+views are therefore written by the SS session of the ECO layout, after its SPEF
+is read back, with every budget worked out as a number against the register
+clock pin at the mean arrival (``-reference_pin``). They need no helper script
+at the top, and they hold the SS arrivals.
 
 The views of R4, written by ``make handoff`` from its routed database, were
 opened as follows. The scratch scripts of these steps ran in the build

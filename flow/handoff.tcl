@@ -64,6 +64,16 @@ if {[dict size $untimed]} {
     error "handoff: [dict size $untimed] masters without a timing view"
 }
 
+# A mode's constraints are written with every port budget worked out on the
+# built tree, so that the top level reads numbers and needs no helper script.
+if {[info exists ::env(SDC_MODE)]} {
+    read_spef $views_dir/gse_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_SOURCE)
+    write_sdc -digits 3 $views_dir/gse_$::env(SDC_MODE).sdc
+    exit
+}
+
 # The extracted wires are read back before the constraints, so that timing
 # and the port budgets, which refer to the clock tree's arrival, see them.
 file mkdir $views_dir

@@ -47,6 +47,12 @@ $(HANDOFF_DIR)/gse_%.lib: $(HANDOFF_WORK)/views_%.sha
 $(HANDOFF_DIR)/gse_%.spef: $(HANDOFF_DIR)/gse_%.lib ;
 $(HANDOFF_DIR)/gse.v $(HANDOFF_DIR)/gse.lef: $(HANDOFF_DIR)/gse_ss.lib ;
 
+define handoff_sdc
+$(call run_logged,env CORNER=ss SDC_MODE=$(1) SDC_SOURCE=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
+    HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LIBS=$(HANDOFF_LIBS) HANDOFF_LAYER_RC=$(HANDOFF_LAYER_RC) \
+    $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_WORK)/sdc_$(1).log)
+endef
+
 # =============================================================================
 # Copied views
 # =============================================================================
@@ -59,13 +65,13 @@ $(HANDOFF_DIR)/changed_instances.txt: $(HANDOFF_CHANGES)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/gse_func.sdc: $(HANDOFF_SDC_FUNC)
-	@mkdir -p $(dir $@)
-	cp $< $@
+# The constraints of each mode are written from the slow corner's session,
+# after the slow view, which leaves its parasitics in the folder.
+$(HANDOFF_DIR)/gse_func.sdc: $(HANDOFF_SDC_FUNC) $(HANDOFF_DIR)/gse_ss.lib
+	$(call handoff_sdc,func,$<)
 
-$(HANDOFF_DIR)/gse_shift.sdc: $(HANDOFF_SDC_SHIFT)
-	@mkdir -p $(dir $@)
-	cp $< $@
+$(HANDOFF_DIR)/gse_shift.sdc: $(HANDOFF_SDC_SHIFT) $(HANDOFF_DIR)/gse_ss.lib
+	$(call handoff_sdc,shift,$<)
 
 # =============================================================================
 # Bad input
