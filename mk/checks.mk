@@ -70,7 +70,8 @@ check-mutants-equal:
 	    > $(MUTANTS_DIR).m101.log 2>&1; cat $(MUTANTS_DIR).m101.log
 	@grep -q "^PROVED m097" $(MUTANTS_DIR).m097.log && grep -q "^PROVED m101" $(MUTANTS_DIR).m101.log
 
-# The unit bench of the staging and distance units must fail on mutant 11.
+# The unit bench of the staging and distance units must fail on mutant 11,
+# and that of the list and fetch units on mutant 97.
 check-mutants-killed:
 	@rm -rf $(MUTANTS_DIR)/m011 && mkdir -p $(MUTANTS_DIR)/m011
 	@cp -r rtl tb tools $(MUTANTS_DIR)/m011/
@@ -79,6 +80,13 @@ check-mutants-killed:
 	    ( $(MAKE) --no-print-directory -f $(MUTANTS_DIR)/m011/tb/units/Makefile two-state-staging_distance; \
 	    status=$$?; cat $(MUTANTS_DIR)/m011/build/units/staging_distance/two_state.log; exit $$status ), \
 	    "feed_ready 1 with 7 tokens held")
+	@rm -rf $(MUTANTS_DIR)/m097 && mkdir -p $(MUTANTS_DIR)/m097
+	@cp -r rtl tb tools $(MUTANTS_DIR)/m097/
+	patch -s -p1 -d $(MUTANTS_DIR)/m097 < tests/cases/mutants/m097.patch
+	$(call expect_failure,m097, \
+	    ( $(MAKE) --no-print-directory -f $(MUTANTS_DIR)/m097/tb/units/Makefile two-state-list_fetch; \
+	    status=$$?; cat $(MUTANTS_DIR)/m097/build/units/list_fetch/two_state.log; exit $$status ), \
+	    "a ready is not 0 during reset")
 
 # =============================================================================
 # Bad inputs
