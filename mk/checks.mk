@@ -12,7 +12,8 @@ SLVT_NETLISTS ?= $(SCAN_NETLIST)
 GATE_NETLIST  ?= $(FLOW_DIR)/final/gse.v
 
 .PHONY: check-scan check-reset check-cells check-gate check-bad check-bad-gate heap-cells
-.PHONY: check-mutants check-mutants-equal check-mutants-killed check-bad-mutant
+.PHONY: check-mutants check-mutants-equal check-mutants-killed check-mutants-proof check-bad-mutant
+.PHONY: check-bad-mutant-proof
 
 # =============================================================================
 # Checks on the design
@@ -57,7 +58,7 @@ MUTANTS_DIR ?= $(CHECKS_DIR)/mutants
 MUTANT_ENV  := tests/cases/mutants/gse_env.sv
 LIST_ENV    := tests/cases/mutants/nbr_list_env.sv
 
-check-mutants: check-mutants-equal check-mutants-killed
+check-mutants: check-mutants-proof check-mutants-killed
 
 # Each mutant must be proved equal to the RTL while the responses keep the
 # interface's rule. Mutant 97 acts only in a core reset, which reaches the
@@ -69,6 +70,14 @@ check-mutants-equal:
 	$(MUTANT_EQUAL_RUN) tests/cases/mutants/m101.patch $(LIST_ENV) $(MUTANTS_DIR) \
 	    > $(MUTANTS_DIR).m101.log 2>&1; cat $(MUTANTS_DIR).m101.log
 	@grep -q "^PROVED m097" $(MUTANTS_DIR).m097.log && grep -q "^PROVED m101" $(MUTANTS_DIR).m101.log
+
+# Mutant 101 only drops a term of slot_release that the unchanged list unit
+# never needs, which the guard proof shows under the list response rule.
+check-mutants-proof:
+	@mkdir -p $(MUTANTS_DIR)
+	scripts/mutant_guard.sh m101 $(MUTANTS_DIR)/proof > $(MUTANTS_DIR).m101_guard.log 2>&1; \
+	    cat $(MUTANTS_DIR).m101_guard.log
+	@grep -q "^PROVED m101" $(MUTANTS_DIR).m101_guard.log
 
 # The unit bench of the staging and distance units must fail on mutant 11,
 # and that of the list and fetch units on mutant 97.
@@ -128,6 +137,13 @@ check-bad-mutant:
 	$(call expect_failure,mutant_equal, \
 	    $(MUTANT_EQUAL_RUN) tests/cases/mutants/bad_single_limit.patch $(LIST_ENV) $(MUTANTS_DIR), \
 	    "MISS bad_single_limit: not equivalent")
+
+# A list unit that finishes a list one word early must break the guard.
+check-bad-mutant-proof:
+	$(call expect_failure,mutant_guard, \
+	    scripts/mutant_guard.sh bad_early_finish $(MUTANTS_DIR)/proof \
+	    tests/cases/mutants/bad_early_finish.patch, \
+	    "MISS bad_early_finish: the guard fails in cycle")
 
 # The gate-level bad case needs the routed netlist, so it runs in sign-off.
 check-bad-gate:

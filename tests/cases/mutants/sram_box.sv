@@ -1,0 +1,13 @@
+// ----------------------------------------------------------------------------
+// sram_box.sv : list SRAM macro as a black box
+// ----------------------------------------------------------------------------
+(* blackbox *)
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+endmodule
