@@ -395,7 +395,9 @@ The points below are not checked, or are checked only in part.
 Sign-off draws mutants of the RTL and runs the testbench on each. Three
 mutants of the last whole draw survived the twelve runs. Each is kept as a
 patch of the RTL in the test cases and is either killed by a unit bench or
-given to the equivalence tool. Their outcome is listed below.
+proved equal to the RTL. Their outcome is listed below. Sign-off runs only the
+top-level testbench on its mutants, so its own count still has all three as
+survivors.
 
 =============================================== ============================ =====================================================
 Mutant                                          Outcome                      Command
@@ -403,11 +405,14 @@ Mutant                                          Outcome                      Com
 11, ``gse_distance``: the held distance is not  Killed by the unit bench of  ``make check-mutants-killed``
 counted before the arrays are fed               the staging and distance
                                                 units
-97, ``gse_nbr_list``: ``exp_ready`` ignores the Undecided, so not proved     ``make check-mutants-equal``
-core reset
-101, ``gse_nbr_list``: a slot is released while Undecided, so not proved     ``make check-mutants-equal``
-the beat buffer holds one of its beats
+97, ``gse_nbr_list``: ``exp_ready`` ignores the Killed by the unit bench of  ``make check-mutants-killed``
+core reset                                      the list and fetch units
+101, ``gse_nbr_list``: a slot is released while Proved equal to the RTL      ``make check-mutants-proof``
+the beat buffer holds one of its beats          after reset, by induction
 =============================================== ============================ =====================================================
+
+Both mutants of the list unit are settled, and ``make check-mutants`` runs the
+kill and the proof.
 
 8.1 Mutant 11
 -------------
@@ -420,25 +425,111 @@ unit interfaces fix ``feed_ready`` exactly (section 6.4), and the unit bench
 ``tb/units/tb_staging_distance.sv`` now counts the tokens between the feed and
 the taken results and checks ``feed_ready`` in every cycle after reset. On the
 RTL it passes in Verilator and in the four-state simulator. On the mutant it
-stops at the first miss, ``feed_ready 1 with 7 tokens held`` at seed 1. Sign-off
-runs only the top-level testbench on its mutants, so its own count still has
-mutant 11 as a survivor.
+stops at the first miss, ``feed_ready 1 with 7 tokens held`` at seed 1.
 
-8.2 Mutants 97 and 101
-----------------------
+8.2 Mutant 97
+-------------
+
+Mutant 97 drops ``~rst`` from ``exp_ready``, so the list unit can take a token
+while the core reset is asserted. The unit interfaces require ``exp_ready`` to
+be 0 in reset (section 3.1), and the unit bench ``tb/units/tb_list_fetch.sv``
+already checks every ready of the list and fetch units in every reset cycle.
+``make check-mutants-killed`` runs that bench in Verilator on a patched copy
+of the RTL. It stops in the first reset with ``a ready is not 0 during reset``
+at seed 1, and on the RTL the same bench passes (two-state, seed 1).
+
+A proof of equality was tried first and is not kept. Both copies of the
+controller, the list unit and the fetch unit were started from one state, and
+every register was required to match except those that the mutant may write in
+reset where they are not live. The induction step failed on ``item_id``. A
+single-ID token taken in reset writes ``single_id``, and a void token after the
+reset copies the single ID at ``single_head`` into the word of its END, so the
+END leaves the list unit with another ``item_id``. The ID of an END is not
+specified, and no run from reset was made to show the difference, nor a check
+that it never reaches a port of the engine. The mutant is therefore killed at
+the unit port rather than proved equal on the engine.
+
+8.3 Mutant 101
+--------------
+
+Mutant 101 removes the term ``beat_valid & (beat_slot == release_slot)`` from
+``slot_release``. The RTL and the mutant therefore differ only in a state in
+which the guard term below is true.
+
+.. code-block:: systemverilog
+
+   held = (head_count != release_count) & beat_valid & (beat_slot == release_slot)
+
+If ``held`` is false in every state that the unchanged list unit reaches after
+a reset, the two copies, started from one state and given the same inputs,
+have the same state and outputs in every cycle after the first reset. This
+follows by induction over the cycles: while the states are equal, ``held`` is
+false, so ``slot_release`` and with it every next state and output is the same
+in both. In a reset cycle ``release_count`` and ``arrived`` take their reset
+values and every ready is 0, so ``slot_release`` has no effect there.
+
+``scripts/mutant_guard.sh`` proves that ``held`` is never true. The wrapper
+``tests/cases/mutants/list_guard.sv`` holds the list unit inside
+``nbr_list_env``, which passes a list beat only after the request of its slot
+was taken and only once, and none after a reset. It asserts reset in the first
+cycle, and from the next cycle on it asserts ``held`` false together with the
+invariants below, which make the set inductive.
+
+======================= ==========================================================================================
+Invariant               Statement
+======================= ==========================================================================================
+Slot counts             At most 16 slots are allocated, at most one finished list waits for release, and
+                        ``fetch_word`` is 0 unless the head slot holds an open list
+Hold queue              At most two beats, and the tail is the head plus the count
+List request            While ``lreq_valid`` is 1, its slot is the last allocated and its list is not finished
+One place               Each beat of each slot is owed, in the hold queue, in the beat buffer or arrived, and in at
+                        most one of them
+Free slots              A slot that is not allocated, or whose request is still waiting, has no beat in any place
+Finished slots          No beat of a finished slot is owed, held or in the beat buffer
+Head list               A beat of the head list from which a word was taken is in the beat buffer or arrived. A beat
+                        of the head list in the buffer is not behind ``fetch_word``, and when it is the current beat
+                        its written words are not behind the taken ones
+======================= ==========================================================================================
+
+Two parts of the unit are abstracted, and both only add behaviour, so a proof
+on the abstract model holds for the unit. The SRAM macro is a black box whose
+read data is a free input in every cycle, and ``current_data``, the word at the
+head of the word queue, is cut to a free input. Neither appears in the guard or
+in the invariants. The inputs of the token port, ``lreq_ready`` and
+``item_ready`` are free, with no handshake rule. The proof is run with the
+smtbmc engine of SymbiYosys and Yices. The last runs of both targets are
+listed below.
+
+================================== =================================== ===================== ===========
+Run                                Engine                              Result                Time
+================================== =================================== ===================== ===========
+``make check-mutants-proof``       k-induction, depth 2, Yices         PASS, exit 0          128 s
+``make check-bad-mutant-proof``    k-induction, then BMC (ABC bmc3)    Guard fails, exit 1   43 s
+================================== =================================== ===================== ===========
+
+The bad input ``tests/cases/mutants/bad_early_finish.patch`` lets a list
+finish at word 14. The induction step then fails, and the BMC run finds
+``held`` true in cycle 19 after reset, which ``make check-bad-mutant-proof``
+requires.
+
+The proof rests on the response rule at the list unit's own port, as
+``nbr_list_env`` states it. That rule is argued from the fetch port rule of the
+interface specification (section 2.5) and the steering of the fetch unit (unit
+interfaces, section 5.2), and was not proved on the engine. The rule of the
+wrapper is looser than the fetch unit, because a beat may arrive in the cycle
+after its request is taken and its slot, index and data need not be held while
+it waits.
+
+8.4 Equivalence tool runs
+-------------------------
 
 ``tools/mutant_equal.sh`` applies a patch to a copy of the RTL, builds the copy
-into cells and proves it equal to the reference of the unchanged RTL. Outputs
-are compared after a common reset, and the resets may fall again at any cycle.
-With free inputs the tool finds differences that need response beats that no
-request asked for. On ``gse_nbr_list`` alone, mutant 101 ended NOT-EQUIVALENT
-after 74 s at frame 3,460, after list beats for slots that held no request. Each
-proof therefore wraps both sides in a test case that passes only the response
-beats that an issued request still owes, as the interface specification
-requires. Mutant 97 is proved on the whole engine because it acts only in a
-core reset, which also reaches the controller, and its change shows at the
-list unit's own port. Mutant 101 is proved on its unit. The runs of the script
-with one thread are listed below.
+into cells and proves it equal to the reference of the unchanged RTL, with both
+sides in ``gse_env`` or ``nbr_list_env``. Outputs are compared after a common
+reset, and the resets may fall again at any cycle. Both proofs ended undecided,
+so ``make check-mutants-equal`` still fails and is not part of
+``make check-mutants``. The runs of the script with one thread are listed
+below.
 
 ======= ============================= ================ ========= ===========================================================
 Mutant  Scope                         Exit             Time      Report
@@ -449,28 +540,9 @@ Mutant  Scope                         Exit             Time      Report
 
 A second run of each with every register kept in synthesis (the same script
 with ``--registers keep`` added to the build of the copy, not committed) ended
-the same way, after 1,348 s for mutant 97 and 686 s for mutant 101. Both
-proofs are undecided, so neither mutant is proved equal, and
-``make check-mutants-equal`` fails. It stays in the pending list and out of
-``make signoff``. The reasoning below still stands, and a probe in a copy of
-the RTL found that no cycle of the twelve runs meets the condition under which
-either mutant acts.
-
-=============================================== ========================================================================================
-Mutant                                          Reasoning
-=============================================== ========================================================================================
-97                                              The change acts only while the core reset is asserted. The list unit and the controller
-                                                take that reset together. Every register that an accepted token moves is then cleared
-                                                (pointers, counts, ``lreq_valid``, ``exp_valid``, ``outstanding``, the ring) or written
-                                                again with its valid flag before it is next read (token kinds, single IDs, the list
-                                                request). No port output is combinational from ``exp_ready``.
-101                                             The guard holds only if the beat buffer keeps a beat of a slot whose list is finished. A
-                                                list finishes only after its last word is taken, and a beat that is read from the buffer
-                                                is also written to the SRAM one word a cycle, because a write yields only to an SRAM read
-                                                for the head list, which a direct take excludes. So the last write is no later than the
-                                                last take, and a new beat cannot belong to a slot that is not yet released.
-=============================================== ========================================================================================
-
-The proof fails as it must on a mutant that changes the outputs. With the
-bad patch of the test cases (Anahuac-GSE Test Cases, section 7) on the list
-unit, ``make check-bad-mutant`` saw NOT-EQUIVALENT at ``exp_ready`` after 4 s.
+the same way, after 1,348 s for mutant 97 and 686 s for mutant 101. Without the
+wrapper, mutant 101 ended NOT-EQUIVALENT after 74 s at frame 3,460, after list
+beats for slots that held no request. The proof fails as it must on a mutant
+that changes the outputs. With the bad patch of the test cases (Anahuac-GSE
+Test Cases, section 7) on the list unit, ``make check-bad-mutant`` saw
+NOT-EQUIVALENT at ``exp_ready`` after 4 s.

@@ -63,9 +63,12 @@ Open, and listed in `signoff/pending`:
   window figure reaches 400.6 only with no stall at all. The third attempt,
   a front-end arrival check, was designed and reviewed but not built, since
   it does not fit the frozen outline.
-- Mutants 97 and 101 of the sign-off draw are not proved equal to the RTL:
-  both proofs of `make check-mutants-equal` ended undecided. Mutant 11 is
-  killed by the unit bench of the staging and distance units.
+
+The three survivors of the sign-off mutant draw are settled outside
+sign-off's own count. Mutants 11 and 97 are killed by unit benches, and mutant
+101 is proved equal to the RTL after reset by induction on the list unit
+(`make check-mutants`). The equivalence tool's proofs of mutants 97 and 101
+(`make check-mutants-equal`) still end undecided.
 
 The RTL was frozen at commit 24ee5f6. One change followed, with its reason
 (specification, section 11), and the outline stays at the freeze size of
