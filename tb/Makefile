@@ -12,16 +12,19 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(R
 SIM_FILES := $(RTL_FILES) $(patsubst $(ROOT)/%,%,$(wildcard $(ROOT)/tb/models/*.v)) tb/gse_tb_monitor.sv tb/gse_tb.sv tb/gse_tb_stalls.sv
 
 TESTS     := workload basic ef1 ef255 ip k16 limits revisit csr core_reset cfg_reset both_reset
+ARRIVAL   := arrival_spread arrival_early arrival_inorder arrival_reset
+SEEDS     := 1 2 3
 PERIOD_NS := 1.25
 SEED      := 1
 THREADS   := 4
 PLUSARGS  ?=
+LOG_SUFFIX ?=
 
 # The four-state simulator's command is kept with the other tool settings
 SIMULATOR_MK ?= $(ROOT)/tools/simulator.mk
 -include $(SIMULATOR_MK)
 
-.PHONY: all build run random-start four-state clean
+.PHONY: all build run arrival random-start four-state clean
 
 all: run
 
@@ -48,11 +51,18 @@ $(BINARY): $(FILE_LIST) $(addprefix $(ROOT)/,$(SIM_FILES))
 run: $(addprefix run-,$(TESTS))
 
 run-%: $(BINARY)
-	@cd $(ROOT) && /usr/bin/time -f "%e" -o $(BUILD)/$*.time \
-	    $(BINARY) +test=$* +seed=$(SEED) $(PLUSARGS) +period_ns=$(PERIOD_NS) > $(BUILD)/$*.log 2>&1; \
-	    grep -E "^(ERROR|FIGURE)" $(BUILD)/$*.log | head -n 20; \
-	    echo "$*: $$(grep -E '^BENCH' $(BUILD)/$*.log | tail -n 1), $$(cat $(BUILD)/$*.time) s"; \
-	    grep -q "^BENCH PASS" $(BUILD)/$*.log
+	@cd $(ROOT) && /usr/bin/time -f "%e" -o $(BUILD)/$*$(LOG_SUFFIX).time \
+	    $(BINARY) +test=$* +seed=$(SEED) $(PLUSARGS) +period_ns=$(PERIOD_NS) > $(BUILD)/$*$(LOG_SUFFIX).log 2>&1; \
+	    grep -E "^(ERROR|FIGURE)" $(BUILD)/$*$(LOG_SUFFIX).log | head -n 20; \
+	    echo "$*$(LOG_SUFFIX): $$(grep -E '^BENCH' $(BUILD)/$*$(LOG_SUFFIX).log | tail -n 1), $$(cat $(BUILD)/$*$(LOG_SUFFIX).time) s"; \
+	    grep -q "^BENCH PASS" $(BUILD)/$*$(LOG_SUFFIX).log
+
+# The runs on the crowded visited table, each at every seed of SEEDS. They
+# are not in the sign-off list, which holds its limit of twelve runs.
+arrival: $(BINARY)
+	@status=0; for seed in $(SEEDS); do for test in $(ARRIVAL); do \
+	    $(MAKE) --no-print-directory -f $(MAKEFILE) run-$$test SEED=$$seed LOG_SUFFIX=.seed$$seed || status=1; \
+	done; done; exit $$status
 
 # The reset runs again, with every register and memory of the design starting
 # from random values

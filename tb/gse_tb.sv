@@ -712,7 +712,9 @@ module gse_tb;
     logic [19:0] address;
   } pending_beat_t;
 
-  pending_beat_t wheel [256][$];
+  localparam int WHEEL_SLOTS = 4096;
+
+  pending_beat_t wheel [WHEEL_SLOTS][$];
   pending_beat_t due_beats [$];
   int            tag_beats_left [512];
   int            beats_in_flight = 0;
@@ -723,12 +725,26 @@ module gse_tb;
   int            latency_max = 160;
   bit            responses_in_order = 1'b0;
 
+  // List latency of its own (unused while list_latency_max is negative) and
+  // a share of requests with a long latency
+  int            list_latency_min = -1;
+  int            list_latency_max = -1;
+  int            long_latency_percent = 0;
+  int            long_latency_min = 1000;
+  int            long_latency_max = 2500;
+
+  // List tags in request order while they owe beats, and the list beats
+  // delivered while the list still owes beats and an older list is not in
+  int            list_order [$];
+  int            waiting_list_beats = 0;
+
   task automatic flush_memory();
     foreach (wheel[i]) wheel[i].delete();
     due_beats.delete();
     foreach (tag_beats_left[i]) tag_beats_left[i] = 0;
     beats_in_flight = 0;
     response_busy = 1'b0;
+    list_order.delete();
   endtask
 
   // The router is reset with core_rst_n, so everything in flight is dropped at
@@ -746,13 +762,14 @@ module gse_tb;
         tag_beats_left[mem_rsp_tag]--;
         beats_in_flight--;
         response_busy = 1'b0;
+        if (mem_rsp_tag[8]) note_list_beat(int'(mem_rsp_tag));
       end
 
       if (mem_req_valid === 1'b1 && mem_req_ready && !core_out_exempt && !$isunknown(mem_req_data))
         schedule_request(mem_req_data);
 
-      while (wheel[int'(core_cycle % 256)].size() > 0)
-        due_beats.push_back(wheel[int'(core_cycle % 256)].pop_front());
+      while (wheel[int'(core_cycle % longint'(WHEEL_SLOTS))].size() > 0)
+        due_beats.push_back(wheel[int'(core_cycle % longint'(WHEEL_SLOTS))].pop_front());
 
       if (!response_busy) begin
         if (due_beats.size() > 0 && !chance(response_gap_percent)) begin
@@ -782,10 +799,28 @@ module gse_tb;
     end
   end
 
+  function automatic void note_list_beat(input int tag);
+    if (tag_beats_left[tag] > 0 && list_order.size() > 0 && list_order[0] != tag)
+      waiting_list_beats++;
+    foreach (list_order[i])
+      if (list_order[i] == tag && tag_beats_left[tag] == 0) begin
+        list_order.delete(i);
+        break;
+      end
+  endfunction
+
   function automatic void schedule_request(input logic [47:0] request);
     logic [8:0]  tag = request[47:39];
     int          beats = int'(request[38:37]) + 1;
-    int          due = int'((core_cycle + longint'(random_range(latency_min, latency_max))) % 256);
+    int          latency;
+    int          due;
+
+    if (tag[8] && list_latency_max >= 0) latency = random_range(list_latency_min, list_latency_max);
+    else latency = random_range(latency_min, latency_max);
+    if (long_latency_percent > 0 && chance(long_latency_percent))
+      latency = random_range(long_latency_min, long_latency_max);
+    due = int'((core_cycle + longint'(latency)) % longint'(WHEEL_SLOTS));
+    if (tag[8]) list_order.push_back(int'(tag));
 
     if (tag_beats_left[tag] != 0)
       fail($sformatf("request %h reuses tag %h with %0d beats still to come", request, tag, tag_beats_left[tag]));
@@ -1178,6 +1213,9 @@ module gse_tb;
       fail($sformatf("LAYER0_CYCLES rose by %0d in %0d cycles", delta[CNT_LAYER0_CYCLES], cycles));
   endtask
 
+  // Runs other than the workload name their figures after the case
+  string figure_prefix = "";
+
   task automatic print_figures(input counters_t first_counts, input counters_t last_counts);
     real candidates = real'(last_counts[CNT_CANDIDATES] - first_counts[CNT_CANDIDATES]);
     real expansions = real'(last_counts[CNT_EXPANSIONS] - first_counts[CNT_EXPANSIONS]);
@@ -1191,12 +1229,13 @@ module gse_tb;
       return;
     end
     mean_new = candidates / expansions;
-    $display("workload: %0.0f candidates, %0.0f expansions, %0.0f window candidates in %0.0f window cycles, %0.0f layer-0 cycles",
+    $display("%s: %0.0f candidates, %0.0f expansions, %0.0f window candidates in %0.0f window cycles, %0.0f layer-0 cycles",
+             figure_prefix == "" ? "workload" : case_name,
              candidates, expansions, window_cand, window_cycles, layer0_cycles);
-    $display("FIGURE mcand_per_s %0.1f", 800.0 * window_cand / window_cycles);
-    $display("FIGURE port_mcand_per_s %0.1f", 800.0 * candidates / layer0_cycles);
-    $display("FIGURE port_bound_mcand_per_s %0.1f", 800.0 * mean_new / (2.0 * mean_new + 4.0));
-    $display("FIGURE mean_new_neighbors %0.2f", mean_new);
+    $display("FIGURE %smcand_per_s %0.1f", figure_prefix, 800.0 * window_cand / window_cycles);
+    $display("FIGURE %sport_mcand_per_s %0.1f", figure_prefix, 800.0 * candidates / layer0_cycles);
+    $display("FIGURE %sport_bound_mcand_per_s %0.1f", figure_prefix, 800.0 * mean_new / (2.0 * mean_new + 4.0));
+    $display("FIGURE %smean_new_neighbors %0.2f", figure_prefix, mean_new);
   endtask
 
   // A whole case: program, count, send every query back to back, and compare.
@@ -1779,6 +1818,73 @@ module gse_tb;
     responses_in_order = 1'b0;
   endtask
 
+  // Core resets while lists wait in the list SRAM. Each reset falls just
+  // after a list beat that leaves its own list short while an older list is
+  // still owed beats, so the engine holds lists that it cannot look up yet.
+  // The case then starts again from query 0 and must equal the model.
+  task automatic test_list_resets(input string name, input int resets);
+    counters_t first_counts, last_counts;
+    longint    start_cycle;
+    int        hits = 0;
+
+    load_case(name);
+    next_cfg();
+    program_registers(1'b0);
+    read_counters(first_counts);
+    start_cycle = core_cycle;
+
+    for (int reset = 0; reset <= resets; reset++) begin
+      int     query;
+      int     list_start;
+      int     waiting_before;
+      longint deadline;
+
+      begin_checking();
+      query_abort = 1'b0;
+      fork
+        send_queries(0, case_queries, reset > 0, -1);
+      join_none
+      if (reset == resets) break;
+
+      // Well into layer 0 of a random query
+      query = random_range(0, case_queries - 1);
+      list_start = query == 0 ? 0 : query_list_end[query-1];
+      list_start += random_range(4, (query_list_end[query] - list_start) / 2);
+      while (list_index < list_start) next_core();
+
+      waiting_before = waiting_list_beats;
+      deadline = core_cycle + 20000;
+      while (waiting_list_beats == waiting_before && core_cycle < deadline) next_core();
+      if (waiting_list_beats == waiting_before) begin
+        fail($sformatf("no list beat arrived ahead of an older list within 20000 cycles of list request %0d",
+                       list_start));
+        break;
+      end
+      hits++;
+
+      pulse_reset(1'b1, 1'b0, reset % 2, 0, 1'b0);
+      next_core();
+      next_core();
+      checking = 1'b0;
+      query_abort = 1'b0;
+      if (qry_valid) first_query_access(1'b0);
+      next_cfg();
+      check_zero_counters();
+      check_idle_status();
+      check_programmed_registers("register after a core reset");
+      first_counts = '0;
+      start_cycle = core_cycle;
+      next_core();
+    end
+
+    wait_case_done();
+    next_cfg();
+    check_idle_status();
+    read_counters(last_counts);
+    check_counters(first_counts, last_counts, core_cycle - start_cycle, 1);
+    $display("case %s: %0d of %0d resets fell while a list waited", name, hits, resets);
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -1906,6 +2012,46 @@ module gse_tb;
         result_stall_percent = 20;
         axil_stall = 1'b1;
         test_core_resets("small/short", 1'b1);
+      end
+      "arrival_spread": begin
+        cycle_limit = 600_000;
+        request_stall_percent = 10;
+        response_gap_percent = 20;
+        result_stall_percent = 20;
+        latency_min = 8;
+        latency_max = 600;
+        long_latency_percent = 3;
+        run_case("collide/evict", 1'b0);
+        run_case("bank0/evict", 1'b0);
+      end
+      "arrival_early": begin
+        cycle_limit = 400_000;
+        result_stall_percent = 20;
+        latency_min = 300;
+        latency_max = 900;
+        list_latency_min = 4;
+        list_latency_max = 40;
+        run_case("collide/evict", 1'b0);
+        run_case("bank0/evict", 1'b0);
+      end
+      "arrival_inorder": begin
+        cycle_limit = 160_000;
+        latency_min = 24;
+        latency_max = 24;
+        responses_in_order = 1'b1;
+        figure_prefix = "collide_";
+        run_case("collide/evict", 1'b1);
+        figure_prefix = "bank0_";
+        run_case("bank0/evict", 1'b1);
+      end
+      "arrival_reset": begin
+        cycle_limit = 400_000;
+        result_stall_percent = 20;
+        latency_min = 200;
+        latency_max = 600;
+        list_latency_min = 4;
+        list_latency_max = 600;
+        test_list_resets("collide/reset", 6);
       end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
