@@ -2036,8 +2036,11 @@ module gse_tb;
       end
       "arrival_inorder": begin
         cycle_limit = 160_000;
-        latency_min = 24;
-        latency_max = 24;
+        // One latency for the whole run, drawn from the seed, so that each
+        // seed moves the timing and the responses still keep request order.
+        latency_min = random_range(8, 64);
+        latency_max = latency_min;
+        $display("memory latency %0d cycles, in request order", latency_min);
         responses_in_order = 1'b1;
         figure_prefix = "collide_";
         run_case("collide/evict", 1'b1);
