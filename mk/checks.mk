@@ -13,6 +13,7 @@ GATE_NETLIST  ?= $(FLOW_DIR)/final/gse.v
 
 .PHONY: check-scan check-reset check-cells check-gate check-bad check-bad-gate heap-cells
 .PHONY: check-mutants check-mutants-equal check-mutants-killed check-bad-mutant
+.PHONY: check-arrival-mutants
 
 # =============================================================================
 # Checks on the design
@@ -79,6 +80,40 @@ check-mutants-killed:
 	    ( $(MAKE) --no-print-directory -f $(MUTANTS_DIR)/m011/tb/units/Makefile two-state-staging_distance; \
 	    status=$$?; cat $(MUTANTS_DIR)/m011/build/units/staging_distance/two_state.log; exit $$status ), \
 	    "feed_ready 1 with 7 tokens held")
+
+# =============================================================================
+# Front-end mutants that the crowded-table runs must kill
+# =============================================================================
+
+ARRIVAL_MUTANTS_DIR ?= $(CHECKS_DIR)/arrival_mutants
+
+# Each mutant with the run that must fail on it at seed 1
+ARRIVAL_KILLS ?= evicted_hit:arrival_early evicted_next:arrival_inorder \
+                 pending_forward:arrival_inorder last_forward:arrival_spread \
+                 bank_conflict:arrival_inorder beat_order:arrival_spread \
+                 unarrived_read:arrival_spread hold_overrun:arrival_inorder \
+                 reset_arrived:arrival_reset
+
+# A run that ends with neither verdict, or a copy that does not build, fails
+# the target, because neither shows that the run can catch the mutant.
+check-arrival-mutants:
+	@status=0; for pair in $(ARRIVAL_KILLS); do \
+	    mutant=$${pair%%:*}; run=$${pair#*:}; copy=$(ARRIVAL_MUTANTS_DIR)/$$mutant; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl tb tools design.json $$copy/ && \
+	    patch -s -p1 -d $$copy < tests/cases/arrival_mutants/$$mutant.patch || exit 1; \
+	    $(MAKE) --no-print-directory -f $$copy/tb/Makefile build THREADS=4 > $$copy/build.log 2>&1 || \
+	        { echo "$$mutant: the copy did not build"; tail -n 5 $$copy/build.log; exit 1; }; \
+	    $(MAKE) --no-print-directory -f $$copy/tb/Makefile run-$$run \
+	        PLUSARGS=+cases=$(abspath tests/cases) > $$copy/run.log 2>&1; \
+	    log=$$copy/build/tb/$$run.log; \
+	    if grep -q "^BENCH PASS" $$log; then \
+	        echo "$$mutant: survived $$run"; status=1; \
+	    elif grep -q -E "^BENCH FAIL|Assertion failed" $$log; then \
+	        echo "$$mutant: killed by $$run: $$(grep -m 1 -E '^ERROR|Assertion failed' $$log | cut -c 1-140)"; \
+	    else \
+	        echo "$$mutant: $$run ended with no verdict"; status=1; \
+	    fi; \
+	done; exit $$status
 
 # =============================================================================
 # Bad inputs
