@@ -26,6 +26,7 @@ ci-units:
 	$(MAKE) -C tb/heap verilator
 	$(MAKE) -f tb/units/Makefile two-state
 	$(MAKE) -f tb/units/Makefile.c1 two-state
+	$(MAKE) -C tb arrival
 
 # =============================================================================
 # Layout: flow through global placement, equivalence and layout checks

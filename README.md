@@ -112,10 +112,15 @@ KLayout merges the GDS. Verilator runs the testbench as sign-off does.
 make ci
 ```
 
-It runs the model self-test and the unit benches, `signoff run` with `lock`,
+It runs the model self-test, the unit benches and the testbench's runs on a
+crowded visited table (`make -C tb arrival`), `signoff run` with `lock`,
 `design`, `bench`, `mutants` and `coverage`, the flow through global placement
 with its equivalence proof and layout checks, `signoff run --early` on the
 placed DEF, and the bad inputs of the project's own checks.
+
+`make check-arrival-mutants` applies the front-end mutants of the test cases
+to copies of the RTL and expects each crowded-table run to fail on its own
+mutant. It took 21 minutes and is not part of `make ci`.
 
 `make signoff` builds the frozen layout to GDS, runs the project's own checks
 on it, applies the kit update and the ECO, builds the hand-off views, runs the
