@@ -51,6 +51,11 @@ every beat in flight and answers no request, because the router is reset with
 the engine. For the timing part of ``core_reset`` (section 4.3) the model
 answers every request after exactly 100 cycles and in request order.
 
+The runs of section 2.1 move these settings. A run may draw the latency of list
+requests from a range of its own, give a share of requests a long latency, or
+answer in request order at one latency. Latencies up to 4,095 cycles are
+allowed, because the model keeps due beats on a wheel of 4,096 cycles.
+
 1.3 Host ports
 --------------
 
@@ -129,6 +134,111 @@ cfg_reset    13,773       0.21          0.26
 both_reset   33,979       0.46          0.69
 Total        950,514      11.3          11.5
 ============ ============ ============= ==================
+
+2.1 Crowded visited table
+-------------------------
+
+Four more runs load the visited table far beyond the other runs and move the
+order in which lists arrive. They are meant for a front end that checks list
+beats against the table as they arrive, where an ID found on arrival can be
+evicted again before its list is looked up. Their graphs ``collide`` and
+``bank0`` are described in the test cases document (Anahuac-GSE Test Cases,
+section 8). In ``collide`` 1,000 nodes share 48 sets of the table, so a set
+holds two of about 21 IDs, and its lists hold repeated IDs, empty entries
+between IDs and the node's own ID. In ``bank0`` every ID lies in bank 0, so
+every list beat holds eight IDs of one bank. Every run compares its results,
+requests and counters with the model as in section 3.
+
+The runs are not in the sign-off list, which holds its limit of twelve runs.
+``make -C tb arrival`` runs each of them at seeds 1 to 3 (``SEEDS``), and
+``make ci`` runs that target after the unit benches. ``make
+check-arrival-mutants`` runs them on the mutants of section 8.3.
+
+The runs are listed below. The results are those of the testbench of commit
+``f4329a5`` on the RTL of the frozen block with its one later change
+(Anahuac-GSE Engine Specification, section 11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 6 9 10 25
+
+   * - Run
+     - Cases
+     - Stimulus
+     - Seeds
+     - Budget (cycles)
+     - Result
+     - Mutants killed (section 8.3)
+   * - arrival_spread
+     - collide/evict, bank0/evict
+     - Latency 8 to 600 cycles, 3% of requests 1,000 to 2,500, random beat order, ``mem_req_ready`` low 10%, response gaps 20%, ``res_ready`` low 20%
+     - 1, 2, 3
+     - 600,000
+     - PASS at seeds 1, 2, 3
+     - evicted_hit, evicted_next, pending_forward, last_forward, bank_conflict, beat_order, unarrived_read, hold_overrun
+   * - arrival_early
+     - collide/evict, bank0/evict
+     - Lists back in 4 to 40 cycles and vectors in 300 to 900, so lists wait long for their turn, ``res_ready`` low 20%
+     - 1, 2, 3
+     - 400,000
+     - PASS at seeds 1, 2, 3
+     - evicted_hit, evicted_next, pending_forward, last_forward, bank_conflict, beat_order, unarrived_read, hold_overrun
+   * - arrival_inorder
+     - collide/evict, bank0/evict
+     - In request order at one latency of 8 to 64 cycles drawn from the seed, no stall on any port, so list beats arrive at full port rate
+     - 1, 2, 3
+     - 160,000
+     - PASS at seeds 1, 2, 3
+     - evicted_hit, evicted_next, pending_forward, last_forward, bank_conflict, beat_order, hold_overrun
+   * - arrival_reset
+     - collide/reset
+     - Lists back in 4 to 600 cycles and vectors in 200 to 600, six core resets, each just after a list beat that leaves its list short while an older list still owes beats
+     - 1, 2, 3
+     - 400,000
+     - PASS at seeds 1, 2, 3
+     - evicted_hit, evicted_next, pending_forward, last_forward, bank_conflict, beat_order, unarrived_read, hold_overrun, reset_arrived
+
+A list beat that arrives while an older list still owes beats cannot be looked
+up before that list, so its list waits in the list SRAM, and a beat that leaves
+its own list short means the reset falls in mid-list. After each reset of
+``arrival_reset`` the counters must read 0 and the registers keep their
+values. The case then starts again from query 0, and its results, requests
+and counters must equal the model's. The run fails if a reset finds no such
+beat within 20,000 cycles. At every seed all six resets fell while a list
+waited.
+
+The lengths of the runs at each seed are given below. The times are
+wall-clock seconds of the Verilator runs of ``make -C tb arrival`` on one core
+of a shared machine.
+
+=============== ================ ================ ================
+Run             Seed 1           Seed 2           Seed 3
+=============== ================ ================ ================
+arrival_spread  349,159 (2.3 s)  348,123 (2.1 s)  350,083 (2.2 s)
+arrival_early   194,965 (1.3 s)  192,973 (1.6 s)  193,049 (1.3 s)
+arrival_inorder 84,727 (0.7 s)   77,403 (0.7 s)   78,081 (0.7 s)
+arrival_reset   143,959 (1.0 s)  235,401 (1.9 s)  228,487 (1.5 s)
+=============== ================ ================ ================
+
+The in-order run also prints the rate figures of section 5 for each of its
+cases, named after the case (``FIGURE collide_mcand_per_s``). They are
+figures of that run alone, at its latency and with its graphs, and are not
+the figure of the throughput goal. They are listed below.
+
+=============================== ====== ====== ======
+Figure (``arrival_inorder``)    Seed 1 Seed 2 Seed 3
+=============================== ====== ====== ======
+Memory latency (cycles)         53     9      13
+``collide_mcand_per_s``         281.2  281.9  282.1
+``collide_port_mcand_per_s``    205.0  212.9  212.1
+``collide_mean_new_neighbors``  9.51   9.51   9.51
+``bank0_mcand_per_s``           114.1  113.3  113.4
+``bank0_port_mcand_per_s``      90.2   93.1   92.8
+``bank0_mean_new_neighbors``    4.54   4.54   4.54
+=============================== ====== ====== ======
+
+The workload run printed the same figures at seeds 1 to 3 before and after
+these runs were added.
 
 3. Checks
 =========
@@ -209,8 +319,8 @@ A monitor on each of the nine valid/ready channels checks that an offered
 transfer stays offered with the same payload until it is taken, and that valid,
 ready and an offered payload are never unknown. It stands aside while the
 channel's domain is in reset. A run fails at its twentieth error, after 400,000
-cycles, or when 40,000 cycles pass with no transfer on any port, or on the
-engine's own ports while a case runs.
+cycles or its own cycle budget (section 2.1), or when 40,000 cycles pass with no
+transfer on any port, or on the engine's own ports while a case runs.
 
 4. Resets
 =========
@@ -388,6 +498,29 @@ The points below are not checked, or are checked only in part.
   because the specification fixes no latency. A change that only moves
   outputs by a cycle or two is found only when it depends on how long the
   engine has idled (section 4.3).
+* The runs of section 2.1 see only the ports. A front end that checks beats on
+  arrival keeps records of found IDs, touched bits, a guard and restarts,
+  and none of these is observed. A fault in them is found only where it
+  changes an offer or a request in the generated timing. No run places a
+  restart in the cycle of a list SRAM read, and none counts restarts or the
+  cycles that a list beat is held.
+* The table is empty of the current epoch during the upper-layer walk, so a
+  front end that checked upper-layer beats against it would find nothing and
+  change no output. No run can show that upper-layer beats are left
+  unchecked.
+* No graph has beats of one bank each that differ from beat to beat. The beats
+  of ``bank0`` all lie in bank 0, and those of ``collide`` mix the banks.
+* In the crowded-table runs the bank mutants of section 8.3 fail already in
+  ``collide/evict``, which runs first, so no run shows that ``bank0/evict``
+  alone would catch them.
+* The crowded-table runs are not in the sign-off list, so sign-off's mutant
+  draw, coverage and gate-level runs do not include them. They were run in
+  Verilator at seeds 1 to 3, and in the four-state simulator
+  (``make -C tb four-state-arrival_inorder`` and the like) at seed 1 only,
+  where all four passed with the same cycle counts. No netlist was run.
+* Whether a list still waits in the list SRAM at a reset of ``arrival_reset``
+  follows from the order of the list requests and beats at the port. The SRAM
+  itself is not observed.
 
 8. Mutants
 ==========
@@ -474,3 +607,99 @@ Mutant                                          Reasoning
 The proof fails as it must on a mutant that changes the outputs. With the
 bad patch of the test cases (Anahuac-GSE Test Cases, section 7) on the list
 unit, ``make check-bad-mutant`` saw NOT-EQUIVALENT at ``exp_ready`` after 4 s.
+
+8.3 Front-end mutants
+---------------------
+
+Nine hand-written mutants of the visited table and the list unit stand for the
+faults that a front end checking beats on arrival could bring. Each is a patch
+of the RTL in the test cases (``tests/cases/arrival_mutants``).
+``make check-arrival-mutants`` applies each to a copy of the RTL, builds the
+testbench on it and runs the crowded-table run named below at seed 1. The
+target passes only when every such run ends in ``BENCH FAIL`` or a failed
+assertion, and fails on a run that passes, ends with no verdict or does not
+build.
+
+The mutants and their outcome are listed below. The target run is the one
+that ``make check-arrival-mutants`` uses. Every crowded-table run was also run
+on each mutant at seeds 1 to 3, and every run of section 2 at seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 11 36 13 15 12
+
+   * - Mutant
+     - Unit
+     - Change
+     - Target run
+     - Crowded-table runs that fail
+     - Runs of section 2 that fail at seed 1
+   * - evicted_hit
+     - gse_visited
+     - The last ID evicted in a search still hits until the next eviction, as a found ID evicted before its turn
+     - arrival_early
+     - All four at seeds 1 to 3
+     - workload, revisit
+   * - evicted_next
+     - gse_visited
+     - The ID evicted in one cycle still hits in the next, as a touched bit set a cycle late
+     - arrival_inorder
+     - All four at seeds 1 to 3
+     - revisit
+   * - pending_forward
+     - gse_visited
+     - A write still pending in its bank is not forwarded to a read of its set
+     - arrival_inorder
+     - All four at seeds 1 to 3
+     - workload, ip, limits, revisit
+   * - last_forward
+     - gse_visited
+     - The write of the previous cycle is not forwarded to the next lookup
+     - arrival_spread
+     - All four at seeds 1 to 3
+     - workload, revisit
+   * - bank_conflict
+     - gse_visited
+     - Stage 1 never holds back for a pending write of its bank
+     - arrival_inorder
+     - All four at seeds 1 to 3
+     - All twelve
+   * - beat_order
+     - gse_nbr_list
+     - The word fetch takes any beat of the head list from the beat buffer, not only the beat that is due
+     - arrival_spread
+     - All four at seeds 1 to 3
+     - All twelve
+   * - unarrived_read
+     - gse_nbr_list
+     - A list SRAM read waits for any beat of its list, not for the beat that holds the word
+     - arrival_spread
+     - arrival_spread, arrival_early and arrival_reset at seeds 1 to 3. arrival_inorder passes
+     - All twelve
+   * - hold_overrun
+     - gse_nbr_list
+     - The hold queue takes a third list beat
+     - arrival_inorder
+     - All four at seeds 1 to 3
+     - All twelve
+   * - reset_arrived
+     - gse_nbr_list
+     - A core reset keeps the arrival bits of the list slots
+     - arrival_reset
+     - arrival_reset at seeds 1 to 3. The other three pass
+     - None
+
+``hold_overrun`` and one of the ``reset_arrived`` runs stop at the list unit's
+own assertion that a list beat arrived twice. The others fail on the first
+request or result that differs from the model's. ``reset_arrived`` survives
+``core_reset`` and ``both_reset``, whose resets fall at points chosen from the
+query, request and result streams, and is killed only by ``arrival_reset``.
+``evicted_next`` survives ``workload`` at seed 1. ``unarrived_read`` survives
+``arrival_inorder``, because there the beats of a list arrive in order and none
+is read before it is written.
+
+``make check-arrival-mutants`` passed on the testbench of commit ``30cbeed``
+in 21 minutes, with every mutant killed by its target run. The crowded-table
+kills of the table come from the same copies. The kills of the runs of
+section 2 come from a first build of each mutant, whose testbench differed
+only in the latency of ``arrival_inorder``, which those runs do not use.
