@@ -208,8 +208,10 @@ The findings below came from the model, the unit benches and the runs.
 
 The arrival check in the front end, the third change aimed at the throughput
 goal, was put through the design review of the change, and its findings are
-listed below. The change was not built, so every fix is the one that the
-review proposed and no cover has run.
+listed below. The table gives the review's fixes as proposed, before the
+change was built. The change was then built with every fix on its own branch,
+and the built form of each fix and the run that covers it are given in the
+arrival check run record, section 9.1.
 
 .. list-table::
    :header-rows: 1

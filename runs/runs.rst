@@ -13,7 +13,9 @@ Each run of the flow is listed with the RTL commit that it took, the last
 stage that it reached and its figures there. Setup is at SS and hold at FF,
 both in ps, on the flow's estimated wires for runs that stop before routing
 and at sign-off for runs that reach the final views. Area is the cell and SRAM area of the last stage. A run with a
-record of its own names it.
+record of its own names it. Y1 and Y2 took the arrival check on its own
+branch. Y1 stopped after synthesis, whose slack before repair is not listed,
+and Y2 gives the flow's own final report, since sign-off was not run on it.
 
 ====  =======  ==============  ========  ========  =======  ========  ====  ==========  ======================
 Run   RTL      Stage reached   WNS       TNS       Hold     Overflow  DRC   Area (um2)  Record
@@ -30,6 +32,8 @@ P4    c1e166c  placement       +9.5      0         +10.4    n/a       n/a   31,6
 X1    24ee5f6  kit-update ECO  +24.8     0         +9.6     0         0     n/a         ``eco1.rst``
 R5    442c67f  final views     +22.6     0         +8.0     0         0     32,746      ``w4_make_signoff.rst``
 X3    442c67f  kit-update ECO  +10.8     0         +9.0     0         0     32,874      ``w4_make_signoff.rst``
+Y1    8b1f799  synthesis       n/a       n/a       n/a      n/a       n/a   33,515      ``rate_attempt3.rst``
+Y2    139ccc4  final views     +16.3     0         +5.8     0         0     38,778      ``rate_attempt3.rst``
 ====  =======  ==============  ========  ========  =======  ========  ====  ==========  ======================
 
 2. Proofs, Early Sign-off and CI
