@@ -346,6 +346,12 @@ list beats held at that head (run record of the second rate attempt). The
 floorplan holds the outline at the freeze size, so the die stays at
 57,664 um2, and the starting utilization of layout R5 is 52.36%.
 
+A second change, the front-end arrival check, was reviewed, built and laid
+out on a branch of its own, and was not taken into the design. It raised the
+workload figure to 389.9 to 391.8 M/s, still short of 400, and it would start
+at 61.11% utilization in the frozen outline (run record of the arrival check,
+run Y2).
+
 12. Kit Update
 ==============
 
