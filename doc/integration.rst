@@ -90,6 +90,13 @@ in OpenSTA                             160 unconnected outputs without parasitic
 Sign-off read +19.4 ps of setup and +7.1 ps of hold on the same layout in run
 W3, with its own extraction. The 10 ps gap in setup was not analysed further.
 
+In run W6 the SS session of the ECO layout read -3.3 ps of setup and the FF
+session +9.2 ps of hold. The miss is internal, on the address of the level-7
+heap SRAM (``u_heap.u_level7.u_macro/addr_in[3]``, 1,443.6 ps against
+1,440.3 ps), and is no arc of the models. Sign-off, with its own extraction,
+read +10.8 ps of setup and +9.0 ps of hold on the same layout. The two
+extractions were not compared path by path.
+
 3. Physical Abstract
 ====================
 
