@@ -133,21 +133,7 @@ def build_graph(name):
 
 
 def memory_words(graph):
-    words = {}
-    for node, vector in graph.vectors.items():
-        address = (VECTOR_BASE << 5) + 2 * node
-        words[address] = gse_model.bytes_beat(vector[:32].tolist())
-        words[address + 1] = gse_model.bytes_beat(vector[32:].tolist())
-
-    for layer, lists in enumerate(graph.layers):
-        for node, neighbors in lists.items():
-            padded = neighbors + [gse_model.EMPTY_ID] * (32 - len(neighbors))
-            address = (list_base(layer) << 5) + 4 * node
-            for beat in range(4):
-                word = 0
-                for slot in range(8):
-                    word |= padded[8 * beat + slot] << (32 * slot)
-                words[address + beat] = word
+    words = gen_cases.memory_words(graph, list_base)
     assert max(words) < 1 << 20
     return words
 

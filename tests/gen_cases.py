@@ -164,9 +164,10 @@ def build_graph(name):
     return Graph(vectors, levels, layers, entry)
 
 
-def memory_words(graph):
+def memory_words(graph, layer_base=list_base):
     words = {}
-    for node, vector in enumerate(graph.vectors):
+    vectors = graph.vectors.items() if isinstance(graph.vectors, dict) else enumerate(graph.vectors)
+    for node, vector in vectors:
         address = (VECTOR_BASE << 5) + 2 * node
         words[address] = gse_model.bytes_beat(vector[:32].tolist())
         words[address + 1] = gse_model.bytes_beat(vector[32:].tolist())
@@ -174,7 +175,7 @@ def memory_words(graph):
     for layer, lists in enumerate(graph.layers):
         for node, neighbors in lists.items():
             padded = neighbors + [gse_model.EMPTY_ID] * (32 - len(neighbors))
-            address = (list_base(layer) << 5) + 4 * node
+            address = (layer_base(layer) << 5) + 4 * node
             for beat in range(4):
                 word = 0
                 for slot in range(8):
