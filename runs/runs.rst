@@ -68,4 +68,9 @@ W4    442c67f  ``make signoff`` from a clean checkout, e349a77   own checks pass
 X3    442c67f  ECO sign-off in W4's checkout at 408e723          OPEN, goals             ``w4_make_signoff.rst``
 W5    442c67f  frozen sign-off in W4's checkout, ``--record``    OPEN, goals             ``w4_make_signoff.rst``
 C4    408e723  ``.ci/run`` in a fresh clone, empty HOME, loaded  passes in 12m27s        this table
+W6    442c67f  ``make signoff`` from a clean checkout, 7dde52c   OPEN, goals, both       ``w6_make_signoff.rst``
+V1    442c67f  ``signoff run --release``, frozen, W6 checkout     FAIL, goals             ``w6_make_signoff.rst``
+V2    442c67f  ``signoff run --release``, ECO, W6 checkout        FAIL, goals             ``w6_make_signoff.rst``
+C5    442c67f  ``.ci/run`` in a fresh clone of 54def9a, loaded    passes in 15m04s        this table
+C6    442c67f  ``.ci/run`` in a fresh clone of 3d436c5, loaded    passes in 15m45s        this table
 ====  =======  ================================================  ======================  ==========================

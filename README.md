@@ -12,16 +12,13 @@ update by ECO, and the ECO's layout is the one handed off.
 
 ## Targets and results
 
-The figures come from three runs in one checkout (`runs/w4_make_signoff.rst`).
-Run W4, `make signoff` from a clean checkout of commit e349a77 (RTL 442c67f),
-built the frozen layout R5 and the ECO and ran the project's own checks on
-both. Its two sign-off runs ran out of memory side by side, so the frozen
-block's whole sign-off was made again there as run W5, and the ECO, rebuilt
-at commit 408e723 after the fixes of run X2, had its whole sign-off as run
-X3. Both sign-off runs wrote `runs/signoff.csv` with `--record`. The runs are listed in
-`runs/runs.rst`.
+The figures come from run W6 (`runs/w6_make_signoff.rst`): `make signoff`
+from a clean checkout of commit 7dde52c (RTL 442c67f), which built the frozen
+layout R5 and its ECO, ran the project's own checks on both, wrote the
+hand-off views and ran the whole sign-off of both configurations with
+`--record`. The runs are listed in `runs/runs.rst`.
 
-| Target | Specification | Frozen block, W4 and W5 | ECO, X3 | State |
+| Target | Specification | Frozen block R5, W6 | ECO of R5, W6 | State |
 |---|---|---|---|---|
 | Clock `clk_core` | 800 MHz at SS, 0.63 V, 100 C | setup +22.6 ps at SS, hold +8.0 ps at FF | setup +10.8 ps, hold +9.0 ps | met |
 | Clock `clk_cfg` | 400 MHz, synchronous to `clk_core` | timed with `clk_core` | timed with `clk_core` | met |
@@ -33,7 +30,7 @@ X3. Both sign-off runs wrote `runs/signoff.csv` with `--record`. The runs are li
 | Layers | signals on M1 to M7, supply on M8 and M9 | 0 router violations | 0 router violations | met |
 | SLVT share | at most 28% of cells | 14.2% of 110,508 cells | 12.0% of 111,781 cells | met |
 | Static IR drop | at most 2.5% per rail | 1.50% (10.5 mV) | 1.53% (10.7 mV) | met |
-| Throughput | 400 M candidates/s sustained | 383.2 M/s in the workload run | same RTL | open |
+| Throughput | 400 M candidates/s sustained | 383.2 M/s in the workload run (389.9 to 391.8 with the arrival check, not taken in) | same RTL | open |
 | Banned cells | none after the kit update | 1,923 of 7 masters (R4 count in the specification) | 0 | met |
 | Changed cells | under 5% beyond the replacements | n/a | 2.67% (2,949 of the frozen logic cells) | met |
 | DRC and LVS | none | 0 markers judged, LVS clean | 0 markers judged, LVS clean | met |
@@ -42,10 +39,9 @@ X3. Both sign-off runs wrote `runs/signoff.csv` with `--record`. The runs are li
 
 ## State
 
-Both sign-off runs end in SIGNOFF OPEN, with every check passed but goals,
-whose only miss is the sustained rate, listed in `signoff/pending`. The
-block is not signed off, and release 1.0 has not been judged:
-`signoff run --release` was not run on either configuration.
+Both sign-off runs of W6 end in SIGNOFF OPEN, with every check passed but
+goals, whose only miss is the sustained rate, listed in `signoff/pending`.
+The block is not signed off.
 
 Closed: the full-size RTL with all 14 macros, its testbench and reference
 model; the frozen layout R5 to a merged GDS; the kit update (`eco/`), whose
@@ -54,26 +50,41 @@ replacements and passes every check of `signoff/gse_eco.toml` but the rate
 goal; the hand-off views of the ECO layout. The project's own scan shift,
 reset, gate-level random-start, cell count, banned-cell, RC, change-count and
 layout checks pass on both layouts, and each was seen to fail on its bad
-input. `scan_en` is timed in shift mode (run G1).
+input. `scan_en` is timed in shift mode (run G1). Of the three survivors of
+sign-off's mutant draw, mutants 11 and 97 are killed by unit benches and
+mutant 101 is proved equal to the RTL after reset by a k-induction proof
+(`make check-mutants`, `doc/verification.rst` section 8).
 
-Open, and listed in `signoff/pending`:
-
-- The sustained rate is 383.2 M/s against 400 after three attempts
-  (`runs/rate.rst`, `runs/rate_attempt2.rst`, `runs/rate_attempt3.rst`). The
-  window figure reaches 400.6 only with no stall at all. The third attempt,
-  a front-end arrival check, was designed and reviewed but not built, since
-  it does not fit the frozen outline.
-
-The three survivors of the sign-off mutant draw are settled outside
-sign-off's own count. Mutants 11 and 97 are killed by unit benches, and mutant
-101 is proved equal to the RTL after reset by induction on the list unit
-(`make check-mutants`). The equivalence tool's proofs of mutants 97 and 101
-(`make check-mutants-equal`) still end undecided.
+Open, and listed in `signoff/pending`: the sustained rate, 383.2 M/s against
+400 after three attempts (`runs/rate.rst`, `runs/rate_attempt2.rst`,
+`runs/rate_attempt3.rst`). The window figure reaches 400.6 only with no stall
+at all. The third attempt, a front-end arrival check, was built, benched and
+laid out on the branch `rate-attempt-3` (run Y2). It gave 389.9 to 391.8 M/s
+and routed in the frozen outline, but it starts at 61.11% utilization against
+the specification's 52%, so it was not taken into the design.
 
 The RTL was frozen at commit 24ee5f6. One change followed, with its reason
 (specification, section 11), and the outline stays at the freeze size of
 57,664 um2. The block is flat, with one level, so flat timing across a
 hierarchy does not apply.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `release-1.0`. Its design, constraints and
+layout scripts are those of commit 7dde52c, whose figures run W6 gives; the
+later commits add tests, checks and documents only (`runs/w6_make_signoff.rst`,
+section 5). `signoff run --release` was run once on each configuration in
+the W6 checkout (runs V1 and V2). Both ended in SIGNOFF FAIL, with every
+check passed (28 and 29, the record comparison included) but the goals, since
+a release run allows no open item and the rate goal is 383.2 M/s against 400:
+
+```
+SIGNOFF FAIL gse (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF FAIL gse_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+```
+
+Release 1.0 is therefore handed off with the rate goal open, and it is not
+signed off.
 
 ## Hand-off
 
@@ -81,7 +92,8 @@ hierarchy does not apply.
 the ECO's routed database and merged GDS: `gse.gds`, `gse.v`, `gse.lef`,
 `gse_ss.lib` and `gse_ff.lib`, `gse_ss.spef` and `gse_ff.spef`, the
 constraints of each mode (`gse_func.sdc`, `gse_shift.sdc`) and the list of
-changed instances (`changed_instances.txt`). None of them is committed. The
+changed instances (`changed_instances.txt`). The two SDC views are written by
+the slow corner's session with every port budget as a number. None of them is committed. The
 integration notes (`doc/integration.rst`) say how each view is made and what
 the top level must provide.
 
