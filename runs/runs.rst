@@ -73,4 +73,5 @@ V1    442c67f  ``signoff run --release``, frozen, W6 checkout     FAIL, goals   
 V2    442c67f  ``signoff run --release``, ECO, W6 checkout        FAIL, goals             ``w6_make_signoff.rst``
 C5    442c67f  ``.ci/run`` in a fresh clone of 54def9a, loaded    passes in 15m04s        this table
 C6    442c67f  ``.ci/run`` in a fresh clone of 3d436c5, loaded    passes in 15m45s        this table
+C7    442c67f  ``.ci/run`` in a fresh clone of 54bcbaf, alone     passes in 15m21s        this table
 ====  =======  ================================================  ======================  ==========================
