@@ -22,6 +22,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # too, so that no port drives or loads logic straight.
 buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -density $place_density
+source [file join [file dirname [info script]] spares.tcl]
 
 # =============================================================================
 # Repair and legalization

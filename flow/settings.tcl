@@ -74,6 +74,28 @@ set clock_layers     M4-M7
 set scan_chain_count 24
 set scan_fanout      32
 
+# Spare cells, one set a cluster, in LVT: master, count, pins tied high
+set spare_vt         L
+set spare_set {
+    NAND2x1  4 {}
+    NOR2x1   4 {}
+    INVx1    3 {}
+    BUFx2    2 {}
+    XOR2x1   1 {}
+    XNOR2x1  1 {}
+    AOI22x1  2 {}
+    OAI22x1  1 {}
+    AO22x1   2 {}
+    DFFHQNx1 1 {}
+    SDFHx1   1 {}
+    TIEHIx1  1 {}
+    TIELOx1  1 {}
+}
+set spare_tie        TIELOx1
+set spare_columns    8
+set spare_rows       4
+set spare_units      {u_ctrl 3 u_csr 3 u_fetch 2 u_nbr_list 3 u_results 3 u_query 2}
+
 # =============================================================================
 # Clock tree and routing
 # =============================================================================

@@ -11,7 +11,7 @@ CELL_NETLIST  ?= $(SYN_DIR)/gse.v
 SLVT_NETLISTS ?= $(SCAN_NETLIST)
 GATE_NETLIST  ?= $(FLOW_DIR)/final/gse.v
 
-.PHONY: check-scan check-reset check-cells check-gate check-bad check-bad-gate heap-cells
+.PHONY: check-scan check-reset check-cells check-gate check-bad check-bad-gate heap-cells check-spares
 .PHONY: check-mutants check-mutants-equal check-mutants-killed check-mutants-proof check-bad-mutant
 .PHONY: check-bad-mutant-proof check-arrival-mutants
 
@@ -29,6 +29,17 @@ check-reset:
 check-cells:
 	python3 scripts/cell_count.py --netlist $(CELL_NETLIST) \
 	    $(addprefix --slvt ,$(SLVT_NETLISTS)) --table $(CHECKS_DIR)/cell_count.txt
+
+# Spare clusters of a layout. SPARE_START names the layout whose spares it
+# keeps, and SPARE_USED the spares that a metal fix took.
+SPARE_DEF   ?= $(FLOW_DIR)/final/gse.def
+SPARE_AREA  ?= $(FLOW_DIR)/reports/floorplan_area.txt
+SPARE_START ?=
+SPARE_USED  ?=
+
+check-spares:
+	python3 scripts/spare_check.py --def $(SPARE_DEF) --area $(SPARE_AREA) \
+	    $(if $(SPARE_START),--frozen $(SPARE_START)) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # The reset tests of the top-level bench on the routed netlist, from random
 # starts
@@ -148,6 +159,11 @@ define expect_failure
 endef
 
 check-bad:
+	$(call expect_failure,spare_check, \
+	    python3 scripts/spare_check.py --def tests/cases/spares_bad/layout.def \
+	    --area tests/cases/spares_bad/floorplan_area.txt --frozen tests/cases/spares_bad/start.def, \
+	    "off the plan: XOR2x1_ASAP7_75t_L 0 of 1" "first spare_c01_nand2x1_1/Y on n1" \
+	    "worst 202.5 um" "median 157.9 um" "first spare_c00_nand2x1_1" "SPARE CHECK FAIL: 5 failed")
 	$(call expect_failure,scan_shift, \
 	    python3 scripts/scan_shift.py --netlist tests/cases/scan_bad/gse.v \
 	    --report tests/cases/scan_bad/scan_chains.txt --out $(CHECKS_DIR)/bad/scan, \

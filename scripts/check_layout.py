@@ -263,7 +263,9 @@ def check_chains(report, design, settings):
                 length += 1
         report.check(ended, f"chain {chain} reaches scan_out[{chain}] after {length} flops")
         chains.append(length)
-    scan_flops = sum(1 for part in cells.values() if SCAN_CELL.match(part["master"]))
+    # Spare flops stand off the chains until a metal fix takes one.
+    scan_flops = sum(1 for name, part in cells.items()
+                     if SCAN_CELL.match(part["master"]) and not name.startswith("spare_"))
     report.figure("scan_flops", scan_flops)
     report.figure("chain_lengths", f"{min(chains)}-{max(chains)}")
     report.check(sum(chains) == scan_flops, f"chains hold {sum(chains)} of {scan_flops} scan flops")

@@ -5,8 +5,9 @@
 """Usage: eco_changes.py --frozen DEF --eco DEF --banned LIST --replaced MAP
                       [--list FILE] [--limit PERCENT]
 
-Exit status 1 when a layout cannot be read, when a banned cell is left or a
-tap cell changed, when the replacement map disagrees with the layouts, or
+Spare cells are neither logic cells nor changes, and must keep their masters
+and places. Exit status 1 when a layout cannot be read, when a banned cell is
+left or a tap or spare cell changed, when the replacement map disagrees with the layouts, or
 when the changes beyond the banned cells' replacements reach the limit share
 of the frozen layout's logic cells.
 """
@@ -18,6 +19,7 @@ import sys
 
 MACRO = re.compile(r"^fakeram")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_")
+SPARE = re.compile(r"^spare_c\d+_")
 COMPONENT = re.compile(r"^- (\S+) (\S+)(?: \+ SOURCE \w+)?(?: \+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+))? ;$")
 LIMIT_PCT = 5.0
 
@@ -31,8 +33,8 @@ class Miss(Exception):
 # =============================================================================
 
 def read_components(path):
-    """Logic cells and tap cells of a DEF by name (master and placement), and the fill count."""
-    cells, taps, fill = {}, {}, 0
+    """Logic, tap and spare cells of a DEF by name (master and placement), and the fill count."""
+    cells, taps, spares, fill = {}, {}, {}, 0
     section, statement = False, ""
     try:
         handle = open(path)
@@ -61,6 +63,8 @@ def read_components(path):
             place = (match.group(4), match.group(5), match.group(6)) if match.group(3) else None
             if master.startswith("TAPCELL"):
                 taps[name] = (master, place)
+            elif SPARE.match(name):
+                spares[name] = (master, place)
             elif PHYSICAL.match(master):
                 fill += 1
             else:
@@ -69,7 +73,7 @@ def read_components(path):
         raise Miss(f"no COMPONENTS section in {path}")
     if statement:
         raise Miss(f"unfinished statement '{statement[:80]}' in {path}")
-    return cells, taps, fill
+    return cells, taps, spares, fill
 
 
 def read_banned(path):
@@ -156,8 +160,8 @@ def main():
 
     try:
         banned = read_banned(arguments.banned)
-        frozen, frozen_taps, frozen_fill = read_components(arguments.frozen)
-        eco, eco_taps, eco_fill = read_components(arguments.eco)
+        frozen, frozen_taps, frozen_spares, frozen_fill = read_components(arguments.frozen)
+        eco, eco_taps, eco_spares, eco_fill = read_components(arguments.eco)
         replaced = read_replaced(arguments.replaced)
         if not frozen:
             raise Miss(f"no logic cells in {arguments.frozen}")
@@ -176,6 +180,8 @@ def main():
     print(f"{'ECO logic cells':<34} {len(eco):>8}")
     print(f"{'fill and decap cells':<34} {frozen_fill:>8} {eco_fill:>8}  (not counted)")
     print(f"{'tap cells':<34} {len(frozen_taps):>8} {len(eco_taps):>8}  (not counted, must not change)")
+    print(f"{'spare and spare tie cells':<34} {len(frozen_spares):>8} {len(eco_spares):>8}  "
+          f"(not counted, must not change)")
     for change in ("removed", "resized", "added", "moved"):
         print(f"{'banned replacements ' + change:<34} {counts[(True, change)]:>8}")
     for change in ("removed", "resized", "added", "moved"):
@@ -193,6 +199,11 @@ def main():
     taps_changed = [name for name in frozen_taps.keys() | eco_taps.keys() if frozen_taps.get(name) != eco_taps.get(name)]
     if taps_changed:
         failures.append(f"MISS {len(taps_changed)} tap cells differ from the frozen layout")
+    spares_changed = sorted(name for name in frozen_spares.keys() | eco_spares.keys()
+                            if frozen_spares.get(name) != eco_spares.get(name))
+    if spares_changed:
+        failures.append(f"MISS {len(spares_changed)} spare cells differ from the frozen layout, "
+                        f"first {spares_changed[0]}")
     if left:
         failures.append(f"MISS {len(left)} banned instances left in the ECO layout, first {left[0]}")
     if share >= arguments.limit:

@@ -185,7 +185,9 @@ def trace_chains(netlist):
             if not net:
                 raise Miss(f"chain {chain}: flop {target} has no QN net")
         chains.append({"members": members, "inverting": parity})
-    scan_flops = sum(1 for master, _ in netlist.cells.values() if SCAN_FLOP.match(master))
+    # Spare flops stand off the chains until a metal fix takes one.
+    scan_flops = sum(1 for name, (master, _) in netlist.cells.items()
+                     if SCAN_FLOP.match(master) and not name.startswith("spare_"))
     return chains, scan_flops
 
 

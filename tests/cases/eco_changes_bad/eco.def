@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN gse ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 10000 ) ;
-COMPONENTS 26 ;
+COMPONENTS 28 ;
     - u_ram fakeram_256x64 + PLACED ( 10000 2000 ) N ;
     - TAP_0 TAPCELL_ASAP7_75t_R + PLACED ( 0 270 ) FS ;
     - u_c0 BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;
@@ -31,5 +31,7 @@ COMPONENTS 26 ;
     - u_c7 BUFx2_ASAP7_75t_R + PLACED ( 3834 810 ) N ;
     - hold1 BUFx2_ASAP7_75t_R + PLACED ( 5000 2700 ) N ;
     - FILLER_1 FILLER_ASAP7_75t_R + PLACED ( 8000 540 ) N ;
+    - spare_c00_nand2x1_1 NAND2x1_ASAP7_75t_L + FIRM ( 540 2700 ) N ;
+    - spare_c00_tie TIELOx1_ASAP7_75t_L + FIRM ( 1620 2700 ) N ;
 END COMPONENTS
 END DESIGN

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN gse ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 10000 ) ;
-COMPONENTS 24 ;
+COMPONENTS 26 ;
     - u_ram fakeram_256x64 + PLACED ( 10000 2000 ) N ;
     - TAP_0 TAPCELL_ASAP7_75t_R + PLACED ( 0 0 ) N ;
     - FILLER_0 FILLER_ASAP7_75t_R + PLACED ( 8000 270 ) FS ;
@@ -29,5 +29,7 @@ COMPONENTS 24 ;
     - u_b AOI211x1_ASAP7_75t_R + PLACED ( 100 1350 ) N ;
     - u_i INVx1_ASAP7_75t_SL + PLACED ( 1000 1350 ) N ;
     - u_k AOI221x1_ASAP7_75t_L + PLACED ( 2000 1350 ) N ;
+    - spare_c00_nand2x1_1 NAND2x1_ASAP7_75t_L + FIRM ( 0 2700 ) N ;
+    - spare_c00_tie TIELOx1_ASAP7_75t_L + FIRM ( 1620 2700 ) N ;
 END COMPONENTS
 END DESIGN
