@@ -8,6 +8,12 @@ set rtl_files   $::env(RTL_FILES)
 set sdc_file    $::env(SDC_FUNC)
 set thread_count $::env(THREADS)
 
+# The kit-update ECO synthesizes with the updated cell views.
+set lib_dir "$platform/lib/NLDM"
+if {[info exists ::env(SYNTH_LIB_DIR)] && $::env(SYNTH_LIB_DIR) ne ""} {
+    set lib_dir $::env(SYNTH_LIB_DIR)
+}
+
 set_thread_count $thread_count
 
 # =============================================================================
@@ -20,7 +26,7 @@ set cell_groups {SEQ_*_SS_nldm_220123.lib INVBUF_*_SS_nldm_220122.lib.gz
                  OA_*_SS_nldm_211120.lib.gz}
 foreach vt $::env(SYNTH_VTS) {
     foreach group $cell_groups {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_[string map [list * $vt] $group]]
+        read_liberty [glob $lib_dir/asap7sc7p5t_[string map [list * $vt] $group]]
     }
 }
 foreach macro {fakeram7_64x256 fakeram_256x128 fakeram_256x64} {

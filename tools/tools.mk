@@ -9,3 +9,5 @@ EQUIV_RUN        := tools/equivalence.sh
 MUTANT_EQUAL_RUN := tools/mutant_equal.sh
 FLOW_HOOKS       :=
 ECO_HOOKS        := tools/eco_hooks.tcl
+SPARE_MAP_SCRIPT := tools/spare_map.tcl
+SPARE_MAP_RUN    := gatesyn $(SPARE_MAP_SCRIPT)
