@@ -37,7 +37,7 @@ define run_logged
 	@$(1) > $(2) 2>&1 || (tail -n 25 $(2); exit 1)
 endef
 
-.PHONY: all synth floorplan place cts route finish ci-flow early equivalence check check-final check-cases enable-tree image image-final image-eco clean FORCE
+.PHONY: all synth floorplan place cts route finish ci-flow early equivalence check check-final check-cases enable-tree image image-final image-eco image-placed clean FORCE
 all: place
 
 # =============================================================================
@@ -195,6 +195,12 @@ image-eco: build/eco/final/gse.def
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(FLOW_DIR)/eco.png \
 	    -rd target=doc/images/gse_eco_layout.png -rd width=640 -r scripts/shrink_image.py
 
+# Placement picture of the hand-off layout, cells colored by unit
+image-placed: build/eco/final/gse.def scripts/placement_image.py
+	@mkdir -p doc/images
+	python3 scripts/placement_image.py build/eco/final/gse.def doc/images/gse_eco_placed.png \
+	    > $(FLOW_DIR)/image_placed.log
+
 clean:
 	rm -rf $(SYN_DIR) $(FLOW_DIR) $(EQUIV_DIR)
 
@@ -204,4 +210,4 @@ FORCE:
 # Checks, sign-off and continuous integration
 # =============================================================================
 
-include mk/checks.mk mk/signoff.mk mk/ci.mk mk/eco.mk mk/handoff.mk
+include mk/checks.mk mk/signoff.mk mk/ci.mk mk/eco.mk mk/handoff.mk mk/meco.mk

@@ -107,10 +107,10 @@ ECO_KIT_FILES = $(BANNED_LIST) $(sort $(wildcard $(ECO_KIT_DIR)/setRC.tcl $(ECO_
 
 ECO_ENV := env FLOW_DIR=$(ECO_DIR) FROZEN_DIR=$(FROZEN_DIR) ECO_KIT_DIR=$(ECO_KIT_DIR) FLOW_HOOKS=$(ECO_HOOKS)
 
-.PHONY: eco eco-replace eco-repair eco-route eco-finish eco-baseline eco-changes check-eco \
+.PHONY: eco eco-synth eco-replace eco-repair eco-route eco-finish eco-baseline eco-changes check-eco \
     check-bad-eco-changes eco-equivalence eco-signoff-quick
 
-eco: eco-finish eco-changes check-eco eco-equivalence check-bad-eco-changes
+eco: eco-finish eco-synth eco-changes check-eco eco-equivalence check-bad-eco-changes
 
 eco-replace: $(ECO_DIR)/replace.odb
 eco-repair: $(ECO_DIR)/repair.odb
@@ -137,6 +137,23 @@ $(ECO_DIR)/route.sha: $(ECO_DIR)/repair.odb FORCE
 
 $(ECO_DIR)/route.odb: $(ECO_DIR)/route.sha
 	$(call run_logged,$(ECO_ENV) $(PNR_RUN) eco/route.tcl,$(ECO_DIR)/route.log)
+
+# =============================================================================
+# Reference synthesis
+# =============================================================================
+
+# The RTL synthesized with the updated views is the reference netlist of the
+# ECO's sign-off, independent of the layout.
+ECO_SYN_DIR := $(ECO_DIR)/syn
+
+eco-synth: $(ECO_SYN_DIR)/gse.v
+
+$(ECO_SYN_DIR)/synth.sha: $(BANNED_LIST) FORCE
+	@$(HASH) $@ $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(ECO_KIT_FILES) \
+	    THREADS=$(THREADS) "SYNTH_VTS=$(SYNTH_VTS)"
+
+$(ECO_SYN_DIR)/gse.v: $(ECO_SYN_DIR)/synth.sha
+	$(call run_logged,env SYNTH_DIR=$(ECO_SYN_DIR) SYNTH_LIB_DIR=$(ECO_KIT_DIR)/lib $(SYNTH_RUN),$(ECO_SYN_DIR)/synth.log)
 
 # =============================================================================
 # Hand-off views
@@ -192,6 +209,7 @@ check-bad-eco-changes:
 	    --eco tests/cases/eco_changes_bad/eco.def --banned tests/cases/eco_changes_bad/banned_cells.txt \
 	    --replaced tests/cases/eco_changes_bad/replaced.txt, \
 	    "MISS 1 tap cells differ from the frozen layout" "MISS 1 banned instances left in the ECO layout" \
+	    "MISS 1 spare cells differ from the frozen layout, first spare_c00_nand2x1_1" \
 	    "MISS 3 of 21 logic cells (14.29%) changed beyond the banned cells' replacements")
 	$(call expect_failure,layout_frozen, \
 	    python3 scripts/check_layout.py --def tests/cases/layout_bad/placed.def \

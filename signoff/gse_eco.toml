@@ -12,9 +12,9 @@ related_clocks = [["clk_core", "clk_cfg"]]
 layout  = "build/eco/final"
 frozen  = "build/flow/final"
 kit     = "build/eco/kit"
-# The synthesized netlist holds banned cells, which the updated views lack,
-# so the function checks take the ECO's own netlist.
-netlist = "build/eco/final/gse.v"
+# The frozen block's synthesis holds banned cells, which the updated views
+# lack, so the reference is the same RTL synthesized with the updated views.
+netlist = "build/eco/syn/gse.v"
 
 [files]
 synth = "$netlist"

@@ -1,0 +1,143 @@
+# -----------------------------------------------------------------------------
+# meco.mk : metal-only fixes on the spares of the hand-off layout
+# -----------------------------------------------------------------------------
+
+PATCH        ?= B
+METAL_DIR    := build/meco/$(PATCH)
+METAL_START  ?= $(ECO_DIR)/route.odb
+METAL_BASE   ?= $(ECO_FINAL)
+METAL_REACH  ?= 45
+METAL_FINAL  := $(METAL_DIR)/final
+METAL_ENV    := env FLOW_DIR=$(METAL_DIR) FROZEN_DIR=$(FROZEN_DIR) ECO_KIT_DIR=$(ECO_KIT_DIR) FLOW_HOOKS=
+METAL_COMMON := eco/lib.tcl $(FLOW_COMMON)
+
+# Masters of the spare plan, in the flow settings' Vt
+SPARE_CELLS := $(shell python3 -c "import re; t = open('flow/settings.tcl').read(); \
+    vt = re.search(r'^set spare_vt\s+(\w+)', t, re.M).group(1); \
+    body = re.search(r'^set spare_set \{(.*?)^\}', t, re.S | re.M).group(1).split(); \
+    print(' '.join(f'{name}_ASAP7_75t_{vt}' for name in body[0::3] if not name.startswith('SDF')))")
+
+# Read when a recipe runs, after the kit update and the patched copy exist
+KIT_SS_LIBS   = $(sort $(wildcard $(ECO_KIT_DIR)/lib/asap7sc7p5t_*_SS_nldm_*)) $(MACRO_LIBS)
+METAL_RTL     = $(sort $(wildcard $(METAL_DIR)/src/rtl/*.sv))
+
+.PHONY: meco meco-synth meco-diff meco-map meco-connect meco-route meco-finish meco-checks \
+    meco-equivalence meco-spares meco-timing meco-bad meco-patches
+
+meco: meco-finish meco-checks
+
+# =============================================================================
+# Synthesis of the patched RTL with the updated views
+# =============================================================================
+
+meco-synth: $(METAL_DIR)/syn/gse.v
+
+$(METAL_DIR)/syn/synth.sha: patch-tree $(BANNED_LIST) FORCE
+	@$(HASH) $@ $(METAL_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_SS_LIBS) \
+	    THREADS=$(THREADS) "SYNTH_VTS=$(SYNTH_VTS)"
+
+$(METAL_DIR)/syn/gse.v: $(METAL_DIR)/syn/synth.sha
+	$(call run_logged,env SYNTH_DIR=$(METAL_DIR)/syn SYNTH_LIB_DIR=$(ECO_KIT_DIR)/lib \
+	    RTL_FILES="$(METAL_RTL)" $(SYNTH_RUN),$(METAL_DIR)/syn/synth.log)
+
+# =============================================================================
+# Difference and spare assignment
+# =============================================================================
+
+meco-diff: $(METAL_DIR)/diff/patch.json
+meco-map: $(METAL_DIR)/diff/plan.tcl
+
+$(METAL_DIR)/diff/diff.sha: $(METAL_DIR)/syn/gse.v $(METAL_BASE)/gse.v FORCE
+	@$(HASH) $@ $(METAL_DIR)/syn/gse.v $(METAL_BASE)/gse.v eco/metal_diff.py scripts/scan_shift.py $(KIT_SS_LIBS)
+
+$(METAL_DIR)/diff/patch.json: $(METAL_DIR)/diff/diff.sha
+	$(call run_logged,python3 eco/metal_diff.py --base $(METAL_BASE)/gse.v --patched $(METAL_DIR)/syn/gse.v \
+	    --lib $(KIT_SS_LIBS) --out $(METAL_DIR)/diff,$(METAL_DIR)/diff/diff.log)
+	@tail -n 2 $(METAL_DIR)/diff/diff.log
+
+$(METAL_DIR)/diff/mapped.v: $(METAL_DIR)/diff/patch.json $(SPARE_MAP_SCRIPT)
+	$(call run_logged,env SPARE_LIB_DIR=$(ECO_KIT_DIR)/lib PATCH_DIR=$(METAL_DIR)/diff \
+	    SPARE_CELLS="$(SPARE_CELLS)" $(SPARE_MAP_RUN),$(METAL_DIR)/diff/mapped.log)
+
+$(METAL_DIR)/diff/plan.tcl: $(METAL_DIR)/diff/mapped.v $(METAL_BASE)/gse.def eco/metal_map.py
+	$(call run_logged,python3 eco/metal_map.py --patch $(METAL_DIR)/diff --def $(METAL_BASE)/gse.def \
+	    --netlist $(METAL_BASE)/gse.v --name $(PATCH) --reach $(METAL_REACH),$(METAL_DIR)/diff/map.log)
+	@tail -n 2 $(METAL_DIR)/diff/map.log
+
+# =============================================================================
+# Connections, routing and views
+# =============================================================================
+
+meco-connect: $(METAL_DIR)/connect.odb
+meco-route: $(METAL_DIR)/route.odb
+meco-finish: $(METAL_FINAL)/gse.gds $(METAL_FINAL)/gse_ss.lib $(METAL_FINAL)/gse_ff.lib
+
+$(METAL_DIR)/connect.sha: $(METAL_DIR)/diff/plan.tcl $(METAL_START) FORCE
+	@$(HASH) $@ $(METAL_DIR)/diff/plan.tcl $(METAL_START) $(ECO_KIT_FILES) $(SDC_FUNC) $(METAL_COMMON) \
+	    eco/metal_connect.tcl THREADS=$(THREADS)
+
+$(METAL_DIR)/connect.odb: $(METAL_DIR)/connect.sha
+	$(call run_logged,$(METAL_ENV) METAL_START=$(METAL_START) METAL_PLAN=$(METAL_DIR)/diff/plan.tcl \
+	    $(PNR_RUN) eco/metal_connect.tcl,$(METAL_DIR)/connect.log)
+
+$(METAL_DIR)/route.sha: $(METAL_DIR)/connect.odb FORCE
+	@$(HASH) $@ $(METAL_DIR)/connect.odb $(ECO_KIT_FILES) $(SDC_FUNC) $(METAL_COMMON) eco/metal_route.tcl \
+	    THREADS=$(THREADS)
+
+$(METAL_DIR)/route.odb: $(METAL_DIR)/route.sha
+	$(call run_logged,$(METAL_ENV) $(PNR_RUN) eco/metal_route.tcl,$(METAL_DIR)/route.log)
+
+$(METAL_FINAL)/gse_views.sdc: $(SDC_FUNC)
+	@mkdir -p $(METAL_FINAL)
+	grep -v set_driving_cell $(SDC_FUNC) > $@
+
+$(METAL_FINAL)/gse_%.lib: $(METAL_DIR)/route.odb $(METAL_FINAL)/gse_views.sdc eco/finish.tcl
+	$(call run_logged,$(METAL_ENV) CORNER=$* SDC_VIEWS=$(METAL_FINAL)/gse_views.sdc $(PNR_RUN) eco/finish.tcl,$(METAL_FINAL)/finish_$*.log)
+
+$(METAL_FINAL)/gse.def: $(METAL_FINAL)/gse_ss.lib
+
+$(METAL_FINAL)/gse.gds: $(METAL_FINAL)/gse_ss.lib scripts/klayout_tech.py
+	python3 scripts/klayout_tech.py $(PLATFORM_DIR) $(METAL_FINAL)/gse.lyt
+	$(call run_logged,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=gse \
+	    -rd in_def=$(METAL_FINAL)/gse.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(METAL_FINAL)/gse.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,$(METAL_FINAL)/gds.log)
+
+# =============================================================================
+# Checks of a fix
+# =============================================================================
+
+meco-checks: meco-spares meco-equivalence meco-bench meco-timing
+
+# The fix keeps every other spare as it was, and the layout check holds the
+# outline, SRAMs, pins and chains.
+meco-spares: $(METAL_FINAL)/gse.def
+	python3 scripts/spare_check.py --def $(METAL_FINAL)/gse.def --area $(FROZEN_DIR)/reports/floorplan_area.txt \
+	    --frozen $(METAL_BASE)/gse.def --used $(METAL_DIR)/diff/used_spares.txt
+	python3 scripts/check_layout.py --def $(METAL_FINAL)/gse.def --frozen $(METAL_BASE)/gse.def \
+	    --area $(FROZEN_DIR)/reports/floorplan_area.txt --south-pins $(FROZEN_DIR)/south_pins.tcl
+
+meco-equivalence: $(METAL_FINAL)/gse.def
+	$(call run_logged,env EQUIV_DIR=$(METAL_DIR)/equivalence SYNTH_DIR=$(METAL_DIR)/syn RTL_FILES="$(METAL_RTL)" \
+	    $(EQUIV_RUN) $(METAL_FINAL)/gse.v,$(METAL_DIR)/equivalence/equivalence.log)
+
+meco-bench: $(METAL_FINAL)/gse.def
+	$(MAKE) patch-bench-gate PATCH=$(PATCH) NETLIST=$(METAL_FINAL)/gse.v
+
+# Setup and hold of both modes at SS and FF, by sign-off's slack check
+meco-timing: kit-views $(METAL_FINAL)/gse.gds
+	signoff run signoff/gse_meco.toml --only slack -j 4 -D patch=$(PATCH) --out $(METAL_DIR)/signoff_slack
+
+# =============================================================================
+# Bad patch and the qualification runs
+# =============================================================================
+
+# A patch that needs more spares than stand within reach stops at the map.
+meco-bad:
+	$(call expect_failure,meco_bad, \
+	    $(MAKE) PATCH=bad meco-map, \
+	    "the patch needs spares that do not stand within reach")
+
+meco-patches:
+	$(MAKE) PATCH=A meco
+	$(MAKE) PATCH=B meco
+	$(MAKE) meco-bad

@@ -1,0 +1,148 @@
+# ============================================================================
+# gse_meco.toml : sign-off configuration of a metal-only fix
+# ============================================================================
+
+include = ["signoff/gse.limits.toml", "signoff/gse_bumps.toml"]
+design  = "build/meco/$patch/design.json"
+patience = 3
+
+related_clocks = [["clk_core", "clk_cfg"]]
+
+# The fix takes the hand-off layout of the kit-update ECO. Its function is the
+# patched copy of the RTL and bench, and the reference netlist is that copy
+# synthesized with the updated views.
+[vars]
+patch   = "B"
+layout  = "build/meco/$patch/final"
+start   = "build/eco/final"
+kit     = "build/eco/kit"
+netlist = "build/meco/$patch/syn/gse.v"
+
+[files]
+synth = "$netlist"
+def   = "$layout/gse.def"
+gds   = "$layout/gse.gds"
+
+# ----------------------------------------------------------------------------
+# Corners of the updated kit
+# ----------------------------------------------------------------------------
+
+# The cell views lack the banned cells, and the extraction rules carry the
+# update's wire capacitance on M1 to M7.
+
+[[corner]]
+name = "SS"
+role = "slow"
+lib  = ["$kit/lib/asap7sc7p5t_*_SS_nldm_*.lib*"]
+rcx  = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+lib  = ["$kit/lib/asap7sc7p5t_*_TT_nldm_*.lib*"]
+rcx  = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+lib  = ["$kit/lib/asap7sc7p5t_*_FF_nldm_*.lib*"]
+rcx  = "$kit/rcx_patterns.rules"
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+
+# A metal-only fix uses spare cells where they stand, so every cell, fill
+# included, keeps its master and place, and only signal wires and their vias
+# on M1 to M7 change. M8, M9 and the cuts that reach them hold only the
+# power grid.
+[frozen]
+start  = "$start/gse.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only fix changes signal wires on M1 to M7 and their vias, never a cell, the fill, the block's ports, outline or upper power grid"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gse_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The update leaves the SRAM views as they are. Run-time copies without power
+# groups make each macro count at the power of the specification alone.
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+lib   = { slow = "build/kit/fakeram7_64x256.lib", typical = "build/kit/fakeram7_64x256.lib", fast = "build/kit/fakeram7_64x256.lib" }
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+lib   = { slow = "build/kit/fakeram_256x128.lib", typical = "build/kit/fakeram_256x128.lib", fast = "build/kit/fakeram_256x128.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+lib   = { slow = "build/kit/fakeram_256x64.lib", typical = "build/kit/fakeram_256x64.lib", fast = "build/kit/fakeram_256x64.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan ports in the functional mode
+# ----------------------------------------------------------------------------
+
+# The scan ports carry nothing while scan_en is low. They keep the host
+# ports' budget so that every port and register stays timed.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Scan and crossings
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func", "shift"]
+reason = "asynchronous reset pins, each taken into its own clock domain by a two-stage synchronizer; shift mode leaves scan_en free, so the synchronizers' data inputs are timed there too"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+mode     = "func"
+workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "the slave answers every access with OKAY, as the interface specification states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awprot", "s_axil_arprot", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "protection bits and the byte offset within a 32-bit register are ignored, as the interface specification states"
