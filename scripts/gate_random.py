@@ -2,10 +2,13 @@
 # -----------------------------------------------------------------------------
 # gate_random.py : top-level bench on a netlist from random starts
 # -----------------------------------------------------------------------------
-"""Usage: gate_random.py --netlist NETLIST [--mutation FILE] [--out DIR]
+"""Usage: gate_random.py --netlist NETLIST [--mutation FILE] [--tests TEST...]
+                      [--bench DIR] [--out DIR]
 
 Runs the reset tests of the top-level testbench on a gate-level netlist, with
 every register and memory of the design starting from random two-state values.
+--tests runs the named tests instead, each at seed 1, and --bench takes the
+bench files from another folder, such as a patched copy's tb.
 Exit status 1 on any miss, and on any input or run that fails.
 """
 
@@ -20,7 +23,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import scan_shift  # noqa: E402
 
 ROOT = scan_shift.ROOT
-BENCH_FILES = [os.path.join(ROOT, "tb", "gse_tb_monitor.sv"), os.path.join(ROOT, "tb", "gse_tb.sv")]
+BENCH_NAMES = ("gse_tb_monitor.sv", "gse_tb.sv")
 RUNS = (("core_reset", 1), ("cfg_reset", 2), ("both_reset", 3))
 PERIOD_NS = 1.25
 RUN_SECONDS = 900
@@ -85,9 +88,13 @@ def main():
     parser = argparse.ArgumentParser(description="Gate-level reset runs from random starts")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--mutation", help="instance pins to tie, one 'INSTANCE PIN VALUE' a line")
+    parser.add_argument("--tests", nargs="+", help="tests to run at seed 1 instead of the reset tests")
+    parser.add_argument("--bench", default=os.path.join(ROOT, "tb"), help="folder of the bench files")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", "gate_random"))
     args = parser.parse_args()
 
+    runs = tuple((test, 1) for test in args.tests) if args.tests else RUNS
+    bench_files = [os.path.join(os.path.abspath(args.bench), name) for name in BENCH_NAMES]
     misses = []
     try:
         os.makedirs(args.out, exist_ok=True)
@@ -98,10 +105,10 @@ def main():
         models = scan_shift.write_models(netlist, args.out)
         file_list = os.path.join(args.out, "files.f")
         with open(file_list, "w") as handle:
-            handle.write("\n".join(models + [netlist_path] + BENCH_FILES) + "\n")
-        with ThreadPoolExecutor(max_workers=len(RUNS)) as pool:
-            results = list(pool.map(lambda run: run_test(file_list, run[0], run[1], args.out), RUNS))
-        for (test, seed), miss in zip(RUNS, results):
+            handle.write("\n".join(models + [netlist_path] + bench_files) + "\n")
+        with ThreadPoolExecutor(max_workers=len(runs)) as pool:
+            results = list(pool.map(lambda run: run_test(file_list, run[0], run[1], args.out), runs))
+        for (test, seed), miss in zip(runs, results):
             print(f"{test:<12} seed {seed}  {'pass' if miss is None else 'FAIL'}")
             if miss:
                 misses.append(f"{test} seed {seed}: {miss}")
