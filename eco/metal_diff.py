@@ -29,7 +29,7 @@ import numpy
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 import scan_shift  # noqa: E402
 
-WORDS = 128
+WORDS = 256
 CONSTANTS = {"1'b0": 0, "1'h0": 0, "1'b1": 1, "1'h1": 1}
 SCAN_PORTS = re.compile(r"^scan_(in|out|en)(\[\d+\])?$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
@@ -148,8 +148,21 @@ def output_inverted(info, pin):
 
 
 def stable_random(key):
+    """Random values of one source, each word at one of four biases.
+
+    Decoders compare many bits with a constant, so plain random values would
+    hardly ever select one address. The bits of one bus or register share
+    the bias of a word, so that values that are mostly 0 or mostly 1 reach
+    the addresses with few or many bits set.
+    """
     seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
-    return numpy.random.default_rng(seed).integers(0, 2 ** 64, size=WORDS, dtype=numpy.uint64)
+    draws = numpy.random.default_rng(seed).integers(0, 2 ** 64, size=(5, WORDS), dtype=numpy.uint64)
+    group = re.sub(r"\[\d+\].*$", "", key)
+    group_seed = int.from_bytes(hashlib.sha256(group.encode()).digest()[:8], "little")
+    bias = numpy.random.default_rng(group_seed).integers(0, 4, size=WORDS)
+    choices = numpy.stack([draws[0], draws[0] & draws[1] & draws[2], draws[0] | draws[1] | draws[2],
+                           draws[0] & draws[1] & draws[2] & draws[3] & draws[4]])
+    return choices[bias, numpy.arange(WORDS)]
 
 
 COMPILED = {}
@@ -364,6 +377,31 @@ def difference(base, patched):
             raise Miss(f"endpoint {key} of the patched netlist is not in the layout")
         if signature(patched.value(net)) != signature(base.value(base_points[key])):
             changed.append(key)
+    # An endpoint that a new register reaches has changed, whatever the values.
+    new_registers = [name for name in patched.registers if name not in base.registers
+                     and not patched.is_macro(name)]
+    reached = set()
+    queue = []
+    for name in new_registers:
+        master, pins = patched.netlist.cells[name]
+        for pin in patched.cells[master]["outputs"]:
+            if pins.get(pin):
+                queue.append(patched.resolve(pins[pin]))
+    seen = set(queue)
+    while queue:
+        net = queue.pop()
+        reached.add(net)
+        for cell, pin in patched.loads.get(net, []):
+            master, pins = patched.netlist.cells[cell]
+            if patched.cells[master]["state"] or master.startswith("fakeram"):
+                continue
+            for output in patched.cells[master]["outputs"]:
+                if pins.get(output) and patched.resolve(pins[output]) not in seen:
+                    seen.add(patched.resolve(pins[output]))
+                    queue.append(patched.resolve(pins[output]))
+    for key, net in sorted(patched_points.items()):
+        if key in base_points and net in reached and key not in changed:
+            changed.append(key)
     if not changed:
         raise Miss("the patched netlist has the layout's function at every endpoint")
     if len(changed) > MAX_ENDPOINTS:
@@ -488,6 +526,8 @@ def difference(base, patched):
         old = base.value(old_net)
         cleared = old & ~new
         set_bits = new & ~old
+        if not cleared.any() and not set_bits.any():
+            return None
         exact = known.get(signature(old ^ new))
         if exact is not None:
             return f"({signal_of(old_net)} ^ {signal_of(exact)})"
