@@ -236,8 +236,91 @@ inputs need the most care, because they hold the worst setup paths. Under
 the new rules no pin of the frozen layout is over its slew or capacitance
 limit (run K1).
 
-9. Picture
-==========
+9. Spare Cells
+==============
+
+A late functional fix must be possible in the metal masks alone, so the
+layout carries spare cells from its first placement. Such a fix needs
+two-input gates and inversion, XOR and XNOR for a changed compare or
+parity, an AND-OR form for a 2:1 select, and a flip-flop for a new bit of
+state, with tie cells for constants. Each is the smallest allowed drive in
+LVT, because none of these masters is banned by the kit update
+(specification, section 12.1), so the ECO never has to replace a spare. The
+set of one cluster is given in the following table.
+
+=========== ============================== ======= =====
+Master      Function                       Cluster Total
+=========== ============================== ======= =====
+NAND2x1     two-input NAND                 4       192
+NOR2x1      two-input NOR                  4       192
+INVx1       inverter (LVT, not banned)     3       144
+BUFx2       buffer                         2       96
+XOR2x1      two-input XOR                  1       48
+XNOR2x1     two-input XNOR                 1       48
+AOI22x1     two-by-two AND-OR-invert       2       96
+OAI22x1     two-by-two OR-AND-invert       1       48
+AO22x1      two-by-two AND-OR, 2:1 select  2       96
+DFFHQNx1    plain flip-flop                1       48
+SDFHx1      scan flip-flop                 1       48
+TIEHIx1     constant one                   1       48
+TIELOx1     constant zero                  1       48
+=========== ============================== ======= =====
+
+The plan is about 1% of the standard cells. Layout R5 held 110,508 logic
+cells, which gives about 1,100 spares, and 48 clusters of 24 give 1,152, or
+1.01% of the 114,091 logic cells of layout R6. Each cluster also holds one
+TIELOx1 (``spare_cNN_tie``) that drives every spare input of the cluster on
+net ``spare_cNN_tie_net``. The outputs are left open.
+
+The clusters are placed by ``flow/spares.tcl`` after the first global
+placement, so the floorplan is sized by the design's own cells. Thirty-two
+stand on a grid of eight columns and four rows over the core, at a pitch of
+41.6 um, and sixteen more at the centres of the control units' registers as
+global placement left them: three each for ``u_ctrl``, ``u_csr``,
+``u_nbr_list`` and ``u_results``, and two each for ``u_fetch`` and
+``u_query``, found by k-means over each unit's register places. A cluster's
+cells go side by side from the row nearest its centre, in the sites that no
+fixed cell or blockage holds, and are fixed there. The reach of the plan is
+the Manhattan distance from a cell's centre to the nearest cluster centre.
+Every logic cell must lie within 45 um, which is the half pitch of the grid
+in both directions with 3 um for clusters moved off an SRAM, and half of the
+control units' registers within 15 um. The figures of layout R6 are given
+below, as ``make check-spares`` measures them.
+
+==================================== ==========
+Figure                               Layout R6
+==================================== ==========
+Spares, tie cells                    1,152, 48
+Spare area                           135.1 um2
+Utilization at the floorplan         52.36%
+Utilization with the spares          52.60%
+Worst reach, any logic cell          43.9 um
+Median reach, control unit registers 11.6 um
+Median reach, other registers        18.6 um
+==================================== ==========
+
+The spares and their tie nets are marked don't-touch, so the repairs, the
+clock tree, the router and the kit-update ECO leave their masters, places,
+names and ties as they are. The check compares all 1,200 spare and tie cells
+of the ECO with those of R6.
+
+A spare flip-flop has its clock pin tied low until a fix takes it. The fix
+then connects the clock pin to the leaf net of the nearest register of the
+same clock, which adds one clock pin to a leaf of at most 16 sinks, and the
+fix is timed again in both modes. The spare flip-flops stand on no scan
+chain, so a fix that uses one adds a register that scan can neither load
+nor read. The stuck-at faults of that flop and of the fix's gates that only
+it observes are then lost to scan test, which is one flop of the 17,623 on
+the chains. Where that matters, the fix can take the scan spare of the
+cluster instead and join it to the nearest chain in metal, at the cost of
+one more flop on that chain. The flow described in the integration notes
+does not do this.
+
+10. Picture
+===========
 
 ``doc/gse_placed.png`` shows the placed layout of the latest run with its
 SRAMs and cells. It is drawn by ``make image`` from the placed DEF.
+``doc/images/gse_eco_placed.png`` shows the hand-off layout, the ECO of
+layout R6, with the cells colored by unit, the SRAMs named and the spare
+clusters framed. It is drawn by ``make image-placed``.

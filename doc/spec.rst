@@ -388,16 +388,16 @@ its cells.
 
 The rule gives 100 masters, one list for every corner, in
 ``build/eco/kit/banned_cells.txt``. The table below gives each banned cell,
-its stack depths and its instances in the frozen layouts R4 (RTL 24ee5f6) and
-R5 (RTL 442c67f, the layout that the ECO takes), counted from the routed DEF
-by ``scripts/banned_count.py``.
+its stack depths and its instances in the frozen layouts R4 (RTL 24ee5f6), R5
+and R6 (both RTL 442c67f, R6 with the spare cells and the layout that the ECO
+takes), counted from the routed DEF by ``scripts/banned_count.py``.
 
-=============== ====== ====== ========== ========================
-Cell            Down   Up     Flavours   R4; R5 (R, L, SL)
-=============== ====== ====== ========== ========================
-AOI211x1        2      3      R, L, SL   21, 6, 21; 15, 1, 13
-AOI221x1        2      3      R, L, SL   1, 4, 7; 1, 2, 15
-INVx1           --     --     SL         1863; 2216
+=============== ====== ====== ========== ====================================
+Cell            Down   Up     Flavours   R4; R5; R6 (R, L, SL)
+=============== ====== ====== ========== ====================================
+AOI211x1        2      3      R, L, SL   21, 6, 21; 15, 1, 13; 17, 2, 15
+AOI221x1        2      3      R, L, SL   1, 4, 7; 1, 2, 15; 0, 4, 19
+INVx1           --     --     SL         1863; 2216; 2239
 A2O1A1Ixp33     3      2      R, L, SL   0
 A2O1A1O1Ixp25   3      3      R, L, SL   0
 AOI211xp5       2      3      R, L, SL   0
@@ -435,8 +435,10 @@ INVxp67         --     --     SL         0
 
 Layout R4 holds 1,923 banned instances of 7 masters, 1.8% of its 108,549
 logic cells, and layout R5 holds 2,263 of the same 7 masters, 2.0% of its
-110,508 logic cells (run W4). Most of the family is absent because the flow already
-excludes the fractional-drive cells.
+110,508 logic cells (run W4). Layout R6 holds 2,296 of 6 masters, 2.0% of its
+114,091 logic cells (run R6). Most of the family is absent because the flow
+already excludes the fractional-drive cells. The spare cells use none of
+them.
 
 12.2 Wire Capacitance
 ---------------------
@@ -485,19 +487,20 @@ AOI221x1         AO22x1 and NOR2x1          AO22 of A1, A2, B1 and B2 drives NOR
 INVx1 (SLVT)     INVx1 (LVT) in place       same footprint and pins, so its wires stay
 ================ ========================== ==========================================
 
-A logic cell is any standard-cell instance other than fill, decap and tap
-cells. Fill and decap cells are removed before the repairs and placed again
+A logic cell is any standard-cell instance other than fill, decap, tap,
+spare and spare tie cells. Fill and decap cells are removed before the repairs and placed again
 in the free space after routing, so their number and names follow the free
 space and they are not counted. Tap cells are not counted either, and the
-ECO must leave every one of them as it was. A logic cell is changed when it
+ECO must leave every one of them as it was. The same holds for the 1,152
+spare cells and 48 spare tie cells, which are counted apart. A logic cell is changed when it
 is added, removed, resized (a new master, a threshold voltage swap
 included), or moved (the same master at a new place or orientation). A cell
 that is both resized and moved counts once.
 
 The banned cells' replacements are the banned instances that were removed or
 given an allowed master, and the cells added in their place. Every other
-changed logic cell counts against the limit of the requirements, so that
-fewer than 5% of the frozen layout's 108,549 logic cells may change beyond
-the replacements. ``scripts/eco_changes.py`` counts both from the frozen and
+changed logic cell counts against the limit of the requirements. The base of
+that share is the layout that the ECO takes, R6, with its 114,091 logic
+cells, so fewer than 5% of them may change beyond the replacements. ``scripts/eco_changes.py`` counts both from the frozen and
 ECO DEFs and writes the list of changed instances with their masters before
 and after and the reason for each.
