@@ -209,7 +209,7 @@ check-bad-eco-changes:
 	    --eco tests/cases/eco_changes_bad/eco.def --banned tests/cases/eco_changes_bad/banned_cells.txt \
 	    --replaced tests/cases/eco_changes_bad/replaced.txt, \
 	    "MISS 1 tap cells differ from the frozen layout" "MISS 1 banned instances left in the ECO layout" \
-	    "MISS 1 spare cells differ from the frozen layout, first spare_c00_nand2x1_1" \
+	    "MISS 1 spare cells differ from the frozen layout" "first spare_c00_nand2x1_1" \
 	    "MISS 3 of 21 logic cells (14.29%) changed beyond the banned cells' replacements")
 	$(call expect_failure,layout_frozen, \
 	    python3 scripts/check_layout.py --def tests/cases/layout_bad/placed.def \
