@@ -44,6 +44,18 @@ foreach master $sram_masters {
 # Layout and parasitics
 # =============================================================================
 
+# The wires are extracted in OpenROAD from the DEF, as sign-off extracts them.
+# With the same rules the router's own extraction read more capacitance and
+# left the slow corner up to 19 ps short of sign-off on the same paths.
+if {[info exists ::env(EXTRACT_SPEF)]} {
+    read_def $::env(HANDOFF_DEF)
+    source $::env(HANDOFF_LAYER_RC)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
+    write_spef $::env(EXTRACT_SPEF)
+    exit
+}
+
 read_db $::env(HANDOFF_DB)
 source $::env(HANDOFF_LAYER_RC)
 
@@ -64,6 +76,14 @@ if {[dict size $untimed]} {
     error "handoff: [dict size $untimed] masters without a timing view"
 }
 
+# Timer options of the tool itself
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+    if {[info commands hook_handoff] ne ""} {
+        hook_handoff
+    }
+}
+
 # A mode's constraints are written with every port budget worked out on the
 # built tree, so that the top level reads numbers and needs no helper script.
 if {[info exists ::env(SDC_MODE)]} {
@@ -74,11 +94,10 @@ if {[info exists ::env(SDC_MODE)]} {
     exit
 }
 
-# The extracted wires are read back before the constraints, so that timing
+# The extracted wires are read before the constraints, so that timing
 # and the port budgets, which refer to the clock tree's arrival, see them.
 file mkdir $views_dir
-extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
-write_spef $views_dir/gse_$corner.spef
+file copy -force $::env(HANDOFF_SPEF) $views_dir/gse_$corner.spef
 read_spef $views_dir/gse_$corner.spef
 
 set ::clock_tree_built 1
@@ -97,3 +116,13 @@ if {$corner eq "ss"} {
     write_verilog $views_dir/gse.v
     write_abstract_lef $views_dir/gse.lef
 }
+
+# =============================================================================
+# Slack as sign-off reads it
+# =============================================================================
+
+# Sign-off times the inputs behind their driving cells, which the models leave
+# out, so the slack is read once more with the drivers after the views.
+read_sdc $::env(SDC_DRIVERS)
+puts [format "handoff %s with port drivers setup %.1f ps hold %.1f ps" $corner \
+    [worst_slack -max] [worst_slack -min]]

@@ -5,6 +5,7 @@
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_SOURCE    ?= build/eco/final
 HANDOFF_DB        ?= build/eco/route.odb
+HANDOFF_DEF       ?= $(HANDOFF_SOURCE)/gse.def
 HANDOFF_KIT       ?= build/eco/kit
 HANDOFF_LIBS      ?= $(HANDOFF_KIT)/lib
 HANDOFF_LAYER_RC  ?= $(HANDOFF_KIT)/setRC.tcl
@@ -12,6 +13,8 @@ HANDOFF_RCX_RULES ?= $(HANDOFF_KIT)/rcx_patterns.rules
 HANDOFF_CHANGES   ?= $(HANDOFF_SOURCE)/changed_instances.txt
 HANDOFF_SDC_FUNC  ?= $(SDC_FUNC)
 HANDOFF_SDC_SHIFT ?= $(SDC_SHIFT)
+HANDOFF_EXTRACT   ?= openroad -no_init -exit
+HANDOFF_HOOKS     ?= $(ECO_HOOKS)
 
 HANDOFF_WORK  := $(HANDOFF_DIR)/work
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,gse.gds gse.v gse.lef gse_ss.lib gse_ff.lib \
@@ -31,17 +34,34 @@ $(HANDOFF_WORK)/gse_views.sdc: $(HANDOFF_SDC_FUNC)
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF_WORK)/views_%.sha: $(HANDOFF_DB) $(HANDOFF_WORK)/gse_views.sdc FORCE
-	@$(HASH) $@ $(HANDOFF_DB) $(HANDOFF_LAYER_RC) $(HANDOFF_RCX_RULES) \
+$(HANDOFF_WORK)/gse_drivers.sdc: $(HANDOFF_SDC_FUNC)
+	@mkdir -p $(dir $@)
+	grep set_driving_cell $< > $@
+
+# One extraction serves both corners, since the kit has one set of rules.
+$(HANDOFF_WORK)/extract.sha: $(HANDOFF_DEF) FORCE
+	@$(HASH) $@ $(HANDOFF_DEF) $(HANDOFF_LAYER_RC) $(HANDOFF_RCX_RULES) flow/handoff.tcl flow/settings.tcl
+
+$(HANDOFF_WORK)/gse.spef: $(HANDOFF_WORK)/extract.sha
+	$(call run_logged,env CORNER=ss HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_DEF) \
+	    HANDOFF_LIBS=$(HANDOFF_LIBS) HANDOFF_LAYER_RC=$(HANDOFF_LAYER_RC) \
+	    HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) EXTRACT_SPEF=$@ \
+	    $(HANDOFF_EXTRACT) flow/handoff.tcl,$(HANDOFF_WORK)/extract.log)
+
+$(HANDOFF_WORK)/views_%.sha: $(HANDOFF_DB) $(HANDOFF_WORK)/gse_views.sdc $(HANDOFF_WORK)/gse_drivers.sdc \
+                             $(HANDOFF_WORK)/gse.spef FORCE
+	@$(HASH) $@ $(HANDOFF_DB) $(HANDOFF_LAYER_RC) $(HANDOFF_WORK)/gse.spef \
 	    $(wildcard $(HANDOFF_LIBS)/asap7sc7p5t_*_$(if $(filter ss,$*),SS,FF)_nldm_*) \
-	    $(HANDOFF_WORK)/gse_views.sdc flow/handoff.tcl flow/settings.tcl
+	    $(HANDOFF_WORK)/gse_views.sdc $(HANDOFF_WORK)/gse_drivers.sdc $(HANDOFF_HOOKS) flow/handoff.tcl \
+	    flow/settings.tcl
 
 # Each corner is written in a session of its own, so that the fast model
 # never takes the slow corner's delays.
 $(HANDOFF_DIR)/gse_%.lib: $(HANDOFF_WORK)/views_%.sha
 	$(call run_logged,env CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) \
 	    HANDOFF_LIBS=$(HANDOFF_LIBS) HANDOFF_LAYER_RC=$(HANDOFF_LAYER_RC) \
-	    HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) SDC_VIEWS=$(HANDOFF_WORK)/gse_views.sdc \
+	    HANDOFF_SPEF=$(HANDOFF_WORK)/gse.spef SDC_VIEWS=$(HANDOFF_WORK)/gse_views.sdc \
+	    SDC_DRIVERS=$(HANDOFF_WORK)/gse_drivers.sdc FLOW_HOOKS=$(HANDOFF_HOOKS) \
 	    $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_WORK)/views_$*.log)
 
 $(HANDOFF_DIR)/gse_%.spef: $(HANDOFF_DIR)/gse_%.lib ;
@@ -50,7 +70,7 @@ $(HANDOFF_DIR)/gse.v $(HANDOFF_DIR)/gse.lef: $(HANDOFF_DIR)/gse_ss.lib ;
 define handoff_sdc
 $(call run_logged,env CORNER=ss SDC_MODE=$(1) SDC_SOURCE=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
     HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LIBS=$(HANDOFF_LIBS) HANDOFF_LAYER_RC=$(HANDOFF_LAYER_RC) \
-    $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_WORK)/sdc_$(1).log)
+    FLOW_HOOKS=$(HANDOFF_HOOKS) $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_WORK)/sdc_$(1).log)
 endef
 
 # =============================================================================
