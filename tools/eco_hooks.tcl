@@ -9,3 +9,9 @@ proc hook_eco_repair {} {
     lappend ::setup_repair_options -few_cells -skip_cell_moves
     lappend ::hold_repair_options -skip_cell_moves
 }
+
+# The router's timer adds a delay where two inputs of one cell share a net,
+# which sign-off's timer does not, so the hand-off views leave it out.
+proc hook_handoff {} {
+    set_joint_inputs 0
+}
