@@ -463,6 +463,10 @@ def difference(base, patched):
     visited = set()
 
     def port_of(net):
+        # A net that new state reaches has no counterpart in the layout, even
+        # where the random values happen to agree with one.
+        if net in reached:
+            return None
         values = patched.value(net)
         if net in CONSTANTS:
             return "1'b1" if CONSTANTS[net] else "1'b0"
@@ -488,7 +492,8 @@ def difference(base, patched):
         if net in wires:
             return wires[net]
         source = patched.driver.get(net)
-        if source is not None and not patched.cells[patched.netlist.cells[source[0]][0]]["state"]:
+        if source is not None and net not in reached \
+                and not patched.cells[patched.netlist.cells[source[0]][0]]["state"]:
             expression = mended(patched.value(net))
             if expression is not None:
                 wires[net] = f"patch_{len(wires)}"
@@ -567,6 +572,8 @@ def difference(base, patched):
     outputs = {}
     rectified = 0
     for key in changed:
+        if patched_points[key] in reached:
+            continue
         expression = rectify(rewires[key]["net"], patched.value(patched_points[key]))
         if expression is not None:
             outputs[key] = expression
