@@ -6,6 +6,7 @@ SYNTH_SCRIPT     := tools/synth.tcl
 SYNTH_RUN        := gatesyn $(SYNTH_SCRIPT)
 PNR_RUN          := laypnr -exit
 EQUIV_RUN        := tools/equivalence.sh
+NETLIST_EQUIV_RUN := tools/netlist_equivalence.sh
 MUTANT_EQUAL_RUN := tools/mutant_equal.sh
 FLOW_HOOKS       :=
 ECO_HOOKS        := tools/eco_hooks.tcl
