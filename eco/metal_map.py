@@ -245,6 +245,13 @@ def run(arguments):
     with open(os.path.join(arguments.patch, "used_spares.txt"), "w") as handle:
         for name, (spare, cluster, distance, master, pins) in sorted(chosen.items(), key=lambda item: item[1][0]):
             handle.write(f"{spare} {master}\n")
+    # Spare flops that stand for new registers, for the equivalence proof
+    register_of = {entry["output"]: name for name, entry in patch["registers"].items()}
+    with open(os.path.join(arguments.patch, "registers.txt"), "w") as handle:
+        for name, (spare, cluster, distance, master, pins) in sorted(chosen.items()):
+            signal = name.split("$")[0].lstrip("\\")
+            if signal in register_of:
+                handle.write(f"{spare} {register_of[signal]}\n")
     with open(os.path.join(arguments.patch, "map.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
     counts = {}

@@ -22,7 +22,7 @@ KIT_SS_LIBS   = $(sort $(wildcard $(ECO_KIT_DIR)/lib/asap7sc7p5t_*_SS_nldm_*)) $
 METAL_RTL     = $(sort $(wildcard $(METAL_DIR)/src/rtl/*.sv))
 
 .PHONY: meco meco-synth meco-diff meco-map meco-connect meco-route meco-finish meco-checks \
-    meco-equivalence meco-spares meco-timing meco-bad meco-patches
+    meco-equivalence meco-equivalence-rtl meco-spares meco-timing meco-bad meco-patches meco-report
 
 meco: meco-finish meco-checks
 
@@ -106,7 +106,12 @@ $(METAL_FINAL)/gse.gds: $(METAL_FINAL)/gse_ss.lib scripts/klayout_tech.py
 # Checks of a fix
 # =============================================================================
 
-meco-checks: meco-spares meco-equivalence meco-bench meco-timing
+meco-checks: meco-spares meco-report meco-equivalence meco-bench meco-timing
+
+# Cells, fill, nets and layers that the fix changed
+meco-report: $(METAL_FINAL)/gse.def
+	python3 eco/metal_report.py --start $(METAL_BASE)/gse.def --fixed $(METAL_FINAL)/gse.def \
+	    --touched $(METAL_DIR)/touched_nets.txt --out $(METAL_DIR)/metal_report.txt
 
 # The fix keeps every other spare as it was, and the layout check holds the
 # outline, SRAMs, pins and chains.
@@ -116,7 +121,14 @@ meco-spares: $(METAL_FINAL)/gse.def
 	python3 scripts/check_layout.py --def $(METAL_FINAL)/gse.def --frozen $(METAL_BASE)/gse.def \
 	    --area $(FROZEN_DIR)/reports/floorplan_area.txt --south-pins $(FROZEN_DIR)/south_pins.tcl
 
+# The fix's netlist against the patched synthesis, each new register's spare
+# flop named as its synthesized twin
 meco-equivalence: $(METAL_FINAL)/gse.def
+	$(call run_logged,env EQUIV_DIR=$(METAL_DIR)/equivalence $(NETLIST_EQUIV_RUN) $(METAL_DIR)/syn/gse.v \
+	    $(METAL_FINAL)/gse.v $(METAL_DIR)/diff/registers.txt,$(METAL_DIR)/equivalence/netlists.log)
+
+# The same netlist against the patched RTL, as the placed netlist is proved
+meco-equivalence-rtl: $(METAL_FINAL)/gse.def
 	$(call run_logged,env EQUIV_DIR=$(METAL_DIR)/equivalence SYNTH_DIR=$(METAL_DIR)/syn RTL_FILES="$(METAL_RTL)" \
 	    $(EQUIV_RUN) $(METAL_FINAL)/gse.v,$(METAL_DIR)/equivalence/equivalence.log)
 
