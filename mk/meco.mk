@@ -7,6 +7,7 @@ METAL_DIR    := build/meco/$(PATCH)
 METAL_START  ?= $(ECO_DIR)/route.odb
 METAL_BASE   ?= $(ECO_FINAL)
 METAL_REACH  ?= 45
+METAL_JOBS   ?= 4
 METAL_FINAL  := $(METAL_DIR)/final
 METAL_ENV    := env FLOW_DIR=$(METAL_DIR) FROZEN_DIR=$(FROZEN_DIR) ECO_KIT_DIR=$(ECO_KIT_DIR) FLOW_HOOKS=
 METAL_COMMON := eco/lib.tcl $(FLOW_COMMON)
@@ -137,7 +138,7 @@ meco-bench: $(METAL_FINAL)/gse.def
 
 # Setup and hold of both modes at SS and FF, by sign-off's slack check
 meco-timing: kit-views $(METAL_FINAL)/gse.gds
-	signoff run signoff/gse_meco.toml --only slack -j 4 -D patch=$(PATCH) --out $(METAL_DIR)/signoff_slack
+	signoff run signoff/gse_meco.toml --only slack -j $(METAL_JOBS) -D patch=$(PATCH) --out $(METAL_DIR)/signoff_slack
 
 # =============================================================================
 # Bad patch and the qualification runs
@@ -153,3 +154,4 @@ meco-patches:
 	$(MAKE) PATCH=A meco
 	$(MAKE) PATCH=B meco
 	$(MAKE) meco-bad
+	$(MAKE) PATCH=A meco-equivalence-rtl
