@@ -166,6 +166,10 @@ dict for {name members} [net_pins] {
         lappend dirty_nets $name
     }
 }
+# Nets whose frozen wires broke a rule at sign-off are routed again too.
+foreach line [read_lines [file join [file dirname [info script]] reroute_nets.txt]] {
+    lappend dirty_nets [lindex $line 0]
+}
 set dirty_nets [lsort -unique $dirty_nets]
 puts "repairs changed [llength $repaired_cells] cells, [llength $dirty_nets] nets to route"
 write_names $eco_dir/dirty_nets.txt $dirty_nets

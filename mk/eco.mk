@@ -125,7 +125,7 @@ $(ECO_DIR)/replace.odb: $(ECO_DIR)/replace.sha
 	$(call run_logged,$(ECO_ENV) $(PNR_RUN) eco/replace.tcl,$(ECO_DIR)/replace.log)
 
 $(ECO_DIR)/repair.sha: $(ECO_DIR)/replace.odb FORCE
-	@$(HASH) $@ $(ECO_DIR)/replace.odb $(ECO_KIT_FILES) $(SDC_FUNC) $(ECO_COMMON) eco/repair.tcl \
+	@$(HASH) $@ $(ECO_DIR)/replace.odb $(ECO_KIT_FILES) $(SDC_FUNC) $(ECO_COMMON) eco/repair.tcl eco/reroute_nets.txt \
 	    THREADS=$(THREADS)
 
 $(ECO_DIR)/repair.odb: $(ECO_DIR)/repair.sha

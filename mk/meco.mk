@@ -145,10 +145,20 @@ meco-timing: kit-views $(METAL_FINAL)/gse.gds
 # =============================================================================
 
 # A patch that needs more spares than stand within reach stops at the map.
+# The kit-update ECO moved cells, so the change report must refuse it as a
+# metal fix, and the fix of patch B must differ from the released synthesis.
 meco-bad:
 	$(call expect_failure,meco_bad, \
 	    $(MAKE) PATCH=bad meco-map, \
-	    "the patch needs spares that do not stand within reach")
+	    "the patch needs spares that do not stand within reach" "more DFFHQNx1_ASAP7_75t_L within 45 um")
+	$(call expect_failure,meco_report_moved, \
+	    python3 eco/metal_report.py --start $(FROZEN_DIR)/final/gse.def --fixed $(ECO_FINAL)/gse.def \
+	    --touched build/meco/B/touched_nets.txt, \
+	    "METAL REPORT FAIL" "components differ")
+	$(call expect_failure,meco_equivalence_released, \
+	    env EQUIV_DIR=build/meco/B/bad_equivalence $(NETLIST_EQUIV_RUN) $(ECO_SYN_DIR)/gse.v \
+	    build/meco/B/final/gse.v build/meco/B/diff/registers.txt, \
+	    "NOT EQUIVALENT")
 
 meco-patches:
 	$(MAKE) PATCH=A meco
