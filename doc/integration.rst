@@ -10,19 +10,20 @@ Anahuac-GSE Integration Notes
 =========
 
 The block ``gse`` is a flat hard macro of 337.392 um by 170.910 um on ASAP7.
-It contains about 108,500 placed cells and 14 SRAM macros, runs on two
+It contains about 115,600 placed cells, 1,152 spare cells among them, and 14
+SRAM macros, runs on two
 related clocks and is fed from the bumps of the chip above it. Every signal
 port meets a register inside the block, the wide ports stand on the south edge in
 the adjacent router's pin order, and the configuration slave stands on the
 north edge. The ports and their transfers are defined in the Anahuac-GSE
 Interface Specification.
 
-The views below are those of the layout after the kit-update ECO (run X3, the
-ECO of layout R5 at RTL 442c67f), whose sign-off is open only on the rate
-goal. The figures of sections 4 to 8 were measured on the earlier frozen
-layout R4 (RTL 24ee5f6) and were not measured again on R5 or its ECO. They
-stand as estimates for the handed-off layout, and section 10 gives the
-figures that were measured on it.
+The views below are those of release 1.1, the layout after the kit-update
+ECO of layout R6 (RTL 442c67f), whose sign-off is open only on the rate goal.
+The figures of sections 4 to 8 were measured on the earlier frozen layout R4
+(RTL 24ee5f6) and were not measured again on R5, R6 or their ECOs. They stand
+as estimates for the handed-off layout, and section 10 gives the figures that
+were measured on it.
 
 2. Views
 ========
@@ -38,8 +39,8 @@ File                       Contents                                             
 ``gse.lef``                Abstract: outline, pins, supply pins, obstructions     the ECO database
 ``gse_ss.lib``             Timing model at SS (0.63 V, 100 C)                     the ECO database, extracted wires
 ``gse_ff.lib``             Timing model at FF                                     the ECO database, extracted wires
-``gse_ss.spef``            Parasitics for the SS model                            extraction of the ECO database
-``gse_ff.spef``            Parasitics for the FF model                            extraction of the ECO database
+``gse_ss.spef``            Parasitics for the SS model                            OpenROAD's extraction of the ECO DEF
+``gse_ff.spef``            Parasitics for the FF model                            the same extraction
 ``gse_func.sdc``           Functional constraints, budgets as numbers             ``constraints/gse_func.sdc`` at SS
 ``gse_shift.sdc``          Scan shift constraints, budgets as numbers             ``constraints/gse_shift.sdc`` at SS
 ``changed_instances.txt``  Changed instances: instance, master before and after,  the ECO's list of changes
@@ -48,19 +49,21 @@ File                       Contents                                             
 
 Each corner is written in a session of its own, with only that corner's
 libraries loaded, so that the FF model never carries the SS clock-to-output.
-The layout is extracted first and its SPEF is read back before the
-constraints, so that the models carry the routed wires and the port budgets
-count from the routed clock tree. The models are written from the functional
-constraints without their ``set_driving_cell`` lines, so that no arc carries
-the delay of a port's driver. For the ECO layout the cell libraries are the
-updated kit's, without the banned cells, and the wire capacitance of M1 to M7
-is the updated kit's, in both the layer values and the extraction rules. One
-set of extraction rules serves both corners, so the two SPEF files hold the
-same wires. The writer stops on any cell that the libraries lack, other than
-fill, decap and tap cells, because such a cell would leave its arcs out of the
-model without an error. ``make handoff-bad`` shows it refusing the frozen
-layout against the updated libraries, on the 1,923 banned instances of seven
-masters that the frozen layout holds.
+The wires are extracted once, in OpenROAD from the ECO layout's DEF, with the
+kit update's extraction rules and via resistances, exactly as sign-off
+extracts them, and each session reads that SPEF before the constraints, so
+that the models carry the routed wires and the port budgets count from the
+routed clock tree. One extraction serves both corners, since the kit has one
+set of rules. The router's own extraction, used up to release 1.0, read about
+8% more total capacitance with the same rules. The models are written from
+the functional constraints without their ``set_driving_cell`` lines, so that
+no arc carries the delay of a port's driver. For the ECO layout the cell
+libraries are the updated kit's, without the banned cells, and the wire
+capacitance of M1 to M7 is the updated kit's. The writer stops on any cell
+that the libraries lack, other than fill, decap and tap cells, because such a
+cell would leave its arcs out of the model without an error. ``make
+handoff-bad`` shows it refusing the frozen layout R6 against the updated
+libraries, on its 2,296 banned instances of six masters.
 
 The models cover the functional mode only, with ``scan_en`` at 0. Shift mode
 is timed at the top from the netlist, the SPEF and ``gse_shift.sdc``. The
@@ -90,12 +93,34 @@ in OpenSTA                             160 unconnected outputs without parasitic
 Sign-off read +19.4 ps of setup and +7.1 ps of hold on the same layout in run
 W3, with its own extraction. The 10 ps gap in setup was not analysed further.
 
-In run W6 the SS session of the ECO layout read -3.3 ps of setup and the FF
-session +9.2 ps of hold. The miss is internal, on the address of the level-7
-heap SRAM (``u_heap.u_level7.u_macro/addr_in[3]``, 1,443.6 ps against
-1,440.3 ps), and is no arc of the models. Sign-off, with its own extraction,
-read +10.8 ps of setup and +9.0 ps of hold on the same layout. The two
-extractions were not compared path by path.
+In run W6 the views session of the ECO of R5 read -3.3 ps of setup at SS on
+the address of the level-7 heap SRAM, where sign-off read +10.8 ps. The cause
+was the extraction. On the ECO of R6 the router's extraction read the path
+``u_heap.stage_size_q[15]`` to ``u_heap.u_level7.u_macro/addr_in[3]`` at
++8.7 ps and sign-off at +27.6 ps, with 0.2 to 0.6 ps more delay on every
+stage and higher net loads (2.40 fF against 2.13 fF on one net), while
+derates, uncertainty, SRAM views and corner were the same. Read into the same
+session, sign-off's SPEF removed the gap, and the router's timer adds a delay
+for two inputs of one cell on one net that sign-off's timer does not, which
+the views session now leaves out too. The worst slacks of the views session
+and of sign-off's slack check on the ECO of R6 are given below, in ps (run
+R6V).
+
+===================  ==============  ==============  ====================
+Figure               Views, before   Views, after    Sign-off slack check
+===================  ==============  ==============  ====================
+Setup, SS            +7.2            +22.4           +22.4
+Hold, SS             +37.6           +35.3           +35.2
+Setup, FF, drivers   +303.2          +291.5          +290.7
+Hold, FF             +14.5           +14.3           +14.3
+===================  ==============  ==============  ====================
+
+The input port paths of the views session agree with sign-off within 1.6 ps
+at both corners. The output port budgets count from a reference register,
+which the router's timer times as a capture clock and sign-off's as the data
+path's own side, so the session reads output port slack 10 to 39 ps below
+sign-off's. The models carry no output delays, so their arcs do not depend on
+it.
 
 3. Physical Abstract
 ====================
@@ -245,20 +270,21 @@ Specification, section 6.
 
 The block has 24 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, with
 ``scan_en`` at 1 in shift. Every flop except the four stages of the reset
-synchronizers is in a chain, 17,095 flops in all. In the functional mode
+synchronizers is in a chain, 17,623 flops in all, and the spare flops are in
+none. In the functional mode
 ``scan_en`` must be held at 0. The chains are listed below.
 
 ======  =================================================================  =================================
 Flops   Chains                                                             ``scan_out`` against ``scan_in``
 ======  =================================================================  =================================
-712     0, 1, 2, 4, 5, 7, 8, 9, 11, 12, 14, 15, 16, 18, 19, 21, 22         same polarity
-713     3, 6, 10, 13, 17, 20, 23                                           inverted
+734     0, 1, 2, 4, 5, 7, 8, 9, 11, 12, 14, 15, 16, 18, 19, 21, 22         same polarity
+735     3, 6, 10, 13, 17, 20, 23                                           inverted
 ======  =================================================================  =================================
 
 Each scan flop shifts through its inverting output, so a chain of odd length
 inverts. Chain 23 holds the ``clk_cfg`` flops at its end and is the only chain
 that passes from one clock tree to the other. Both clocks run at 100 MHz and
-in phase during shift. The lengths are those of the routed netlist of R4, shifted
+in phase during shift. The lengths are those of the routed netlists of R6 and of its ECO, shifted
 in simulation by ``make check-scan``. An ECO that adds or removes flops
 changes them, and its list of changes shows it.
 
@@ -317,3 +343,47 @@ W3, frozen layout R4                           +19.4 ps     +7.1 ps    1.43%    
 W5, frozen layout R5                           +22.6 ps     +8.0 ps    1.50%      2,263      n/a
 X3, ECO of R5, the handed-off layout           +10.8 ps     +9.0 ps    1.53%      0          2.67%
 =============================================  ===========  =========  =========  =========  ==========
+
+11. Spare Cells and Metal-Only Fixes
+====================================
+
+The hand-off layout holds 1,152 spare cells in 48 clusters of 24, placed as
+the floorplan document gives in section 9, where
+``doc/images/gse_eco_placed.png`` shows them framed over the placed cells.
+Each cluster holds four NAND2x1, four NOR2x1, three INVx1, two BUFx2, one
+XOR2x1, one XNOR2x1, two AOI22x1, one OAI22x1, two AO22x1, one DFFHQNx1, one
+SDFHx1, one TIEHIx1 and one TIELOx1, all in LVT. A spare is named
+``spare_cNN_MASTER_K`` after its cluster ``NN``, and every input of the
+cluster's spares is tied low by the cluster's ``spare_cNN_tie`` on net
+``spare_cNN_tie_net``. The outputs are open, and the spare flip-flops stand
+on no scan chain. A top level needs no setting for them.
+
+A metal-only fix is made from an RTL patch, with a bench patch that tests the
+changed behaviour, in ``eco/patches/NAME/``. ``make PATCH=NAME meco`` then runs
+the stages below, each of which saves its result in ``build/meco/NAME/``.
+
+======================  ==================================================================
+Target                  Stage
+======================  ==================================================================
+``patch-tree``          copy of the RTL, bench and design description with both patches
+``meco-synth``          synthesis of the patched RTL with the kit update's cell views
+``meco-diff``           endpoints (register inputs, output ports, SRAM inputs) whose logic
+                        differs by register and port names, and the patch that makes them
+                        from layout nets, each match checked on fresh random values
+``meco-map``            synthesis of the patch onto the spare masters alone, and the nearest
+                        free spare of each master within 45 um; a patch that needs more or
+                        other spares stops here and names them
+``meco-connect``        connections in the hand-off database, with every cell, its place
+                        and orientation, and the fill left as they are
+``meco-route``          routing of the touched nets on M1 to M7
+``meco-finish``         DEF, netlist, merged GDS, SPEF and timing views
+``meco-checks``         spare and layout checks, equivalence to the patched RTL, the patch's
+                        bench test on the netlist, and sign-off's slack check in both modes
+======================  ==================================================================
+
+``signoff run signoff/gse_meco.toml -D patch=NAME`` then signs the fix off
+against the patched function, with the hand-off layout as its frozen start and
+the base layers, ports, pins, pin order, outline and supply layers held. A
+new register's clock pin joins the clock leaf of the nearest register of the
+same clock. The flow takes no scan spare onto a chain, so a fix that adds
+state leaves that state outside scan test.

@@ -431,7 +431,7 @@ OAI33xp33       2      3      R, L, SL   0
 HB1xp67         --     --     SL         0
 INVxp33         --     --     SL         0
 INVxp67         --     --     SL         0
-=============== ====== ====== ========== ========================
+=============== ====== ====== ========== ====================================
 
 Layout R4 holds 1,923 banned instances of 7 masters, 1.8% of its 108,549
 logic cells, and layout R5 holds 2,263 of the same 7 masters, 2.0% of its

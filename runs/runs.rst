@@ -74,4 +74,12 @@ V2    442c67f  ``signoff run --release``, ECO, W6 checkout        FAIL, goals   
 C5    442c67f  ``.ci/run`` in a fresh clone of 54def9a, loaded    passes in 15m04s        this table
 C6    442c67f  ``.ci/run`` in a fresh clone of 3d436c5, loaded    passes in 15m45s        this table
 C7    442c67f  ``.ci/run`` in a fresh clone of 54bcbaf, alone     passes in 15m21s        this table
+R6    442c67f  frozen layout with 48 spare clusters, fad3f91     flow setup +19.1        ``r6_spares.rst``
+R6E   442c67f  kit-update ECO of R6, 4407a5b                     0.77% changed           ``r6_spares.rst``
+R6V   442c67f  hand-off views of R6E, f292b3e                    as sign-off, 0.4 ps     ``r6_spares.rst``
+W7    442c67f  ``make signoff`` from a clean checkout, ce431c9   gse FAIL, drc, goals    ``w7_make_signoff.rst``
+W7E   442c67f  ECO of R6 with one net rerouted, 2f3baa3          see record              ``w7_make_signoff.rst``
+M1    442c67f  metal fix of patch A on the hand-off layout       proved, timed           ``m1_metal_fix.rst``
+M2    442c67f  metal fix of patch B on the hand-off layout       see record              ``m1_metal_fix.rst``
+M3    442c67f  bad patch, 32 new flops                           stops at the spare map  ``m1_metal_fix.rst``
 ====  =======  ================================================  ======================  ==========================

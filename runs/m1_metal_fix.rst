@@ -1,0 +1,135 @@
+.. ============================================================================
+.. m1_metal_fix.rst : qualification of the metal-only fix flow
+.. ============================================================================
+
+=============================================
+Run Record: M1 to M3, Metal-Only Fix Flow
+=============================================
+
+1. Runs
+=======
+
+The metal-only fix flow was run on two qualification patches and one bad
+patch, each from the hand-off layout, the kit-update ECO of layout R6 (run
+R6E). The runs were made in the development checkout at commits 02dcbfe to
+fe25607, whose layout stages match those of run W7. The routed DEFs of R6 and
+of its ECO there have the same content as those of W7 (SHA-256 compared), so
+the fixes start from the released hand-off layout. The runs are listed below.
+
+====  ======================================================  ==================================
+Run   What                                                    Result
+====  ======================================================  ==================================
+M1    patch A, revision byte of ``ID`` to 0x02                proved, timed, bench passes
+M2    patch B, sticky ``STATUS`` bit ``WRITE_IGNORED``        proved, bench passes, sign-off
+                                                              in section 4
+M3    bad patch, 32-bit ``SCRATCH`` register                  stops at the spare map, as meant
+====  ======================================================  ==================================
+
+2. Patches and Spares
+=====================
+
+The difference stage simulated the hand-off netlist and the patched synthesis
+from the same random values, 16,384 of them, biased by bus so that address
+decoders are reached. Every match of a patched net to a layout net was then
+checked on 65,536 new values. For patch B the check found two mended nets
+that held only on the first values, and the second round built them from the
+patched netlist instead. The figures of each patch are given below.
+
+=========================  ========================  ==================================
+Figure                     M1, patch A               M2, patch B
+=========================  ========================  ==================================
+Changed endpoints          ``s_axil_rdata[0]`` and   ``s_axil_rdata[16]`` and the new
+                           ``[1]`` inputs            register ``u_csr.write_ignored``
+Patch form                 each endpoint from its    13 gates of the patched netlist,
+                           old net and two layout    with 34 layout nets as inputs
+                           nets
+Spares used                3 INVx1, 4 NAND2x1        6 AO22x1, 1 DFFHQNx1, 3 INVx1,
+                                                     10 NAND2x1, 7 NOR2x1
+Clusters                   33, 35                    20, 28, 33, 35, 37
+Farthest spare from pins   13.9 um                   25.6 um
+Nets touched               14                        68
+Nets rerouted beside them  112                       3,538
+Cells changed              0 of 248,381              0 of 248,381
+Layers of changed wiring   M1 to M7, VIA12 to VIA67  M1 to M7, VIA12 to VIA67
+Router violations          0                         0
+=========================  ========================  ==================================
+
+The cells, fill and taps of both fixes keep their masters, places and
+orientations (``eco/metal_report.py``, component by component), and the spare
+check passes with every other spare still tied. The router's detailed routing
+ripped up and rerouted the wires of neighbouring nets, 3,538 of them for
+patch B, on M1 to M7. No wire or via reaches M8 or above. The new register of
+patch B is the spare flop of cluster 33, clocked from the leaf
+``clknet_leaf_13_clk_cfg`` of the register ``u_csr.list_base_reg[5][26]``.
+
+3. Proofs, Bench and Timing
+===========================
+
+The results of each check are given below. The netlist proof compares the
+fix's netlist with the patched synthesis (``make meco-equivalence``), the RTL
+proof with the patched RTL (``make meco-equivalence-rtl``), and the bench
+runs the patch's own test on the fix's netlist from a random start.
+
+=============================  ==================  ==================================
+Check                          M1, patch A         M2, patch B
+=============================  ==================  ==================================
+Netlist against synthesis      EQUIVALENT, exit 0  EQUIVALENT, exit 0
+Netlist against RTL            EQUIVALENT, exit 0  INCONCLUSIVE, exit 2
+Bench test on the netlist      ``revision`` pass   ``write_ignored`` pass
+Spare and layout checks        pass                pass
+Sign-off equiv and frozen      not run             PASS, 6 and 9 items (run M2P)
+Setup, func and shift, SS      +22.4 ps, +1,196.3  +22.5 ps (slack check)
+Hold, func and shift, FF       +14.3 ps, +14.3     +14.3 ps (slack check)
+=============================  ==================  ==================================
+
+The timing of M1 is sign-off's slack check (``make meco-timing``), whose
+worst paths are those of the hand-off layout before the fix (+22.4 ps setup at
+SS, +14.3 ps hold at FF in run R6V), so the fix lies on no critical path.
+
+Run M2P was ``signoff run signoff/gse_meco.toml -D patch=B --only
+frozen,equiv,design``. Its equivalence check proved all 158 outputs, 17,629
+register next states, their clocks and resets and 2,256 SRAM inputs equal to
+the patched synthesis, and its frozen check found no change of the base
+layers, ports, pins, pin order, outline or V7 to M9 against the hand-off
+layout.
+
+The proof of patch B needs the names file that the spare map writes, which
+gives the spare flop the name of the register that it stands for. Without it
+the same proof ended INCONCLUSIVE (exit 2), with 545 registers unpaired. The
+RTL proof of patch B ended INCONCLUSIVE (exit 2) with and without the name,
+with registers of ``u_nbr_list`` and ``u_csr`` left unpaired, and it is
+listed here as undecided. Sign-off's own equivalence check of patch B is in
+section 4. A first map of patch B, made before the matches were checked on
+new values, was wrong on ``s_axil_rdata[16]``: sign-off's equivalence check
+failed on it and named that register, and the bench test passed, so the
+bench alone does not show such a fault.
+
+4. Sign-off of Patch B
+======================
+
+Not yet run.
+
+5. Bad Patch
+============
+
+The bad patch adds a 32-bit register, which needs 32 flops and their write
+and read selects, and 509 of its mapped cells found no free spare within
+reach. ``make meco-bad`` ran the flow on it,
+which stopped at the spare map with exit 1 and named the missing spares,
+before any database was opened, as below.
+
+::
+
+    METAL MAP FAIL: the patch needs spares that do not stand within reach:
+        129 more AO22x1_ASAP7_75t_L within 45 um of (181.5, 121.2), 0 free there;
+        25 more AOI22x1_ASAP7_75t_L within 45 um of (174.1, 165.0), 0 free there;
+        16 more DFFHQNx1_ASAP7_75t_L within 45 um of (179.2, 121.1), 0 free there;
+        59 more INVx1_ASAP7_75t_L within 45 um of (170.7, 139.2), 0 free there;
+        165 more NAND2x1_ASAP7_75t_L within 45 um of (168.2, 137.8), 0 free there;
+        115 more NOR2x1_ASAP7_75t_L within 45 um of (179.2, 121.1), 0 free there
+
+6. Not Run
+==========
+
+The bench on the fixes' netlists ran the patch's own test only, not the
+whole regression. Patch A had no whole sign-off run, only the slack check.
