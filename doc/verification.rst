@@ -775,3 +775,37 @@ in 21 minutes, with every mutant killed by its target run. The crowded-table
 kills of the table come from the same copies. The kills of the runs of
 section 2 come from a first build of each mutant, whose testbench differed
 only in the latency of ``arrival_inorder``, which those runs do not use.
+
+9. Spare and Metal-Fix Checks
+=============================
+
+The spare cells and the metal-only fix flow have the project's own checks
+below. Each is seen to fail on its bad input in ``make check-bad``,
+``make check-bad-eco-changes`` or ``make meco-bad``.
+
+=========================  ==============================================  ==============================================
+Check                      Passes when                                     Bad input
+=========================  ==============================================  ==============================================
+``check-spares``           every cluster holds the plan's masters and one  ``tests/cases/spares_bad``: a cluster short of
+                           tie cell, unused spares are tied with outputs   its XOR2, a wired NAND2 output, a far cell, a
+                           open, the reach is within 45 um and the         far control register and a moved spare
+                           control units' median within 15 um, and with
+                           ``SPARE_START`` every spare keeps its master
+                           and place
+``eco-changes``            no tap or spare cell changed                    ``tests/cases/eco_changes_bad`` with a moved
+                                                                           spare
+``meco-map``               every mapped cell finds a free spare of its     ``eco/patches/bad``, a 32-bit register
+                           master within 45 um
+``meco-report``            every cell and fill keeps its master and place  the kit-update ECO against R6, which moved and
+                                                                           resized cells
+``meco-equivalence``       the fix's netlist is proved equal to the        the fix of patch B against the released
+                           patched synthesis                               synthesis
+``meco-bench``             the patch's bench test passes on the fix's      the released netlist
+                           netlist (``patch-bench-gate``)                  (``patch-bench-gate-released``)
+=========================  ==============================================  ==============================================
+
+The difference stage of the flow checks each match of a patched net to a
+layout net on fresh random values before the patch is mapped, and builds a
+failing one again from the patched netlist. Values drawn at random are no
+proof, so only the equivalence proofs and sign-off's equivalence check stand
+for the function of a fix.
