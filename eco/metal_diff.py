@@ -30,12 +30,15 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import scan_shift  # noqa: E402
 
 WORDS = 256
+CHECK_WORDS = 1024
+ROUNDS = 6
 CONSTANTS = {"1'b0": 0, "1'h0": 0, "1'b1": 1, "1'h1": 1}
 SCAN_PORTS = re.compile(r"^scan_(in|out|en)(\[\d+\])?$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_")
-MAX_GATES = 400
-CANDIDATES = 16
+MAX_GATES = 2000
+CANDIDATES = 8
+MAX_MENDS = 20
 MAX_ENDPOINTS = 200
 
 
@@ -155,10 +158,10 @@ def stable_random(key):
     the bias of a word, so that values that are mostly 0 or mostly 1 reach
     the addresses with few or many bits set.
     """
-    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
+    seed = int.from_bytes(hashlib.sha256((SALT + key).encode()).digest()[:8], "little")
     draws = numpy.random.default_rng(seed).integers(0, 2 ** 64, size=(5, WORDS), dtype=numpy.uint64)
     group = re.sub(r"\[\d+\].*$", "", key)
-    group_seed = int.from_bytes(hashlib.sha256(group.encode()).digest()[:8], "little")
+    group_seed = int.from_bytes(hashlib.sha256((SALT + group).encode()).digest()[:8], "little")
     bias = numpy.random.default_rng(group_seed).integers(0, 4, size=WORDS)
     choices = numpy.stack([draws[0], draws[0] & draws[1] & draws[2], draws[0] | draws[1] | draws[2],
                            draws[0] & draws[1] & draws[2] & draws[3] & draws[4]])
@@ -166,8 +169,17 @@ def stable_random(key):
 
 
 COMPILED = {}
+SALT = ""
 ZERO = numpy.zeros(WORDS, dtype=numpy.uint64)
 ONE = ~ZERO
+
+
+def sampling(salt, words):
+    """Switch the random values to another seed and length."""
+    global SALT, WORDS, ZERO, ONE
+    SALT, WORDS = salt, words
+    ZERO = numpy.zeros(WORDS, dtype=numpy.uint64)
+    ONE = ~ZERO
 
 
 class Design:
@@ -456,139 +468,189 @@ def difference(base, patched):
                 return terms
         return None
 
-    inputs = {}
-    gates = []
-    registers = {}
-    wires = {}
-    visited = set()
+    check_cache = ({}, {})
 
-    def port_of(net):
-        # A net that new state reaches has no counterpart in the layout, even
-        # where the random values happen to agree with one.
-        if net in reached:
+    def check_value(design, net):
+        """Values of a net on the second, larger set of random values."""
+        saved = (design.values, SALT, WORDS)
+        design.values = check_cache[0 if design is base else 1]
+        sampling("check ", CHECK_WORDS)
+        try:
+            return design.value(net)
+        finally:
+            sampling(saved[1], saved[2])
+            design.values = saved[0]
+
+    def holds(expression, patched_net):
+        """Whether an expression over layout signals gives a patched net's values."""
+        names_used = set(re.findall(r"layout_\d+", expression))
+        env = {signal: check_value(base, net) for net, signal in inputs.items() if signal in names_used}
+        text = expression.replace("1'b0", "CHECK_ZERO").replace("1'b1", "CHECK_ONE")
+        zero = numpy.zeros(CHECK_WORDS, dtype=numpy.uint64)
+        env.update({"CHECK_ZERO": zero, "CHECK_ONE": ~zero})
+        return signature(eval(text, {}, env)) == signature(check_value(patched, patched_net))
+
+    no_match = set()
+    no_rectify = set()
+    for attempt in range(ROUNDS):
+        inputs = {}
+        gates = []
+        registers = {}
+        wires = {}
+        visited = set()
+        matches = {}
+        mends = {}
+        mend_tries = []
+
+        def port_of(net):
+            # A net that new state reaches has no counterpart in the layout, even
+            # where the random values happen to agree with one.
+            if net in reached:
+                return None
+            values = patched.value(net)
+            if net in CONSTANTS:
+                return "1'b1" if CONSTANTS[net] else "1'b0"
+            if not values.any() and not check_value(patched, net).any():
+                matches[net] = "(1'b0)"
+                return "1'b0"
+            if not (~values).any() and not (~check_value(patched, net)).any():
+                matches[net] = "(1'b1)"
+                return "1'b1"
+            match = known.get(signature(values))
+            if match is not None and signature(check_value(base, match)) == signature(check_value(patched, net)):
+                inputs.setdefault(match, f"layout_{len(inputs)}")
+                matches[net] = "(" + inputs[match] + ")"
+                return inputs[match]
+            match = known.get(signature(~values))
+            if match is not None and signature(~check_value(base, match)) == signature(check_value(patched, net)):
+                inputs.setdefault(match, f"layout_{len(inputs)}")
+                matches[net] = "(~" + inputs[match] + ")"
+                return "~" + inputs[match]
             return None
-        values = patched.value(net)
-        if net in CONSTANTS:
-            return "1'b1" if CONSTANTS[net] else "1'b0"
-        if not values.any():
-            return "1'b0"
-        if not (~values).any():
-            return "1'b1"
-        match = known.get(signature(values))
-        if match is not None:
-            inputs.setdefault(match, f"layout_{len(inputs)}")
-            return inputs[match]
-        match = known.get(signature(~values))
-        if match is not None:
-            inputs.setdefault(match, f"layout_{len(inputs)}")
-            return "~" + inputs[match]
-        return None
 
-    def build(net):
-        """Signal name of a patched net inside the patch module."""
-        direct = port_of(net)
-        if direct is not None:
-            return direct
-        if net in wires:
-            return wires[net]
-        source = patched.driver.get(net)
-        if source is not None and net not in reached \
-                and not patched.cells[patched.netlist.cells[source[0]][0]]["state"]:
-            expression = mended(patched.value(net))
-            if expression is not None:
-                wires[net] = f"patch_{len(wires)}"
-                gates.append((wires[net], expression))
+        def build(net):
+            """Signal name of a patched net inside the patch module."""
+            direct = port_of(net)
+            if direct is not None:
+                return direct
+            if net in wires:
                 return wires[net]
-        wires[net] = f"patch_{len(wires)}"
-        if source is None:
-            raise Miss(f"patched net {net} has no driver and no layout match")
-        name, pin = source
-        master, pins = patched.netlist.cells[name]
-        info = patched.cells[master]
-        if info["state"]:
-            if name in base.registers:
-                raise Miss(f"register {name} is in both netlists but its output has no layout match")
-            registers[name] = {"master": master, "output": wires[net], "pin": pin}
-            pending.append(("register", name))
+            source = patched.driver.get(net)
+            # The search for a mend is slow, so a large patch is built as written.
+            if source is not None and net not in reached and net not in no_match \
+                    and len(mend_tries) < MAX_MENDS \
+                    and not patched.cells[patched.netlist.cells[source[0]][0]]["state"]:
+                mend_tries.append(net)
+                expression = mended(patched.value(net), net)
+                if expression is not None:
+                    wires[net] = f"patch_{len(wires)}"
+                    gates.append((wires[net], expression))
+                    mends[net] = wires[net]
+                    return wires[net]
+            wires[net] = f"patch_{len(wires)}"
+            if source is None:
+                raise Miss(f"patched net {net} has no driver and no layout match")
+            name, pin = source
+            master, pins = patched.netlist.cells[name]
+            info = patched.cells[master]
+            if info["state"]:
+                if name in base.registers:
+                    raise Miss(f"register {name} is in both netlists but its output has no layout match")
+                registers[name] = {"master": master, "output": wires[net], "pin": pin}
+                pending.append(("register", name))
+                return wires[net]
+            if master.startswith("fakeram"):
+                raise Miss(f"SRAM output {name}/{pin} has no layout match")
+            names = {}
+            for input_pin in info["inputs"]:
+                input_net = pins.get(input_pin)
+                names[input_pin] = "1'b0" if input_net is None else build(patched.resolve(input_net))
+            gates.append((wires[net], verilog_expression(info["outputs"][pin], lambda token: names[token])))
+            if len(gates) > MAX_GATES:
+                raise Miss(f"the patch passes {MAX_GATES} gates, more than a metal fix can take")
             return wires[net]
-        if master.startswith("fakeram"):
-            raise Miss(f"SRAM output {name}/{pin} has no layout match")
-        names = {}
-        for input_pin in info["inputs"]:
-            input_net = pins.get(input_pin)
-            names[input_pin] = "1'b0" if input_net is None else build(patched.resolve(input_net))
-        gates.append((wires[net], verilog_expression(info["outputs"][pin], lambda token: names[token])))
-        if len(gates) > MAX_GATES:
-            raise Miss(f"the patch passes {MAX_GATES} gates, more than a metal fix can take")
-        return wires[net]
 
-    def signal_of(net, complement=False):
-        inputs.setdefault(net, f"layout_{len(inputs)}")
-        return ("~" if complement else "") + inputs[net]
+        def signal_of(net, complement=False):
+            inputs.setdefault(net, f"layout_{len(inputs)}")
+            return ("~" if complement else "") + inputs[net]
 
-    def rectify(old_net, new):
-        """A patched net as a layout net and one or two layout nets that mend it."""
-        old = base.value(old_net)
-        cleared = old & ~new
-        set_bits = new & ~old
-        if not cleared.any() and not set_bits.any():
+        def rectify(old_net, new):
+            """A patched net as a layout net and one or two layout nets that mend it."""
+            old = base.value(old_net)
+            cleared = old & ~new
+            set_bits = new & ~old
+            if not cleared.any() and not set_bits.any():
+                return None
+            exact = known.get(signature(old ^ new))
+            if exact is not None:
+                return f"({signal_of(old_net)} ^ {signal_of(exact)})"
+            clear_term = set_term = None
+            if cleared.any():
+                found = covering(cleared, ~new)
+                if found is None:
+                    return None
+                clear_term = "~(" + " & ".join(signal_of(*term) for term in found) + ")"
+            if set_bits.any():
+                found = covering(set_bits, new)
+                if found is None:
+                    return None
+                set_term = "(" + " & ".join(signal_of(*term) for term in found) + ")"
+            expression = signal_of(old_net)
+            if clear_term:
+                expression = f"({expression} & {clear_term})"
+            if set_term:
+                expression = f"({expression} | {set_term})"
+            return expression
+
+        def mended(new, target):
+            """The patched net from the closest layout nets that one or two nets mend."""
+            distances = numpy.bitwise_count(matrix ^ new).sum(axis=1)
+            for index in numpy.argsort(distances, kind="stable")[:CANDIDATES]:
+                if distances[index] * 8 > WORDS * 64:
+                    break
+                mark = len(inputs)
+                expression = rectify(names[index], new)
+                if expression is not None and holds(expression, target):
+                    return expression
+                for net in [net for net, signal in inputs.items() if int(signal.split("_")[1]) >= mark]:
+                    del inputs[net]
             return None
-        exact = known.get(signature(old ^ new))
-        if exact is not None:
-            return f"({signal_of(old_net)} ^ {signal_of(exact)})"
-        clear_term = set_term = None
-        if cleared.any():
-            found = covering(cleared, ~new)
-            if found is None:
-                return None
-            clear_term = "~(" + " & ".join(signal_of(*term) for term in found) + ")"
-        if set_bits.any():
-            found = covering(set_bits, new)
-            if found is None:
-                return None
-            set_term = "(" + " & ".join(signal_of(*term) for term in found) + ")"
-        expression = signal_of(old_net)
-        if clear_term:
-            expression = f"({expression} & {clear_term})"
-        if set_term:
-            expression = f"({expression} | {set_term})"
-        return expression
 
-    def mended(new):
-        """The patched net from the closest layout nets that one or two nets mend."""
-        distances = numpy.bitwise_count(matrix ^ new).sum(axis=1)
-        for index in numpy.argsort(distances, kind="stable")[:CANDIDATES]:
-            if distances[index] * 8 > WORDS * 64:
-                break
-            mark = len(inputs)
-            expression = rectify(names[index], new)
-            if expression is not None:
-                return expression
-            for net in [net for net, signal in inputs.items() if int(signal.split("_")[1]) >= mark]:
-                del inputs[net]
-        return None
-
-    pending = list(changed)
-    outputs = {}
-    rectified = 0
-    for key in changed:
-        if patched_points[key] in reached:
-            continue
-        expression = rectify(rewires[key]["net"], patched.value(patched_points[key]))
-        if expression is not None:
-            outputs[key] = expression
+        pending = list(changed)
+        outputs = {}
+        rectified = 0
+        for key in changed:
+            if patched_points[key] in reached or key in no_rectify:
+                continue
+            expression = rectify(rewires[key]["net"], patched.value(patched_points[key]))
+            if expression is not None and holds(expression, patched_points[key]):
+                outputs[key] = expression
+                mends[key] = expression
+                visited.add(key)
+                rectified += 1
+        while pending:
+            key = pending.pop(0)
+            if key in visited:
+                continue
             visited.add(key)
-            rectified += 1
-    while pending:
-        key = pending.pop(0)
-        if key in visited:
-            continue
-        visited.add(key)
-        net = patched_points[key] if key in patched_points else None
-        if key[0] == "register" and key[1] in registers:
-            pins = patched.netlist.cells[key[1]][1]
-            net = patched.resolve(pins["D"])
-        outputs[key] = build(net)
+            net = patched_points[key] if key in patched_points else None
+            if key[0] == "register" and key[1] in registers:
+                pins = patched.netlist.cells[key[1]][1]
+                net = patched.resolve(pins["D"])
+            outputs[key] = build(net)
+
+
+        failed = validate(base, patched, inputs, gates, registers, wires, outputs, patched_points, matches, mends)
+        if not failed:
+            break
+        print(f"round {attempt + 1}: {len(failed)} matched or mended nets fail on new values, built again")
+        for net in failed:
+            if isinstance(net, tuple):
+                no_rectify.add(net)
+            else:
+                no_match.add(net)
+    else:
+        raise Miss(f"the patch still differs on new values after {ROUNDS} rounds")
 
     # Clocks of the new registers, by port
     for name, entry in registers.items():
@@ -615,6 +677,46 @@ def difference(base, patched):
             "registers": {name: {key: value for key, value in entry.items()} for name, entry in registers.items()},
             "inputs": {signal: net for net, signal in inputs.items()},
             "gates": len(gates)}
+
+
+def validate(base, patched, inputs, gates, registers, wires, outputs, patched_points, matches, mends):
+    """Matched and mended nets whose patch values differ on fresh random values."""
+    saved = (base.values, patched.values, SALT, WORDS)
+    base.values, patched.values = {}, {}
+    sampling("check ", CHECK_WORDS)
+    try:
+        signals = {signal: base.value(net) for net, signal in inputs.items()}
+        for net, signal in wires.items():
+            if any(entry["output"] == signal for entry in registers.values()):
+                signals[signal] = patched.value(net)
+
+        def evaluate(expression):
+            text = expression.replace("1'b0", "ZERO").replace("1'b1", "ONE")
+            return eval(text, {"ZERO": ZERO, "ONE": ONE}, signals)
+
+        for signal, expression in gates:
+            signals[signal] = evaluate(expression)
+        failed = set()
+        for net, text in matches.items():
+            if signature(evaluate(text)) != signature(patched.value(net)):
+                failed.add(net)
+        for key, item in mends.items():
+            if isinstance(key, tuple):
+                if signature(evaluate(item)) != signature(patched.value(patched_points[key])):
+                    failed.add(key)
+            elif signature(signals[item]) != signature(patched.value(key)):
+                failed.add(key)
+        if not failed:
+            for key, expression in outputs.items():
+                net = patched_points.get(key)
+                if key[0] == "register" and key[1] in registers:
+                    net = patched.resolve(patched.netlist.cells[key[1]][1]["D"])
+                if signature(evaluate(expression)) != signature(patched.value(net)):
+                    raise Miss(f"the patch of {key} differs on new values, with every match holding")
+        return failed
+    finally:
+        sampling(saved[2], saved[3])
+        base.values, patched.values = saved[0], saved[1]
 
 
 def module_text(inputs, outputs, gates, registers, wires):
