@@ -341,7 +341,9 @@ Run                                            Setup, SS    Hold, FF   IR drop  
 =============================================  ===========  =========  =========  =========  ==========
 W3, frozen layout R4                           +19.4 ps     +7.1 ps    1.43%      1,923      n/a
 W5, frozen layout R5                           +22.6 ps     +8.0 ps    1.50%      2,263      n/a
-X3, ECO of R5, the handed-off layout           +10.8 ps     +9.0 ps    1.53%      0          2.67%
+X3, ECO of R5, handed off in release 1.0       +10.8 ps     +9.0 ps    1.53%      0          2.67%
+W7, frozen layout R6                           +32.7 ps     +13.6 ps   1.33%      2,296      n/a
+W7S, ECO of R6, handed off in release 1.1      +22.4 ps     +14.3 ps   1.35%      0          0.77%
 =============================================  ===========  =========  =========  =========  ==========
 
 11. Spare Cells and Metal-Only Fixes

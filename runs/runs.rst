@@ -83,3 +83,16 @@ M1    442c67f  metal fix of patch A on the hand-off layout       proved, timed  
 M2    442c67f  metal fix of patch B on the hand-off layout       see record              ``m1_metal_fix.rst``
 M3    442c67f  bad patch, 32 new flops                           stops at the spare map  ``m1_metal_fix.rst``
 ====  =======  ================================================  ======================  ==========================
+
+3. Releases
+===========
+
+Each release is named by its commit. The table below gives the layout that
+it hands off and the runs that give its figures.
+
+=======  ==============  ======================================  =====================
+Release  Commit          Hand-off layout                         Runs
+=======  ==============  ======================================  =====================
+1.0      88e065b         ECO of R5 (design scripts of 7dde52c)   W6, V1, V2
+1.1      @@COMMIT@@      ECO of R6 with spares                   W7, W7S, M1 to M3
+=======  ==============  ======================================  =====================

@@ -35,7 +35,7 @@ Run  What                                                             Result
 ==== ================================================================ =============================
 W7   ``make signoff``, clean clone of ce431c9, then at bcf7629        own checks pass; gse FAIL, drc
 W7E  ECO with the net rerouted, views and own checks, at 2f3baa3      own checks pass
-W7S  ``make signoff-eco`` in the same checkout, ``--record``          see section 4
+W7S  ``make signoff-eco`` in the same checkout, ``--record``          SIGNOFF OPEN gse_eco, goals
 ==== ================================================================ =============================
 
 2. Own Checks
@@ -84,29 +84,52 @@ in section 5.
 4. Sign-off of the ECO
 ======================
 
-Not yet complete.
+The ECO's run (W7S) passed every check but the goals, whose only miss is the
+rate goal that the pending list carries. Its DRC check ran on the same 123
+windows and judged no marker, and its frozen check found no change of the
+ports, pins, pin order, outline or the layers V7 to M9 against R6. Its
+equivalence check took the RTL synthesized with the updated views as its
+reference and proved every point. It took 57 minutes on 6 jobs.
+
+::
+
+    PASS  frozen       8 of 8 items passed, 324 s
+    PASS  equiv        6 of 6 items passed, 1458 s
+    PASS  drc          3 of 3 items passed, 3264 s
+            note: the deck ran on 123 of the die's 612 windows; --seed draws others
+    OPEN  goals        1 of 2 items passed, 0 s
+    SIGNOFF OPEN gse_eco (not signed off): 28 passed; open: goals; not applicable:
+        antenna, rebuilt, levels, faults, record
+
+``--record`` wrote the figures of both runs to ``runs/signoff.csv``, which
+now holds those of R6 and of its ECO.
 
 5. Figures
 ==========
 
-The main figures of the frozen block's run are given below.
+The main figures of the two runs are given below.
 
-==================================  ==============
-Figure                              W7, R6
-==================================  ==============
-Setup slack at SS                   +32.7 ps
-Hold slack at FF                    +13.6 ps
-Shift setup at SS                   +1,197.3 ps
-Clock pin slew, worst               55.8 ps
-Clock skew                          38.6 ps
-Port skew                           27.5 ps
-IR drop, worst rail                 1.33%
-Power, workload run                 62.4 mW
-Placed cells                        115,291
-Utilization, routed                 60.3%
-DRC markers judged                  1
-Router violations                   0
-Lines and branches covered          99.8%, 98.7%
-Mutants killed                      96.7%
-Sustained rate                      383.2 M/s
-==================================  ==============
+==================================  ==============  ==============
+Figure                              W7, R6          W7S, ECO of R6
+==================================  ==============  ==============
+Setup slack at SS                   +32.7 ps        +22.4 ps
+Hold slack at FF                    +13.6 ps        +14.3 ps
+Shift setup at SS                   +1,197.3 ps     +1,196.3 ps
+Clock pin slew, worst               55.8 ps         42.5 ps
+Clock skew                          38.6 ps         37.7 ps
+Port skew                           27.5 ps         26.7 ps
+IR drop, worst rail                 1.33%           1.35%
+Power, workload run                 62.4 mW         62.7 mW
+Placed cells                        115,291         115,556
+Utilization, routed                 60.3%           60.3%
+DRC markers judged                  1               0
+Router violations                   0               0
+Lines and branches covered          99.8%, 98.7%    99.8%, 98.7%
+Mutants killed                      96.7%           96.7%
+Sustained rate                      383.2 M/s       383.2 M/s
+Cells added, removed, resized       n/a             322, 57, 2,840
+Cells moved, nets rerouted          n/a             301, 4,594
+==================================  ==============  ==============
+
+The ECO's setup slack is 10.3 ps below R6's, the cost of the updated wire
+capacitance and of the replacements, against 11.8 ps for the ECO of R5.

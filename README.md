@@ -25,11 +25,74 @@ checks on both, wrote the hand-off views and ran the whole sign-off of both
 configurations with `--record`. The metal-fix figures come from runs M1 and
 M2 (`runs/m1_metal_fix.rst`). The runs are listed in `runs/runs.rst`.
 
-@@TABLE@@
+| Target | Specification | Frozen block R6, W7 | ECO of R6 (hand-off), W7 | State |
+|---|---|---|---|---|
+| Clock `clk_core` | 800 MHz at SS, 0.63 V, 100 C | setup +32.7 ps at SS, hold +13.6 ps at FF | setup +22.4 ps, hold +14.3 ps | met |
+| Clock `clk_cfg` | 400 MHz, synchronous to `clk_core` | timed with `clk_core` | timed with `clk_core` | met |
+| Scan shift | 100 MHz, 24 chains within 5% | setup +1,197.3 ps; 24 chains of 734 and 735 flops, shifted on the routed netlist | +1,196.3 ps; the same chains, shifted on the ECO netlist | met |
+| Port budgets | 500 ps router, 625 ps host queue, 1.25 ns AXI4-Lite | every port at its budget | every port at its budget | met |
+| Outline | 2:1 rectangle at 52% starting utilization | core 333.1 by 166.6 um, 52.36% at the floorplan, 52.60% with the spares | outline, pins, SRAMs and grid of R6 kept | met |
+| Die area | at most 57,664 um2 (freeze outline) | 57,664 um2 | 57,664 um2 | met |
+| Pins | wide ports south in the router's order, AXI4-Lite north | 645 south, 165 north | unchanged | met |
+| Layers | signals on M1 to M7, supply on M8 and M9 | 0 router violations | 0 router violations | met |
+| SLVT share | at most 28% of cells | 16.3% of 115,291 cells | 14.4% of 115,556 cells | met |
+| Static IR drop | at most 2.5% per rail | 1.33% (9.3 mV) | 1.35% (9.5 mV) | met |
+| Throughput | 400 M candidates/s sustained | 383.2 M/s in the workload run (389.9 to 391.8 with the arrival check, not taken in) | same RTL | open |
+| Banned cells | none after the kit update | 2,296 of 6 masters | 0 | met |
+| Changed cells | under 5% beyond the replacements | n/a | 0.77% (877 of R6's 114,091 logic cells), spares unchanged | met |
+| Spare cells | about 1% of the cells, clustered, within reach | 1,152 in 48 clusters (1.01%), every cell within 43.9 um, control registers' median 11.6 um | all 1,200 spare and tie cells as in R6 | met |
+| DRC and LVS | none | 1 marker judged (V0.M1.AUX.3), LVS clean | 0 markers judged, LVS clean | met on the hand-off |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches; mutants 96.7% | same RTL | met |
+| Power | reported | 62.4 mW in the workload run, 37.4 mW in the SRAMs | 62.7 mW, 37.5 mW in the SRAMs | reported |
+| Metal-only fix | a late fix in the metal masks alone | patch A: 7 spares, proved, timed; patch B: 27 spares with 1 flop, proved, @@MECO@@ | base layers, ports, pins, outline and supply layers held | @@MECOSTATE@@ |
 
 ## State
 
-@@STATE@@
+The hand-off layout of release 1.1, the ECO of R6, ends in SIGNOFF OPEN
+(28 passed), with the sustained rate as the only open item, listed in
+`signoff/pending`. The block is not signed off.
+
+```
+SIGNOFF OPEN gse_eco (not signed off): 28 passed; open: goals; not applicable:
+    antenna, rebuilt, levels, faults, record
+SIGNOFF FAIL gse (not signed off): 26 passed; failed: drc; open: goals; not
+    applicable: frozen, antenna, rebuilt, levels, faults, record
+@@MECOLINE@@
+```
+
+Closed: the full-size RTL with all 14 macros, its testbench and reference
+model; the frozen layout R6 with 1,152 spare cells to a merged GDS; the kit
+update (`eco/`), whose ECO leaves no banned cell, changes 0.77% of the logic
+cells beyond the replacements, keeps every spare, and passes every check of
+`signoff/gse_eco.toml` but the rate goal, its equivalence now proved against
+the RTL synthesized with the updated views; the hand-off views, whose timing
+agrees with sign-off's within 0.8 ps (run R6V); the metal-only fix flow, with
+patch A proved and timed, patch B proved and signed off as below, and the bad
+patch stopped at the spare map with the missing spares named (runs M1 to M3).
+The project's own checks (layout, spare, scan shift, reset, gate-level
+random-start, cell count, banned-cell, RC, change-count, metal-fix report)
+pass on both layouts, and each was seen to fail on its bad input.
+
+Open:
+
+* The sustained rate, 383.2 M/s against 400 after three attempts
+  (`runs/rate.rst`, `runs/rate_attempt2.rst`, `runs/rate_attempt3.rst`). The
+  third attempt, a front-end arrival check, gave 389.9 to 391.8 M/s on its
+  own branch but starts at 61.11% utilization against 52%.
+* The frozen block R6 itself fails sign-off's DRC check on one marker of rule
+  V0.M1.AUX.3, an M1 wire of net `_045819_` on a cell pin. The frozen block is
+  not handed off, and the ECO routes that net again, after which the hand-off
+  layout has no judged marker. R6 was not laid out again, so its own sign-off
+  stays failed (`runs/w7_make_signoff.rst`, section 3).
+* The proof of patch B's netlist against the patched RTL ended undecided
+  (exit 2). Its proof against the patched synthesis and sign-off's
+  equivalence check both passed.
+* `signoff run --release` was not run on release 1.1 (section below).
+
+The RTL was frozen at commit 24ee5f6. One change followed, with its reason
+(specification, section 11), and the outline stays at the freeze size of
+57,664 um2. The block is flat, with one level, so flat timing across a
+hierarchy does not apply.
 
 ## Releases
 
