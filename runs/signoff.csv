@@ -4,34 +4,34 @@ gse,bench_mcand_per_s,383.2
 gse,bench_mean_new_neighbors,15.19
 gse,bench_port_bound_mcand_per_s,353.5
 gse,bench_port_mcand_per_s,228.5
-gse,cell_area_um2,15835.7
+gse,cell_area_um2,16312.8
 gse,core_area_um2,55486.5
 gse,die_area_um2,57663.7
 gse,excepted_endpoints,8
 gse,exceptions,5
-gse,hold_slack_ns,0.008024
+gse,hold_slack_ns,0.013646
 gse,max_delays_ns,1.25
 gse,period_ns,1.25
-gse,power_mw,62.2
-gse,setup_slack_ns,0.022581
+gse,power_mw,62.3805
+gse,setup_slack_ns,0.032723
 gse,synth_cells,83036
 gse,timed_endpoints,93084
-gse,wire_length_um,1.05254e+06
+gse,wire_length_um,1.05114e+06
 gse_eco,bench_cycles,41081
 gse_eco,bench_mcand_per_s,383.2
 gse_eco,bench_mean_new_neighbors,15.19
 gse_eco,bench_port_bound_mcand_per_s,353.5
 gse_eco,bench_port_mcand_per_s,228.5
-gse_eco,cell_area_um2,15963.8
+gse_eco,cell_area_um2,16340.7
 gse_eco,core_area_um2,55486.5
 gse_eco,die_area_um2,57663.7
 gse_eco,excepted_endpoints,8
 gse_eco,exceptions,5
-gse_eco,hold_slack_ns,0.008979
+gse_eco,hold_slack_ns,0.014284
 gse_eco,max_delays_ns,1.25
 gse_eco,period_ns,1.25
-gse_eco,power_mw,62.5415
-gse_eco,setup_slack_ns,0.010848
-gse_eco,synth_cells,111781
+gse_eco,power_mw,62.6821
+gse_eco,setup_slack_ns,0.022441
+gse_eco,synth_cells,82895
 gse_eco,timed_endpoints,93084
-gse_eco,wire_length_um,1.06168e+06
+gse_eco,wire_length_um,1.05511e+06
