@@ -798,7 +798,7 @@ Check                      Passes when                                     Bad i
                            master within 45 um
 ``meco-report``            every cell and fill keeps its master and place  the kit-update ECO against R6, which moved and
                                                                            resized cells
-``meco-equivalence``       the fix's netlist is proved equal to the        the fix of patch B against the released
+``meco-equivalence``       the fix's netlist is proved equal to the        the fix of patch A against the released
                            patched synthesis                               synthesis
 ``meco-bench``             the patch's bench test passes on the fix's      the released netlist
                            netlist (``patch-bench-gate``)                  (``patch-bench-gate-released``)

@@ -146,7 +146,7 @@ meco-timing: kit-views $(METAL_FINAL)/gse.gds
 
 # A patch that needs more spares than stand within reach stops at the map.
 # The kit-update ECO moved cells, so the change report must refuse it as a
-# metal fix, and the fix of patch B must differ from the released synthesis.
+# metal fix, and the fix of patch A must differ from the released synthesis.
 meco-bad:
 	$(call expect_failure,meco_bad, \
 	    $(MAKE) PATCH=bad meco-map, \
@@ -156,8 +156,8 @@ meco-bad:
 	    --touched build/meco/B/touched_nets.txt, \
 	    "METAL REPORT FAIL" "components differ")
 	$(call expect_failure,meco_equivalence_released, \
-	    env EQUIV_DIR=build/meco/B/bad_equivalence $(NETLIST_EQUIV_RUN) $(ECO_SYN_DIR)/gse.v \
-	    build/meco/B/final/gse.v build/meco/B/diff/registers.txt, \
+	    env EQUIV_DIR=build/meco/A/bad_equivalence $(NETLIST_EQUIV_RUN) $(ECO_SYN_DIR)/gse.v \
+	    build/meco/A/final/gse.v build/meco/A/diff/registers.txt, \
 	    "NOT EQUIVALENT")
 
 meco-patches:
