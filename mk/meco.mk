@@ -158,7 +158,7 @@ meco-bad:
 	$(call expect_failure,meco_equivalence_released, \
 	    env EQUIV_DIR=build/meco/A/bad_equivalence $(NETLIST_EQUIV_RUN) $(ECO_SYN_DIR)/gse.v \
 	    build/meco/A/final/gse.v build/meco/A/diff/registers.txt, \
-	    "NOT EQUIVALENT")
+	    "Verdict: NOT-EQUIVALENT (exit 1)")
 
 meco-patches:
 	$(MAKE) PATCH=A meco

@@ -10,11 +10,14 @@ Run Record: M1 to M3, Metal-Only Fix Flow
 =======
 
 The metal-only fix flow was run on two qualification patches and one bad
-patch, each from the hand-off layout, the kit-update ECO of layout R6 (run
-R6E). The runs were made in the development checkout at commits 02dcbfe to
-fe25607, whose layout stages match those of run W7. The routed DEFs of R6 and
-of its ECO there have the same content as those of W7 (SHA-256 compared), so
-the fixes start from the released hand-off layout. The runs are listed below.
+patch, each from the hand-off layout, the kit-update ECO of layout R6 with
+its one net rerouted (run W7E). The runs were made by ``make meco-patches
+THREADS=8 METAL_JOBS=1`` in the checkout of run W7, pulled to commit a59666c,
+whose layout stages are those of W7E. Patch B's stages up to its views were
+made first by ``make PATCH=B meco-finish``, so that its whole sign-off could
+start beside the other runs. Earlier runs of the same patches in the
+development checkout, from the ECO before the reroute, found the faults of
+the difference stage that section 3 lists. The runs are listed below.
 
 ====  ======================================================  ==================================
 Run   What                                                    Result
@@ -30,10 +33,10 @@ M3    bad patch, 32-bit ``SCRATCH`` register                  stops at the spare
 
 The difference stage simulated the hand-off netlist and the patched synthesis
 from the same random values, 16,384 of them, biased by bus so that address
-decoders are reached. Every match of a patched net to a layout net was then
-checked on 65,536 new values. For patch B the check found two mended nets
-that held only on the first values, and the second round built them from the
-patched netlist instead. The figures of each patch are given below.
+decoders are reached. Every match of a patched net to a layout net, and every
+mend, was checked on 65,536 new values when it was made, and the whole patch
+again at the end, which both patches passed in one round. The figures of each
+patch are given below.
 
 =========================  ========================  ==================================
 Figure                     M1, patch A               M2, patch B
@@ -48,8 +51,8 @@ Spares used                3 INVx1, 4 NAND2x1        6 AO22x1, 1 DFFHQNx1, 3 INV
 Clusters                   33, 35                    20, 28, 33, 35, 37
 Farthest spare from pins   13.9 um                   25.6 um
 Nets touched               14                        68
-Nets rerouted beside them  112                       3,538
-Cells changed              0 of 248,381              0 of 248,381
+Nets rerouted beside them  177                       1,768
+Cells changed              0 of 248,380              0 of 248,380
 Layers of changed wiring   M1 to M7, VIA12 to VIA67  M1 to M7, VIA12 to VIA67
 Router violations          0                         0
 =========================  ========================  ==================================
@@ -57,7 +60,7 @@ Router violations          0                         0
 The cells, fill and taps of both fixes keep their masters, places and
 orientations (``eco/metal_report.py``, component by component), and the spare
 check passes with every other spare still tied. The router's detailed routing
-ripped up and rerouted the wires of neighbouring nets, 3,538 of them for
+ripped up and rerouted the wires of neighbouring nets, 1,768 of them for
 patch B, on M1 to M7. No wire or via reaches M8 or above. The new register of
 patch B is the spare flop of cluster 33, clocked from the leaf
 ``clknet_leaf_13_clk_cfg`` of the register ``u_csr.list_base_reg[5][26]``.
@@ -113,20 +116,25 @@ Not yet run.
 ============
 
 The bad patch adds a 32-bit register, which needs 32 flops and their write
-and read selects, and 509 of its mapped cells found no free spare within
-reach. ``make meco-bad`` ran the flow on it,
-which stopped at the spare map with exit 1 and named the missing spares,
-before any database was opened, as below.
+and read selects. The difference stage found 32 changed endpoints and built
+a patch of 422 gates of the patched netlist with 32 new registers, and 649 of
+its mapped cells found no free spare within reach. ``make meco-bad`` ran the
+flow on it, which stopped at the spare map with exit 1 and named the missing
+spares, before any database was opened, as below.
 
 ::
 
     METAL MAP FAIL: the patch needs spares that do not stand within reach:
-        129 more AO22x1_ASAP7_75t_L within 45 um of (181.5, 121.2), 0 free there;
-        25 more AOI22x1_ASAP7_75t_L within 45 um of (174.1, 165.0), 0 free there;
-        16 more DFFHQNx1_ASAP7_75t_L within 45 um of (179.2, 121.1), 0 free there;
-        59 more INVx1_ASAP7_75t_L within 45 um of (170.7, 139.2), 0 free there;
-        165 more NAND2x1_ASAP7_75t_L within 45 um of (168.2, 137.8), 0 free there;
-        115 more NOR2x1_ASAP7_75t_L within 45 um of (179.2, 121.1), 0 free there
+        195 more AO22x1_ASAP7_75t_L within 45 um of (174.1, 149.8), 0 free there;
+        16 more DFFHQNx1_ASAP7_75t_L within 45 um of (178.8, 124.8), 0 free there;
+        57 more INVx1_ASAP7_75t_L within 45 um of (174.2, 108.1), 0 free there;
+        151 more NAND2x1_ASAP7_75t_L within 45 um of (172.3, 144.2), 0 free there;
+        170 more NOR2x1_ASAP7_75t_L within 45 um of (178.8, 124.8), 0 free there;
+        60 more OAI22x1_ASAP7_75t_L within 45 um of (166.0, 120.1), 0 free there
+
+The same target shows the change report refusing the kit-update ECO, which
+moved and resized cells, as a metal fix, and the netlist proof refusing the
+fix of patch A against the released synthesis.
 
 6. Not Run
 ==========
