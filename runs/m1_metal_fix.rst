@@ -68,44 +68,44 @@ patch B is the spare flop of cluster 33, clocked from the leaf
 3. Proofs, Bench and Timing
 ===========================
 
-The results of each check are given below. The netlist proof compares the
-fix's netlist with the patched synthesis (``make meco-equivalence``), the RTL
-proof with the patched RTL (``make meco-equivalence-rtl``), and the bench
-runs the patch's own test on the fix's netlist from a random start.
+The results of each check in the release checkout are given below. The
+netlist proof compares the fix's netlist with the patched synthesis (``make
+meco-equivalence``), and the bench runs the patch's own test on the fix's
+netlist from a random start. Patch B's timing is that of its whole sign-off
+in section 4.
 
 =============================  ==================  ==================================
 Check                          M1, patch A         M2, patch B
 =============================  ==================  ==================================
 Netlist against synthesis      EQUIVALENT, exit 0  EQUIVALENT, exit 0
-Netlist against RTL            EQUIVALENT, exit 0  INCONCLUSIVE, exit 2
 Bench test on the netlist      ``revision`` pass   ``write_ignored`` pass
 Spare and layout checks        pass                pass
-Sign-off equiv and frozen      not run             PASS, 6 and 9 items (run M2P)
-Setup, func and shift, SS      +22.4 ps, +1,196.3  +22.5 ps (slack check)
-Hold, func and shift, FF       +14.3 ps, +14.3     +14.3 ps (slack check)
+Change report                  pass                pass
+Setup, func and shift, SS      +22.4 ps, +1,196.3  section 4
+Hold, func and shift, FF       +14.3 ps, +14.3     section 4
 =============================  ==================  ==================================
 
-The timing of M1 is sign-off's slack check (``make meco-timing``), whose
-worst paths are those of the hand-off layout before the fix (+22.4 ps setup at
-SS, +14.3 ps hold at FF in run R6V), so the fix lies on no critical path.
-
-Run M2P was ``signoff run signoff/gse_meco.toml -D patch=B --only
-frozen,equiv,design``. Its equivalence check proved all 158 outputs, 17,629
-register next states, their clocks and resets and 2,256 SRAM inputs equal to
-the patched synthesis, and its frozen check found no change of the base
-layers, ports, pins, pin order, outline or V7 to M9 against the hand-off
-layout.
+The timing of M1 is sign-off's slack check (``make meco-timing``, all 36
+items passed), whose worst paths are those of the hand-off layout before the
+fix (+22.4 ps setup at SS and +14.3 ps hold at FF in run W7S), so the fix lies
+on no critical path.
 
 The proof of patch B needs the names file that the spare map writes, which
-gives the spare flop the name of the register that it stands for. Without it
-the same proof ended INCONCLUSIVE (exit 2), with 545 registers unpaired. The
-RTL proof of patch B ended INCONCLUSIVE (exit 2) with and without the name,
-with registers of ``u_nbr_list`` and ``u_csr`` left unpaired, and it is
-listed here as undecided. Sign-off's own equivalence check of patch B is in
-section 4. A first map of patch B, made before the matches were checked on
-new values, was wrong on ``s_axil_rdata[16]``: sign-off's equivalence check
-failed on it and named that register, and the bench test passed, so the
-bench alone does not show such a fault.
+gives the spare flop the name of the register that it stands for. In the
+development checkout the same proof without it ended INCONCLUSIVE (exit 2),
+with 545 registers unpaired. The proof against the patched RTL (``make
+meco-equivalence-rtl``) was run in the development checkout on the ECO before
+the reroute: it ended EQUIVALENT (exit 0) for patch A and INCONCLUSIVE (exit
+2) for patch B with and without the name, with registers of ``u_nbr_list``
+and ``u_csr`` left unpaired, and it is listed here as undecided for patch B.
+It was not run in the release checkout, where ``make meco-patches`` was
+stopped after patch A to leave the machine to the sign-off runs, and patch
+B's checks and the bad patch were run as their own targets.
+
+A first map of patch B in the development checkout, made before the matches
+were checked on new values, was wrong on ``s_axil_rdata[16]``. Sign-off's
+equivalence check failed on it and named that register, while the bench test
+passed, so the bench alone does not show such a fault.
 
 4. Sign-off of Patch B
 ======================
@@ -141,3 +141,7 @@ fix of patch A against the released synthesis.
 
 The bench on the fixes' netlists ran the patch's own test only, not the
 whole regression. Patch A had no whole sign-off run, only the slack check.
+The RTL proofs were not run in the release checkout. ``make meco-patches`` as
+one command was not run to its end: in the development checkout it was
+stopped during the bad patch for a change of the difference stage, and in the
+release checkout after patch A. Its parts ran as their own targets there.
