@@ -23,8 +23,8 @@ the difference stage that section 3 lists. The runs are listed below.
 Run   What                                                    Result
 ====  ======================================================  ==================================
 M1    patch A, revision byte of ``ID`` to 0x02                proved, timed, bench passes
-M2    patch B, sticky ``STATUS`` bit ``WRITE_IGNORED``        proved, bench passes, sign-off
-                                                              in section 4
+M2    patch B, sticky ``STATUS`` bit ``WRITE_IGNORED``        proved, bench passes, every
+                                                              sign-off check but the record
 M3    bad patch, 32-bit ``SCRATCH`` register                  stops at the spare map, as meant
 ====  ======================================================  ==================================
 
@@ -110,7 +110,43 @@ passed, so the bench alone does not show such a fault.
 4. Sign-off of Patch B
 ======================
 
-Not yet run.
+Run M2S was ``signoff run signoff/gse_meco.toml -D patch=B -j 6`` in the
+release checkout, without ``--record``. Every check passed but two. The goals
+hold the rate goal open as in the other configurations, and the record check
+refused the run, because ``runs/signoff.csv`` has no reference row for
+``gse_meco`` yet and only a run with ``--record`` writes one. That run was not
+made, so patch B's sign-off ends in SIGNOFF FAIL on the record alone.
+
+::
+
+    PASS  frozen       9 of 9 items passed        base_layers, ports, pins, pin_order,
+                                                  outline, V7, M8, V8, M9: 0 changes
+    PASS  equiv        6 of 6 items passed        17629 of 17629 registers' next states
+                                                  proved equal to the synthesised netlist
+    PASS  drc          3 of 3 items passed, 3178 s
+    OPEN  goals        1 of 2 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for gse_meco: run once with --record, and commit it
+    SIGNOFF FAIL gse_meco (not signed off): 28 passed; failed: record; open: goals;
+        not applicable: antenna, rebuilt, levels, faults
+
+The timing of patch B before and after the fix is given below, from the ECO's
+sign-off (W7S) and from M2S, in ps.
+
+==========================  ==============  ==============
+Figure                      Before, W7S     After, M2S
+==========================  ==============  ==============
+Setup, func, SS             +22.4           +22.5
+Hold, func, FF              +14.3           +14.3
+Setup, shift, SS            +1,196.3        +1,196.3
+Hold, shift, FF             +14.3           +14.3
+Clock pin slew, worst       42.5            42.5
+IR drop, worst rail         1.35%           1.36%
+Power, workload run         62.7 mW         62.7 mW
+Cells added, moved          n/a             0, 0
+Nets rerouted               n/a             1,836
+Branches covered            98.7%           98.9%
+==========================  ==============  ==============
 
 5. Bad Patch
 ============

@@ -82,6 +82,9 @@ W7E   442c67f  ECO of R6 with one net rerouted, 2f3baa3          see record     
 M1    442c67f  metal fix of patch A on the hand-off layout       proved, timed           ``m1_metal_fix.rst``
 M2    442c67f  metal fix of patch B on the hand-off layout       see record              ``m1_metal_fix.rst``
 M3    442c67f  bad patch, 32 new flops                           stops at the spare map  ``m1_metal_fix.rst``
+M2S   442c67f  whole sign-off of patch B, without ``--record``   FAIL, record; goals     ``m1_metal_fix.rst``
+C8    442c67f  ``.ci/run`` in a fresh clone of a59666c, loaded   passes in 17m15s        this table
+C9    442c67f  ``.ci/run`` in a fresh clone of d0f41cb, loaded   passes in 16m44s        this table
 ====  =======  ================================================  ======================  ==========================
 
 3. Releases
@@ -94,5 +97,5 @@ it hands off and the runs that give its figures.
 Release  Commit          Hand-off layout                         Runs
 =======  ==============  ======================================  =====================
 1.0      88e065b         ECO of R5 (design scripts of 7dde52c)   W6, V1, V2
-1.1      @@COMMIT@@      ECO of R6 with spares                   W7, W7S, M1 to M3
+1.1      d0f41cb         ECO of R6 with spares                   W7, W7S, M1 to M3
 =======  ==============  ======================================  =====================

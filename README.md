@@ -44,7 +44,7 @@ M2 (`runs/m1_metal_fix.rst`). The runs are listed in `runs/runs.rst`.
 | DRC and LVS | none | 1 marker judged (V0.M1.AUX.3), LVS clean | 0 markers judged, LVS clean | met on the hand-off |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches; mutants 96.7% | same RTL | met |
 | Power | reported | 62.4 mW in the workload run, 37.4 mW in the SRAMs | 62.7 mW, 37.5 mW in the SRAMs | reported |
-| Metal-only fix | a late fix in the metal masks alone | patch A: 7 spares, proved, timed; patch B: 27 spares with 1 flop, proved, @@MECO@@ | base layers, ports, pins, outline and supply layers held | @@MECOSTATE@@ |
+| Metal-only fix | a late fix in the metal masks alone | patch A: 7 spares, proved, timed; patch B: 27 spares with 1 flop, proved, every sign-off check but the record passed (run M2S) | base layers, ports, pins, outline and supply layers held | open: record |
 
 ## State
 
@@ -57,7 +57,8 @@ SIGNOFF OPEN gse_eco (not signed off): 28 passed; open: goals; not applicable:
     antenna, rebuilt, levels, faults, record
 SIGNOFF FAIL gse (not signed off): 26 passed; failed: drc; open: goals; not
     applicable: frozen, antenna, rebuilt, levels, faults, record
-@@MECOLINE@@
+SIGNOFF FAIL gse_meco (not signed off): 28 passed; failed: record; open: goals;
+    not applicable: antenna, rebuilt, levels, faults
 ```
 
 Closed: the full-size RTL with all 14 macros, its testbench and reference
@@ -67,8 +68,10 @@ cells beyond the replacements, keeps every spare, and passes every check of
 `signoff/gse_eco.toml` but the rate goal, its equivalence now proved against
 the RTL synthesized with the updated views; the hand-off views, whose timing
 agrees with sign-off's within 0.8 ps (run R6V); the metal-only fix flow, with
-patch A proved and timed, patch B proved and signed off as below, and the bad
-patch stopped at the spare map with the missing spares named (runs M1 to M3).
+patch A proved and timed, patch B proved and passing every sign-off check of
+`signoff/gse_meco.toml` but the record, with its base layers, ports, pins,
+outline and supply layers unchanged, and the bad patch stopped at the spare
+map with the missing spares named (runs M1 to M3).
 The project's own checks (layout, spare, scan shift, reset, gate-level
 random-start, cell count, banned-cell, RC, change-count, metal-fix report)
 pass on both layouts, and each was seen to fail on its bad input.
@@ -87,6 +90,9 @@ Open:
 * The proof of patch B's netlist against the patched RTL ended undecided
   (exit 2). Its proof against the patched synthesis and sign-off's
   equivalence check both passed.
+* The sign-off of patch B (run M2S) was made without `--record`, so its
+  record check found no reference row for `gse_meco` and failed. A run with
+  `--record` writes that row and was not made.
 * `signoff run --release` was not run on release 1.1 (section below).
 
 The RTL was frozen at commit 24ee5f6. One change followed, with its reason
@@ -96,14 +102,19 @@ hierarchy does not apply.
 
 ## Releases
 
-Release 1.1 is commit @@COMMIT@@. It adds the spare cells (`flow/spares.tcl`,
+Release 1.1 is commit d0f41cb, and the commits after it change records and
+documents only. It adds the spare cells (`flow/spares.tcl`,
 `doc/floorplan.rst` section 9), the metal-only fix flow (`eco/metal_*`,
 `mk/meco.mk`, `signoff/gse_meco.toml`, `doc/integration.rst` section 11)
 with its qualification patches in `eco/patches/`, an independent reference
 for the ECO's equivalence check (the RTL synthesized with the kit update's
 views), hand-off views extracted as sign-off extracts, and a placement
 picture. `make meco-patches` runs the qualification patches and the bad
-patch.
+patch. `signoff run --release` was not run on release 1.1: a release run of
+the ECO was started beside the sign-off of patch B and stopped by a memory
+guard at 42.8 GB, and there was no room for one alone. Since the rate goal is
+open, a release run of either configuration would end in SIGNOFF FAIL, as
+those of 1.0 did.
 
 Release 1.0 is commit 88e065b, whose design, constraints and layout scripts
 are those of commit 7dde52c (run W6, `runs/w6_make_signoff.rst`). It stays
