@@ -104,7 +104,7 @@ route: $(FLOW_DIR)/route.odb
 finish: $(FINAL_DIR)/gse.gds $(FINAL_DIR)/gse_ss.lib $(FINAL_DIR)/gse_ff.lib
 
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/cts.odb FORCE
-	@$(HASH) $@ $(FLOW_DIR)/cts.odb $(SDC_FUNC) $(FLOW_COMMON) flow/route.tcl THREADS=$(THREADS)
+	@$(HASH) $@ $(FLOW_DIR)/cts.odb $(SDC_FUNC) $(FLOW_COMMON) flow/route.tcl flow/reroute_nets.txt THREADS=$(THREADS)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sha
 	$(call run_logged,$(PNR_RUN) flow/route.tcl,$(FLOW_DIR)/route.log)

@@ -1,2 +1,4 @@
-# Nets of the frozen layout whose wires the ECO routes again, with the reason
-_045819_ M1 wire over the B pin of _121333_ breaks V0.M1.AUX.3 at (266.70, 15.79) in the sign-off of R6, run W7
+# Nets of the frozen layout whose wires the ECO routes again, with the reason.
+# None is listed: the one marker that the first build of the frozen layout
+# left (V0.M1.AUX.3 on net _045819_, run W7) is routed again in the frozen
+# layout's own route stage (flow/reroute_nets.txt).
