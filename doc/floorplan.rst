@@ -268,7 +268,7 @@ TIELOx1     constant zero                  1       48
 
 The plan is about 1% of the standard cells. Layout R5 held 110,508 logic
 cells, which gives about 1,100 spares, and 48 clusters of 24 give 1,152, or
-1.01% of the 114,091 logic cells of layout R6. Each cluster also holds one
+1.01% of the 114,091 logic cells of layouts R6 and R7. Each cluster also holds one
 TIELOx1 (``spare_cNN_tie``) that drives every spare input of the cluster on
 net ``spare_cNN_tie_net``. The outputs are left open.
 
@@ -284,11 +284,12 @@ fixed cell or blockage holds, and are fixed there. The reach of the plan is
 the Manhattan distance from a cell's centre to the nearest cluster centre.
 Every logic cell must lie within 45 um, which is the half pitch of the grid
 in both directions with 3 um for clusters moved off an SRAM, and half of the
-control units' registers within 15 um. The figures of layout R6 are given
-below, as ``make check-spares`` measures them.
+control units' registers within 15 um. The figures of layout R7 are given
+below, as ``make check-spares`` measures them (run W8). R7 has the cells and
+places of R6, and the check gave R6 the same figures (run W7).
 
 ==================================== ==========
-Figure                               Layout R6
+Figure                               Layout R7
 ==================================== ==========
 Spares, tie cells                    1,152, 48
 Spare area                           135.1 um2
@@ -302,7 +303,7 @@ Median reach, other registers        18.6 um
 The spares and their tie nets are marked don't-touch, so the repairs, the
 clock tree, the router and the kit-update ECO leave their masters, places,
 names and ties as they are. The check compares all 1,200 spare and tie cells
-of the ECO with those of R6.
+of the ECO with those of R7.
 
 A spare flip-flop has its clock pin tied low until a fix takes it. The fix
 then connects the clock pin to the leaf net of the nearest register of the
@@ -322,5 +323,5 @@ does not do this.
 ``doc/gse_placed.png`` shows the placed layout of the latest run with its
 SRAMs and cells. It is drawn by ``make image`` from the placed DEF.
 ``doc/images/gse_eco_placed.png`` shows the hand-off layout, the ECO of
-layout R6, with the cells colored by unit, the SRAMs named and the spare
+layout R7, with the cells colored by unit, the SRAMs named and the spare
 clusters framed. It is drawn by ``make image-placed``.

@@ -19,9 +19,9 @@ north edge. The ports and their transfers are defined in the Anahuac-GSE
 Interface Specification.
 
 The views below are those of release 1.1, the layout after the kit-update
-ECO of layout R6 (RTL 442c67f), whose sign-off is open only on the rate goal.
+ECO of layout R7 (RTL 442c67f), whose sign-off is open only on the rate goal.
 The figures of sections 4 to 8 were measured on the earlier frozen layout R4
-(RTL 24ee5f6) and were not measured again on R5, R6 or their ECOs. They stand
+(RTL 24ee5f6) and were not measured again on R5, R6, R7 or their ECOs. They stand
 as estimates for the handed-off layout, and section 10 gives the figures that
 were measured on it.
 
@@ -62,7 +62,7 @@ libraries are the updated kit's, without the banned cells, and the wire
 capacitance of M1 to M7 is the updated kit's. The writer stops on any cell
 that the libraries lack, other than fill, decap and tap cells, because such a
 cell would leave its arcs out of the model without an error. ``make
-handoff-bad`` shows it refusing the frozen layout R6 against the updated
+handoff-bad`` shows it refusing the frozen layout R7 against the updated
 libraries, on its 2,296 banned instances of six masters.
 
 The models cover the functional mode only, with ``scan_en`` at 0. Shift mode
@@ -115,7 +115,11 @@ Setup, FF, drivers   +303.2          +291.5          +290.7
 Hold, FF             +14.5           +14.3           +14.3
 ===================  ==============  ==============  ====================
 
-The input port paths of the views session agree with sign-off within 1.6 ps
+The views of release 1.1 are those of the ECO of R7 (run W8). There the
+views session read +19.5 ps of setup at SS and +14.3 ps of hold at FF, with
+the port drivers, and sign-off's slack check +19.6 ps and +14.3 ps (run W8S).
+
+In run R6V the input port paths of the views session agreed with sign-off within 1.6 ps
 at both corners. The output port budgets count from a reference register,
 which the router's timer times as a capture clock and sign-off's as the data
 path's own side, so the session reads output port slack 10 to 39 ps below
@@ -284,7 +288,7 @@ Flops   Chains                                                             ``sca
 Each scan flop shifts through its inverting output, so a chain of odd length
 inverts. Chain 23 holds the ``clk_cfg`` flops at its end and is the only chain
 that passes from one clock tree to the other. Both clocks run at 100 MHz and
-in phase during shift. The lengths are those of the routed netlists of R6 and of its ECO, shifted
+in phase during shift. The lengths are those of the routed netlists of R6 and R7 and of their ECOs, shifted
 in simulation by ``make check-scan``. An ECO that adds or removes flops
 changes them, and its list of changes shows it.
 
@@ -343,7 +347,9 @@ W3, frozen layout R4                           +19.4 ps     +7.1 ps    1.43%    
 W5, frozen layout R5                           +22.6 ps     +8.0 ps    1.50%      2,263      n/a
 X3, ECO of R5, handed off in release 1.0       +10.8 ps     +9.0 ps    1.53%      0          2.67%
 W7, frozen layout R6                           +32.7 ps     +13.6 ps   1.33%      2,296      n/a
-W7S, ECO of R6, handed off in release 1.1      +22.4 ps     +14.3 ps   1.35%      0          0.77%
+W7S, ECO of R6                                 +22.4 ps     +14.3 ps   1.35%      0          0.77%
+W8, frozen layout R7                           +32.7 ps     +13.6 ps   1.33%      2,296      n/a
+W8S, ECO of R7, handed off in release 1.1      +19.6 ps     +14.3 ps   1.35%      0          0.77%
 =============================================  ===========  =========  =========  =========  ==========
 
 11. Spare Cells and Metal-Only Fixes

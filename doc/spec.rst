@@ -389,8 +389,10 @@ its cells.
 The rule gives 100 masters, one list for every corner, in
 ``build/eco/kit/banned_cells.txt``. The table below gives each banned cell,
 its stack depths and its instances in the frozen layouts R4 (RTL 24ee5f6), R5
-and R6 (both RTL 442c67f, R6 with the spare cells and the layout that the ECO
-takes), counted from the routed DEF by ``scripts/banned_count.py``.
+and R6 (both RTL 442c67f, R6 with the spare cells), counted from the routed
+DEF by ``scripts/banned_count.py``. Layout R7, the one that the ECO takes, has
+the cells and places of R6 and differs from it only in the wires of 130 nets
+around one spot, so its counts are those of R6.
 
 =============== ====== ====== ========== ====================================
 Cell            Down   Up     Flavours   R4; R5; R6 (R, L, SL)
@@ -436,7 +438,7 @@ INVxp67         --     --     SL         0
 Layout R4 holds 1,923 banned instances of 7 masters, 1.8% of its 108,549
 logic cells, and layout R5 holds 2,263 of the same 7 masters, 2.0% of its
 110,508 logic cells (run W4). Layout R6 holds 2,296 of 6 masters, 2.0% of its
-114,091 logic cells (run R6). Most of the family is absent because the flow
+114,091 logic cells (run R6), and so does R7. Most of the family is absent because the flow
 already excludes the fractional-drive cells. The spare cells use none of
 them.
 
@@ -500,7 +502,7 @@ that is both resized and moved counts once.
 The banned cells' replacements are the banned instances that were removed or
 given an allowed master, and the cells added in their place. Every other
 changed logic cell counts against the limit of the requirements. The base of
-that share is the layout that the ECO takes, R6, with its 114,091 logic
+that share is the layout that the ECO takes, R7, with its 114,091 logic
 cells, so fewer than 5% of them may change beyond the replacements. ``scripts/eco_changes.py`` counts both from the frozen and
 ECO DEFs and writes the list of changed instances with their masters before
 and after and the reason for each.

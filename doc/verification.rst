@@ -796,7 +796,7 @@ Check                      Passes when                                     Bad i
                                                                            spare
 ``meco-map``               every mapped cell finds a free spare of its     ``eco/patches/bad``, a 32-bit register
                            master within 45 um
-``meco-report``            every cell and fill keeps its master and place  the kit-update ECO against R6, which moved and
+``meco-report``            every cell and fill keeps its master and place  the kit-update ECO against R7, which moved and
                                                                            resized cells
 ``meco-equivalence``       the fix's netlist is proved equal to the        the fix of patch A against the released
                            patched synthesis                               synthesis

@@ -85,6 +85,12 @@ M3    442c67f  bad patch, 32 new flops                           stops at the sp
 M2S   442c67f  whole sign-off of patch B, without ``--record``   FAIL, record; goals     ``m1_metal_fix.rst``
 C8    442c67f  ``.ci/run`` in a fresh clone of a59666c, loaded   passes in 17m15s        this table
 C9    442c67f  ``.ci/run`` in a fresh clone of d0f41cb, loaded   passes in 16m44s        this table
+W8    442c67f  R7 and its sign-off, W7's checkout at 148f806     OPEN, goals             ``w8_r7.rst``
+W8C   442c67f  own checks of R7, ECO of R7 (W8E), views          every check as meant    ``w8_r7.rst``
+W8S   442c67f  whole sign-off of the ECO of R7, ``--record``     OPEN, goals             ``w8_r7.rst``
+M4    442c67f  ``make meco-patches`` on the ECO of R7            exit 0, as meant        ``w8_r7.rst``
+M4S   442c67f  whole sign-off of patch B, ``--record``           OPEN, goals             ``w8_r7.rst``
+V3    442c67f  ``signoff run --release``, R7, beside M4S         stopped at 44.7 GB      ``w8_r7.rst``
 ====  =======  ================================================  ======================  ==========================
 
 3. Releases
@@ -93,9 +99,13 @@ C9    442c67f  ``.ci/run`` in a fresh clone of d0f41cb, loaded   passes in 16m44
 Each release is named by its commit. The table below gives the layout that
 it hands off and the runs that give its figures.
 
-=======  ==============  ======================================  =====================
+=======  ==============  ======================================  ========================
 Release  Commit          Hand-off layout                         Runs
-=======  ==============  ======================================  =====================
+=======  ==============  ======================================  ========================
 1.0      88e065b         ECO of R5 (design scripts of 7dde52c)   W6, V1, V2
-1.1      d0f41cb         ECO of R6 with spares                   W7, W7S, M1 to M3
-=======  ==============  ======================================  =====================
+1.1      148f806         ECO of R7 with spares                   W8, W8S, M4, M4S, V4-V6
+=======  ==============  ======================================  ========================
+
+Commit d0f41cb was a candidate for release 1.1 with layout R6, whose own
+sign-off failed DRC on one marker (run W7). It was replaced by 148f806, whose
+route stage routes that spot again (layout R7).

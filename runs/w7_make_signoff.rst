@@ -81,6 +81,9 @@ the ECO routes the net again (``eco/reroute_nets.txt``), which leaves an M1
 wire from y = 15.777 to 15.795 um on the pin. The figures of the run are given
 in section 5.
 
+Later, the frozen layout's own route stage routed that spot again, and the
+layout so built, R7, passed the DRC check (run W8, ``runs/w8_r7.rst``).
+
 4. Sign-off of the ECO
 ======================
 
