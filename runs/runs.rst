@@ -91,6 +91,10 @@ W8S   442c67f  whole sign-off of the ECO of R7, ``--record``     OPEN, goals    
 M4    442c67f  ``make meco-patches`` on the ECO of R7            exit 0, as meant        ``w8_r7.rst``
 M4S   442c67f  whole sign-off of patch B, ``--record``           OPEN, goals             ``w8_r7.rst``
 V3    442c67f  ``signoff run --release``, R7, beside M4S         stopped at 44.7 GB      ``w8_r7.rst``
+V4    442c67f  ``signoff run --release``, ECO of R7, alone       FAIL, goals             ``w8_r7.rst``
+V5    442c67f  ``signoff run --release``, R7, alone              FAIL, goals             ``w8_r7.rst``
+V6    442c67f  ``signoff run --release``, patch B, alone         FAIL, goals             ``w8_r7.rst``
+C10   442c67f  ``.ci/run`` in a fresh clone of 73ac395, loaded   passes in 17m13s        this table
 ====  =======  ================================================  ======================  ==========================
 
 3. Releases

@@ -37,9 +37,9 @@ M4   ``make meco-patches``: patches A and B, the bad patch, patch A's RTL    exi
      proof
 M4S  ``signoff run signoff/gse_meco.toml -D patch=B -j 6 --record``          SIGNOFF OPEN gse_meco, goals
 V3   ``signoff run signoff/gse.toml --release -j 4``, beside M4S             stopped by a memory guard at 44.7 GB
-V4   ``signoff run signoff/gse_eco.toml --release -j 6``, alone              see section 7
-V5   ``signoff run signoff/gse.toml --release -j 6``, alone                  see section 7
-V6   ``signoff run signoff/gse_meco.toml -D patch=B --release -j 6``         see section 7
+V4   ``signoff run signoff/gse_eco.toml --release -j 6``, alone              SIGNOFF FAIL, goals only
+V5   ``signoff run signoff/gse.toml --release -j 6``, alone                  SIGNOFF FAIL, goals only
+V6   ``signoff run signoff/gse_meco.toml -D patch=B --release -j 6``         SIGNOFF FAIL, goals only
 ==== ======================================================================= ===================================
 
 2. Frozen Layout R7
@@ -158,7 +158,9 @@ Setup at SS, func and shift    +19.6 ps, +1,196.3 ps       +19.6 ps, +1,196.3 ps
 Hold at FF, func and shift     +14.3 ps, +14.3 ps          +14.3 ps, +14.3 ps
 =============================  ==========================  ==========================
 
-The timing is sign-off's slack check (``make meco-timing``, all 36 items
+Sign-off's equivalence check of patch A, run on its own (``signoff run
+signoff/gse_meco.toml -D patch=A --only equiv``), passed its 6 items against
+the patched synthesis. The timing is sign-off's slack check (``make meco-timing``, all 36 items
 passed). Before the fix the ECO read +19.6 ps and +14.3 ps (W8S), so
 neither fix lies on a critical path. The router rerouted more neighbouring
 nets than in M1 and M2 (177 and 1,768), all on M1 to M7; the frozen check of
@@ -208,7 +210,26 @@ Branches covered            98.7%           98.9%
 
 Run V3 was started beside M4S with four jobs and stopped by a memory guard
 when the machine's used memory reached 44.7 GB, after its bench check. Runs
-V4 to V6 run one at a time; their results are not recorded yet.
+V4 to V6 ran one after the other, each alone with six jobs, in the same
+checkout with the ``--record`` rows of W8, W8S and M4S. Under the release
+bars an open item fails, so each run ends in SIGNOFF FAIL on the rate goal,
+which the pending list carries; no other check failed where a line is given
+below.
+
+Run V4, ``gse_eco``::
+
+    FAIL  goals        1 of 2 items passed, 0 s
+    SIGNOFF FAIL gse_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+Run V5, ``gse``::
+
+    FAIL  goals        1 of 2 items passed, 0 s
+    SIGNOFF FAIL gse (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run V6, ``gse_meco``::
+
+    FAIL  goals        1 of 2 items passed, 0 s
+    SIGNOFF FAIL gse_meco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
 
 8. Not Run and Open
 ===================

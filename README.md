@@ -90,10 +90,6 @@ Open:
   (exit 2, 547 registers without a partner) on the ECOs of R6 and R7. Its
   proof against the patched synthesis and sign-off's equivalence check both
   passed.
-* `signoff run --release` on release 1.1: a first run on `gse` (V3) was
-  stopped by a memory guard beside patch B's sign-off; runs V4 to V6, one at
-  a time, have no recorded result yet (`runs/w8_r7.rst`, section 7).
-
 The RTL was frozen at commit 24ee5f6. One change followed, with its reason
 (specification, section 11), and the outline stays at the freeze size of
 57,664 um2. The block is flat, with one level, so flat timing across a
@@ -111,7 +107,11 @@ views), hand-off views extracted as sign-off extracts, and a placement
 picture. `git checkout 148f806` and `make signoff` build it; `make
 meco-patches` then runs the qualification patches and the bad patch. An
 earlier candidate, commit d0f41cb, built layout R6, whose own sign-off failed
-DRC on one marker (run W7); it is not a release.
+DRC on one marker (run W7); it is not a release. `signoff run --release`
+ran once on each configuration of 1.1 (runs V4 to V6, `runs/w8_r7.rst`
+section 7): `gse` SIGNOFF FAIL, 28 passed, `gse_eco` and `gse_meco`
+SIGNOFF FAIL, 29 passed, each failing on the goals alone, since the rate
+goal is open and the release bars fail an open item.
 
 Release 1.0 is commit 88e065b, whose design, constraints and layout scripts
 are those of commit 7dde52c (run W6, `runs/w6_make_signoff.rst`). It stays
