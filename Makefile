@@ -210,4 +210,4 @@ FORCE:
 # Checks, sign-off and continuous integration
 # =============================================================================
 
-include mk/checks.mk mk/signoff.mk mk/ci.mk mk/eco.mk mk/handoff.mk mk/meco.mk mk/patches.mk
+include mk/checks.mk mk/signoff.mk mk/ci.mk mk/eco.mk mk/handoff.mk mk/meco.mk mk/patches.mk mk/power.mk

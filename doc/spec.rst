@@ -191,9 +191,11 @@ synchronously, because the kit's scan flip-flops have no asynchronous reset.
 The minimum lengths and the effect of each reset are given in the interface
 specification. The minimum of 8 cycles covers the two synchronizer stages, the
 clock gate's latch, and the pipeline stages of the port registers with margin.
-Each unit's clock gate is enabled while its domain's synchronized reset is
-asserted, so that a gate that is closed at power-up cannot keep its unit out of
-reset.
+Each unit's clock gate, and each gate that synthesis adds in front of
+registers with a reset (section 13.3), is enabled while its domain's
+synchronized reset is asserted, so that a gate that is closed at power-up
+cannot keep its registers out of reset. Every clock gate has its test enable
+on ``scan_en``.
 
 The sign-off modes are ``func`` and ``shift``. In ``func`` the scan enable is
 held at 0 by case analysis. In ``shift`` both clocks run at 100 MHz in phase
@@ -506,3 +508,92 @@ that share is the layout that the ECO takes, R7, with its 114,091 logic
 cells, so fewer than 5% of them may change beyond the replacements. ``scripts/eco_changes.py`` counts both from the frozen and
 ECO DEFs and writes the list of changed instances with their masters before
 and after and the reason for each.
+
+13. Power
+=========
+
+13.1 Breakdown of Release 1.1
+-----------------------------
+
+The block is one of 32 engines on the accelerator, so its standard-cell power
+counts 32 times on the chip. Sign-off of the hand-off layout of release 1.1
+(run W8S) read 62.68 mW in the workload run of the testbench at the typical
+corner. The 14 SRAMs take 37.46 mW at the power that section 10 fixes for
+them, which leaves 25.22 mW in the standard cells. The breakdown by kind is
+given below (run record of the power breakdown, run PW1).
+
+================================ ======= ====== ======
+Kind                               Cells     mW  Share
+================================ ======= ====== ======
+Clock tree buffers and inverters   1,696  8.807  34.9%
+Clock gates                          131  0.039   0.2%
+Register clock pins               17,723 10.256  40.7%
+Register data                             0.748   3.0%
+Combinational logic               96,006  5.033  20.0%
+Leakage, all threshold voltages           0.336   1.3%
+================================ ======= ====== ======
+
+Three quarters of the standard-cell power is clock. Of the 17,723 registers,
+9,023 are behind the 131 clock gates of the RTL (heap, distance arrays and ID
+FIFO entries) and 8,604 see every clock edge. Of these, 8,059 change their
+value in under 10% of the workload's cycles. Their clock pins draw 7.45 mW
+and their share of the clock tree is at most 6.38 mW.
+
+13.2 Plan
+---------
+
+The levers below were weighed on the breakdown of release 1.1 before any
+change was made. Savings are upper bounds from that breakdown, because a gate
+only saves the cycles in which it is closed and draws power of its own
+(about 0.3 uW for ICGx1 on the free clock).
+
+=========================== ========================================== ============ ==============
+Lever                       Cells or registers reached                 Saving (mW)  Decision
+=========================== ========================================== ============ ==============
+Clock gates from the load   Free-running registers with a load enable  up to 13.8   taken (R8)
+enables of registers        shared by four bits or more: list, ID and
+                            result buffers, staging words, controller
+                            ring and bases, query beats, visited words
+Gates per word of the       ``u_staging.arrived`` (512 bits) and       up to 1.0    held back
+arrival flags               ``u_nbr_list.arrived`` (64), set and
+                            cleared a bit at a time
+Finer gating inside the     heap levels and array operands behind      up to 1.8    with the first
+heap and distance arrays    their unit gates, open on 47% of edges                  lever
+Gating of units idle in     the distance arrays and list unit          within the   with the first
+the upper-layer walk                                                   first lever  lever
+Data gating of wide buses   combinational logic, 5.03 mW in all        under 1      not taken
+Leaner clock tree           8.81 mW of tree, whose leaves behind new   within the   with the first
+                            gates stop with their registers            first lever  lever
+Threshold-voltage and size  leakage, 0.336 mW, of which SLVT 0.305     under 0.3    not taken
+recovery on paths with
+slack
+=========================== ========================================== ============ ==============
+
+The first lever needs no RTL change. Synthesis puts an ICGx1 in front of each
+set of four or more register bits that share a load enable, in place of their
+hold multiplexers, including registers behind the RTL's own gates. The RTL,
+its cycle behaviour and the bench stay those of release 1.1, so the change
+goes into a new frozen layout R8 with its kit-update ECO, in the outline,
+pins, SRAM places and power grid of R7. The arrival flags are held back
+because a gate per word needs an RTL change for at most 1 mW. Data gating and
+threshold-voltage recovery reach too little to pay for a change.
+
+13.3 Clock Gates
+----------------
+
+A gate that synthesis adds takes the load condition of its registers as its
+enable. For registers with a reset, that condition holds the synchronous
+reset, so the gate is open while its domain's synchronized reset is asserted,
+as section 5 requires of every clock gate. Its test enable is joined to
+``scan_en`` when the scan flops are swapped in after the floorplan, so that
+every gate is open in shift mode. ``scripts/clock_gate_check.py`` holds every
+gate of a netlist to both rules (test enable from ``scan_en`` through buffers,
+and at least one register behind it), and the reset tests of the top-level
+bench on the routed netlist from random start states (``make check-gate``)
+show that every gated register takes its reset.
+
+The target of the release is a standard-cell power (``power_mw`` less
+``macro_power_mw``) of at most 21.4 mW in the sign-off of the hand-off layout,
+15% below release 1.1 in the same workload run. Sign-off computes it as the
+goal ``cell_power_mw`` of the hand-off and metal-fix configurations, and
+records it without a bound for the frozen layout.
