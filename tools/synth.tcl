@@ -45,6 +45,13 @@ foreach macro {fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
 # twin are allowed here (the Q-output DFFHQx4 and DFFLQx4 have none).
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
+# Clock gating: registers that share a load enable take an integrated clock
+# gate, the same cell as the RTL's own gates. Its test enable is tied off
+# here and joined to scan_en with the scan flops after the floorplan.
+set clock_gate_cell ICGx1_ASAP7_75t_R
+unset_dont_use $clock_gate_cell
+set_clock_gating -cells $clock_gate_cell -min_bits 4
+
 # =============================================================================
 # Design
 # =============================================================================
