@@ -131,7 +131,7 @@ $(FINAL_DIR)/gse.gds: $(FINAL_DIR)/gse_ss.lib scripts/klayout_tech.py
 # Continuous integration
 # =============================================================================
 
-ci-flow: place equivalence check check-cases
+ci-flow: place equivalence check check-cases check-clock-gates
 
 # Early sign-off of the placed design, for CI after ci-flow
 early: $(FLOW_DIR)/place.odb

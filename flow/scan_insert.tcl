@@ -86,12 +86,35 @@ foreach inst [[block] getInsts] {
     incr swapped
 }
 
+# =============================================================================
+# Test enables of the clock gates
+# =============================================================================
+
+# Synthesis ties the test enable of the clock gates that it adds; the scan
+# enable opens them in shift mode, as it does the RTL's own gates, so that
+# every scan flop shifts on each clock.
+set clock_gates 0
+set joined 0
+foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr clock_gates
+    set test_pin [$inst findITerm SE]
+    if {[$test_pin getNet] ne $scan_enable} {
+        $test_pin disconnect
+        $test_pin connect $scan_enable
+        incr joined
+    }
+}
+
 global_connect
 
 set channel [open $flow_dir/reports/scan_insert.txt w]
 puts $channel "scan_flops $swapped"
+puts $channel "clock_gates $clock_gates"
+puts $channel "clock_gate_test_enables_joined $joined"
 foreach inst $synchronizer_flops {
     puts $channel "unscanned [$inst getName]"
 }
 close $channel
 puts "scan: $swapped flops swapped, [llength $synchronizer_flops] synchronizer flops kept"
+puts "scan: $clock_gates clock gates, $joined test enables joined to scan_en"

@@ -12,6 +12,7 @@ SLVT_NETLISTS ?= $(SCAN_NETLIST)
 GATE_NETLIST  ?= $(FLOW_DIR)/final/gse.v
 
 .PHONY: check-scan check-reset check-cells check-gate check-bad check-bad-gate heap-cells check-spares
+.PHONY: check-clock-gates
 .PHONY: check-mutants check-mutants-equal check-mutants-killed check-mutants-proof check-bad-mutant
 .PHONY: check-bad-mutant-proof check-arrival-mutants
 
@@ -25,6 +26,10 @@ check-scan:
 
 check-reset:
 	python3 scripts/reset_check.py --out $(CHECKS_DIR)/reset
+
+# Every clock gate takes its test enable from scan_en and clocks registers.
+check-clock-gates:
+	python3 scripts/clock_gate_check.py --netlist $(SCAN_NETLIST) --table $(CHECKS_DIR)/clock_gates.txt
 
 check-cells:
 	python3 scripts/cell_count.py --netlist $(CELL_NETLIST) \
@@ -181,6 +186,10 @@ check-bad:
 	    python3 scripts/cell_count.py --netlist tests/cases/cells_bad/unparsed.v \
 	    --table $(CHECKS_DIR)/bad/cell_count.txt, \
 	    "cannot parse 'XOR2x2_ASAP7_75t_R _004_")
+	$(call expect_failure,clock_gate_check, \
+	    python3 scripts/clock_gate_check.py --netlist tests/cases/clock_gate_bad/gse.v, \
+	    "MISS gate_tied: test enable from tied" "MISS gate_inverted: test enable from scan_en inverted" \
+	    "MISS gate_unused: clocks no register" "CLOCK GATE CHECK FAIL: 3 misses")
 
 # A mutant that changes the outputs must fail its proof.
 check-bad-mutant:

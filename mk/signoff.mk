@@ -35,14 +35,14 @@ ECO_CHECKS_DIR  := build/checks/eco
 signoff-checks: kit-views finish bumps-check
 	$(MAKE) SCAN_NETLIST=$(FINAL_DIR)/gse.v SLVT_NETLISTS=$(FINAL_DIR)/gse.v \
 	    GATE_NETLIST=$(FINAL_DIR)/gse.v \
-	    check-final check-spares check-scan check-reset check-cells check-gate check-bad check-bad-gate \
+	    check-final check-spares check-scan check-clock-gates check-reset check-cells check-gate check-bad check-bad-gate \
 	    check-mutants-killed check-bad-mutant check-mutants-proof check-bad-mutant-proof
 	$(MAKE) eco handoff handoff-bad check-rc check-bad-eco
 	$(MAKE) BANNED_DESIGN=$(ECO_FINAL)/gse.def check-banned
 	$(MAKE) SPARE_DEF=$(ECO_FINAL)/gse.def SPARE_START=$(FINAL_DIR)/gse.def check-spares
 	$(MAKE) SCAN_NETLIST=$(ECO_FINAL)/gse.v SLVT_NETLISTS=$(ECO_FINAL)/gse.v \
 	    GATE_NETLIST=$(ECO_FINAL)/gse.v CHECKS_DIR=$(ECO_CHECKS_DIR) \
-	    check-scan check-cells check-gate
+	    check-scan check-clock-gates check-cells check-gate
 
 signoff-frozen:
 	signoff run signoff/gse.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
