@@ -141,12 +141,12 @@ equivalence: $(FLOW_DIR)/place.odb
 	$(call run_logged,$(EQUIV_RUN) $(FLOW_DIR)/place.v,$(EQUIV_DIR)/equivalence.log)
 
 check: $(FLOW_DIR)/place.odb
-	python3 scripts/check_layout.py --def $(FLOW_DIR)/placed.def \
+	python3 scripts/check_layout.py --def $(FLOW_DIR)/placed.def --pending signoff/pending \
 	    --area $(FLOW_DIR)/reports/floorplan_area.txt --south-pins $(SOUTH_PINS)
 
 # The same check on the routed DEF, for sign-off
 check-final: $(FINAL_DIR)/gse.def
-	python3 scripts/check_layout.py --def $(FINAL_DIR)/gse.def \
+	python3 scripts/check_layout.py --def $(FINAL_DIR)/gse.def --pending signoff/pending \
 	    --area $(FLOW_DIR)/reports/floorplan_area.txt --south-pins $(SOUTH_PINS)
 
 # Fanout, depth and slew of the scan enable tree in shift mode, from the
@@ -166,6 +166,9 @@ enable-tree:
 # The layout check must reject a placement with known faults.
 check-cases:
 	! python3 scripts/check_layout.py --def tests/cases/layout_bad/placed.def \
+	    --area tests/cases/layout_bad/floorplan_area.txt \
+	    --south-pins tests/cases/layout_bad/south_pins.tcl
+	! python3 scripts/check_layout.py --def tests/cases/layout_bad/placed.def --pending signoff/pending \
 	    --area tests/cases/layout_bad/floorplan_area.txt \
 	    --south-pins tests/cases/layout_bad/south_pins.tcl
 

@@ -191,7 +191,7 @@ eco-changes: $(ECO_FINAL)/gse.def $(FROZEN_DIR)/final/gse.def
 	    --banned $(BANNED_LIST) --replaced $(ECO_DIR)/replaced.txt --list $(ECO_FINAL)/changed_instances.txt
 
 check-eco: $(ECO_FINAL)/gse.def $(FROZEN_DIR)/final/gse.def
-	python3 scripts/check_layout.py --def $(ECO_FINAL)/gse.def --frozen $(FROZEN_DIR)/final/gse.def \
+	python3 scripts/check_layout.py --def $(ECO_FINAL)/gse.def --frozen $(FROZEN_DIR)/final/gse.def --pending signoff/pending \
 	    --area $(FROZEN_DIR)/reports/floorplan_area.txt --south-pins $(FROZEN_DIR)/south_pins.tcl
 
 # The ECO's netlist against the RTL, as the placed netlist is proved

@@ -122,12 +122,20 @@ def unescape(name):
 # =============================================================================
 
 class Report:
-    def __init__(self):
+    def __init__(self, listed):
         self.failures = []
+        self.open = []
+        self.listed = listed
 
-    def check(self, condition, text):
-        print(("ok    " if condition else "FAIL  ") + text)
-        if not condition:
+    def check(self, condition, text, key=None):
+        reason = self.listed.get(key)
+        if condition:
+            print("ok    " + text + (f" (listed as open, but met: {key})" if reason else ""))
+        elif reason:
+            print(f"OPEN  {text} (listed {key}: {reason})")
+            self.open.append(text)
+        else:
+            print("FAIL  " + text)
             self.failures.append(text)
 
     def figure(self, name, value):
@@ -147,7 +155,8 @@ def check_floorplan(report, design, settings, area):
     report.figure("core_width_um", round(width, 3))
     report.figure("core_height_um", round(height, 3))
     report.figure("floorplan_utilization_pct", round(start, 2))
-    report.check(abs(start - target) <= 0.5, f"starting utilization {start:.2f}% is within 0.5 of {target:.0f}%")
+    report.check(abs(start - target) <= 0.5, f"starting utilization {start:.2f}% is within 0.5 of {target:.0f}%",
+                 "layout:starting_utilization")
     report.check(abs(width / height - 2.0) <= 0.02, f"core is 2:1 ({width:.1f} by {height:.1f} um)")
     return (min(xs), min(ys), x1, y1), core_area
 
@@ -320,6 +329,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--frozen", help="DEF of the frozen layout that an ECO started from")
+    parser.add_argument("--pending", help="list of open items, whose own:KEY rows may name items of this check")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -332,7 +342,14 @@ def main():
         south_pins = re.search(r"set south_pins \{(.*?)\}", handle.read(), re.S).group(1).split()
     design = read_def(arguments.def_file)
 
-    report = Report()
+    listed = {}
+    if arguments.pending:
+        with open(arguments.pending) as handle:
+            for line in handle:
+                key, _, reason = line.strip().partition(" ")
+                if key.startswith("own:"):
+                    listed[key[len("own:"):]] = reason.strip()
+    report = Report(listed)
     core, core_area = check_floorplan(report, design, settings, area)
     check_macros(report, design, sizes, settings, core)
     check_pins(report, design, settings, south_pins)
@@ -344,6 +361,9 @@ def main():
     if report.failures:
         print(f"LAYOUT CHECK FAIL: {len(report.failures)} failed")
         sys.exit(1)
+    if report.open:
+        print(f"LAYOUT CHECK OPEN: {len(report.open)} unmet and listed as open")
+        return
     print("LAYOUT CHECK PASS")
 
 

@@ -88,6 +88,13 @@ reason = "asynchronous reset pins, each taken into its own clock domain by a two
 mode     = "func"
 workload = "test=workload"
 
+# Standard-cell power of the workload run, SRAMs aside. The bound of the
+# specification (section 13) is on the hand-off layout, so the frozen
+# layout's figure is recorded beside it without one.
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------

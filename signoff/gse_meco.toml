@@ -133,6 +133,13 @@ reason = "asynchronous reset pins, each taken into its own clock domain by a two
 mode     = "func"
 workload = "test=workload"
 
+# Standard-cell power of the workload run, SRAMs aside, at most 85% of the
+# 25.2 mW of release 1.1's hand-off layout (specification, section 13)
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 21.4
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
