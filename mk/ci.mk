@@ -11,7 +11,7 @@ ci: kit-views
 	@mkdir -p $(CI_DIR)
 	$(MAKE) -j 2 ci-function ci-layout
 	$(MAKE) early
-	$(MAKE) check-bad check-mutants-killed
+	$(MAKE) check-bad check-power-cases check-mutants-killed
 
 # =============================================================================
 # Function: model, unit benches and sign-off checks of the RTL

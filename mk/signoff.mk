@@ -37,7 +37,7 @@ signoff-checks: kit-views finish bumps-check
 	    GATE_NETLIST=$(FINAL_DIR)/gse.v \
 	    check-final check-spares check-scan check-clock-gates check-reset check-cells check-gate check-bad check-bad-gate \
 	    check-mutants-killed check-bad-mutant check-mutants-proof check-bad-mutant-proof
-	$(MAKE) eco handoff handoff-bad check-rc check-bad-eco
+	$(MAKE) eco handoff handoff-bad check-rc check-bad-eco check-power-cases
 	$(MAKE) BANNED_DESIGN=$(ECO_FINAL)/gse.def check-banned
 	$(MAKE) SPARE_DEF=$(ECO_FINAL)/gse.def SPARE_START=$(FINAL_DIR)/gse.def check-spares
 	$(MAKE) SCAN_NETLIST=$(ECO_FINAL)/gse.v SLVT_NETLISTS=$(ECO_FINAL)/gse.v \
@@ -55,3 +55,4 @@ signoff-eco:
 signoff: signoff-checks
 	$(MAKE) signoff-frozen
 	$(MAKE) signoff-eco
+	$(MAKE) power-breakdown power-image
