@@ -79,7 +79,7 @@ place: $(FLOW_DIR)/place.odb
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.odb FORCE
 	@$(HASH) $@ $(FLOW_DIR)/floorplan.odb $(SDC_FUNC) $(FLOW_COMMON) \
-	    flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl THREADS=$(THREADS)
+	    flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl THREADS=$(THREADS)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha
 	$(call run_logged,$(PNR_RUN) flow/place.tcl,$(FLOW_DIR)/place.log)

@@ -136,3 +136,66 @@ proc report_stage {stage} {
     report_checks -path_delay min -corner $hold_corner -group_path_count 10 > $flow_dir/reports/$stage.hold
     check_setup -verbose -unconstrained_endpoints > $flow_dir/reports/$stage.check_setup
 }
+
+# Cells that a repair placed beyond every spare cluster's reach (the corner
+# strips beside the SRAMs, where the scan enable's hold buffers land) are moved
+# towards the nearest cluster before legalization, so that a metal fix can
+# reach every cell.
+proc pull_into_reach {} {
+    global spare_reach
+    set centres [dict create]
+    foreach inst [[block] getInsts] {
+        if {![regexp {^spare_c(\d+)_} [$inst getName] -> number]} continue
+        set box [$inst getBBox]
+        dict lappend centres $number [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                                           [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    set clusters {}
+    dict for {number points} $centres {
+        set x 0.0
+        set y 0.0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        lappend clusters [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+    if {![llength $clusters]} { error "reach: no spare clusters" }
+
+    set limit [dbu [expr {$spare_reach - 1.5}]]
+    set moved 0
+    foreach inst [[block] getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set best inf
+        foreach cluster $clusters {
+            lassign $cluster cluster_x cluster_y
+            set distance [expr {abs($x - $cluster_x) + abs($y - $cluster_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $cluster
+            }
+        }
+        if {$best <= $limit} continue
+
+        # The excess is taken off the shorter leg first, which keeps a cell in
+        # its strip beside an SRAM rather than pushing it into the macro.
+        lassign $nearest cluster_x cluster_y
+        set excess [expr {$best - $limit}]
+        if {abs($cluster_y - $y) <= abs($cluster_x - $x)} {
+            set step_y [expr {min($excess, abs($cluster_y - $y))}]
+            set step_x [expr {min($excess - $step_y, abs($cluster_x - $x))}]
+        } else {
+            set step_x [expr {min($excess, abs($cluster_x - $x))}]
+            set step_y [expr {min($excess - $step_x, abs($cluster_y - $y))}]
+        }
+        set new_x [expr {round([$box xMin] + ($cluster_x > $x ? $step_x : -$step_x))}]
+        set new_y [expr {round([$box yMin] + ($cluster_y > $y ? $step_y : -$step_y))}]
+        $inst setLocation $new_x $new_y
+        incr moved
+    }
+    puts "reach: $moved cells moved within [expr {$spare_reach - 1.5}] um of a spare cluster"
+}

@@ -20,6 +20,7 @@ free_scan_enable
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+pull_into_reach
 detailed_placement
 global_connect
 global_route -start_incremental

@@ -95,6 +95,8 @@ set spare_tie        TIELOx1
 set spare_columns    8
 set spare_rows       4
 set spare_units      {u_ctrl 3 u_csr 3 u_fetch 2 u_nbr_list 3 u_results 3 u_query 2}
+# Greatest distance (um, x plus y) from a logic cell to a cluster's centre
+set spare_reach      45
 
 # =============================================================================
 # Clock tree and routing
