@@ -122,10 +122,10 @@ def unescape(name):
 # =============================================================================
 
 class Report:
-    def __init__(self, listed):
+    def __init__(self, listed=None):
         self.failures = []
         self.open = []
-        self.listed = listed
+        self.listed = listed or {}
 
     def check(self, condition, text, key=None):
         reason = self.listed.get(key)
