@@ -545,7 +545,8 @@ the beat buffer holds one of its beats          after reset, by induction
 =============================================== ============================ =====================================================
 
 Both mutants of the list unit are settled, and ``make check-mutants`` runs the
-kill and the proof.
+kill and the proof. The survivors of the draw with seed 2 are covered in
+section 8.6.
 
 8.1 Mutant 11
 -------------
@@ -601,7 +602,7 @@ false, so ``slot_release`` and with it every next state and output is the same
 in both. In a reset cycle ``release_count`` and ``arrived`` take their reset
 values and every ready is 0, so ``slot_release`` has no effect there.
 
-``scripts/mutant_guard.sh`` proves that ``held`` is never true. The wrapper
+``scripts/mutant_guard.sh list`` proves that ``held`` is never true. The wrapper
 ``tests/cases/mutants/list_guard.sv`` holds the list unit inside
 ``nbr_list_env``, which passes a list beat only after the request of its slot
 was taken and only once, and none after a reset. It asserts reset in the first
@@ -630,14 +631,18 @@ read data is a free input in every cycle, and ``current_data``, the word at the
 head of the word queue, is cut to a free input. Neither appears in the guard or
 in the invariants. The inputs of the token port, ``lreq_ready`` and
 ``item_ready`` are free, with no handshake rule. The proof is run with the
-smtbmc engine of SymbiYosys and Yices. The last runs of both targets are
-listed below.
+smtbmc engine of SymbiYosys and Yices. The runs of the list guard are listed
+below. The first two were made while each target held this guard alone. The
+last two are the list guard's part of the targets with the guards of the
+draw with seed 2 (section 8.6), run beside other jobs.
 
 ================================== =================================== ===================== ===========
 Run                                Engine                              Result                Time
 ================================== =================================== ===================== ===========
 ``make check-mutants-proof``       k-induction, depth 2, Yices         PASS, exit 0          128 s
 ``make check-bad-mutant-proof``    k-induction, then BMC (ABC bmc3)    Guard fails, exit 1   43 s
+``make check-mutants-proof``       k-induction, depth 2, Yices         PASS, exit 0          406 s
+``make check-bad-mutant-proof``    k-induction, then BMC (ABC bmc3)    Guard fails, exit 1   47 s
 ================================== =================================== ===================== ===========
 
 The bad input ``tests/cases/mutants/bad_early_finish.patch`` lets a list
@@ -775,6 +780,188 @@ in 21 minutes, with every mutant killed by its target run. The crowded-table
 kills of the table come from the same copies. The kills of the runs of
 section 2 come from a first build of each mutant, whose testbench differed
 only in the latency of ``arrival_inorder``, which those runs do not use.
+
+8.6 Draw with seed 2
+--------------------
+
+Sign-off draws a second set of mutants with ``--seed 2``. On the RTL of
+release 1.2, which is the RTL of the frozen block, the twelve runs caught 25 of
+the 30 mutants drawn over all modules (83.3%, below the bar of 85%) and 19 of
+the 20 drawn in control logic (95%, against 70%). Sign-off set aside 14
+mutants by its rule for RAM pins and scan mode and drew others in their place.
+It proved none equivalent, because its proofs of the six survivors stopped at
+their time limit.
+
+None of the six survivors changes a port of the engine, so no run of the
+top-level testbench can catch one, and sign-off's count at this seed stays at
+25 of 30. Each is kept as a patch of the RTL in the test cases
+(``seed2_m015.patch`` and so on) and is settled as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 34 26
+
+   * - Mutant
+     - Change
+     - Why no port changes
+     - Outcome
+   * - 15, ``gse_query_buf``
+     - The write enable of the buffer SRAM is 1 in every enabled cycle, so a
+       load also writes the registered port beat into the word that it reads
+     - The SRAM model returns the old word in a write cycle, and a word that a
+       load has read is written again before it is read next
+     - Proved on the unit, query guard
+   * - 21, ``gse_distance``
+     - ``stage_valid[1]`` takes 1 in place of ``feed_valid``, so the stage
+       flags are 1 in every cycle after a reset, the array clock gates stay
+       open and idle cycles take a new beat 0 sum
+     - A sum completes only with a candidate's beat 1, and its beat 0 sum is
+       taken in the cycle before
+     - Proved on the unit, distance guard
+   * - 23, ``gse_distance``
+     - ``entry_done[6]`` resets to 1
+     - Entry 6 is written when a token takes it, before the head reaches it
+     - Proved on the unit, distance guard
+   * - 28, ``gse_results``
+     - The start condition of the output is inverted for ``output_done``
+       alone, so ``output_done`` pulses in idle cycles while the list is
+       empty, and an empty output ends a cycle late
+     - The controller reads ``output_done`` only in its output state, and the
+       list then holds at least the key of the layer-0 entry node
+     - Killed by the unit bench of the result list
+   * - 29, ``gse_results``
+     - ``out_index`` is also set to 1 at the start of an empty output
+     - ``out_index`` is read only while a result beat waits, and every start
+       of a beat also sets it
+     - Proved on the unit, results guard
+   * - 109, ``gse_heap``
+     - At age 3 the lower key of an insertion takes lane 1 for index 0 and
+       lane 3 for index 1, because the case item ``2'd1`` of ``lane`` reads
+       as ``2'd0``
+     - The lower key is the parent key of an insertion at age 3, which no
+       record, stage register or output reads
+     - Proved by the next state of the heap
+
+The result list bench already failed on mutant 28 before this draw, because
+the early pulses ended its searches with results missing. It now also checks
+that every ``output_done`` closes an output that ``start_output`` opened and
+comes after the last beat, and stops on mutant 28 in the first cycles after
+reset with ``ERROR output_done with no output started``. On the RTL it passes
+in Verilator and in the four-state simulator.
+
+The guard proofs work as the proof of mutant 101 (section 8.3).
+``scripts/mutant_guard.sh`` takes the name of a guard, and each wrapper in the
+test cases holds the unchanged units, asserts reset in the first cycle, and
+from the next cycle on asserts that ``held`` is false, with the invariants
+that make it inductive. ``held`` is true in the states in which the mutant
+could write a register or drive an output other than the RTL does, so while
+it is false the two copies keep the same outputs. The guards are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 30 38
+
+   * - Guard
+     - Units and cut signals
+     - Rule of the environment
+     - ``held``
+   * - ``query``
+     - ``gse_query_buf``, SRAM as a black box
+     - ``load_request`` only while a query is available and none is loading,
+       as the controller asks for it in the cycle after a search start
+     - A load reads a word that was not written since its last read or the
+       reset
+   * - ``distance``
+     - ``gse_staging`` feeding ``gse_distance``, SRAMs and clock gate cells as
+       black boxes, ``slot_full`` and both partial sums free
+     - A core reset lasts at least two cycles (8 at the pin, which the
+       synchronizer keeps)
+     - A sum completes in mutant 21 and not in the RTL, a sum completes with a
+       beat 0 sum not taken in the cycle before, or entry 6 is looked at by
+       the head before a token took it after the reset
+   * - ``results``
+     - ``gse_results``, compare flags free
+     - ``clear`` and ``start_output`` only while no output runs, from a reset
+       or ``output_done`` to the next ``start_output``
+     - An empty output starts while a result beat waits
+
+The distance guard does not cover the array clock gates. In mutant 21 the
+arrays are clocked in cycles in which the RTL's gates are closed, but every
+stage of a candidate beat is clocked in both, and the query bytes load only
+with ``query_valid``, so a completing beat sees the same partial sums. This
+step is argued, not proved. The query guard rests on the SRAM model of the
+testbench, which returns the old word in a write cycle. The kit gives the
+macro as a black box, and a macro that passed the new word through would make
+mutant 15 a real fault.
+
+``scripts/mutant_next_state.sh`` flattens the unchanged heap and the mutant
+copy, with the macros and the clock gate cell as black boxes, and pairs every
+net, register and output of the same name except the nets that the mutant
+changes (``step``, ``carry_below_parent`` and ``carry_equal_parent``). It
+passes only when the equivalence passes of Yosys prove every pair equal for
+every state and input. The proof needs no reset and no rule of the
+environment, so mutant 109 is equal to the RTL in every cycle.
+
+The equivalence tool of section 8.4 was tried first on mutant 109, with the
+heap alone and scan held at 0. It ended NOT-EQUIVALENT at the
+write enable of the level-5 SRAM in frame 201, and ended the same way in
+238 s on a copy of the heap whose only change was a comment, so the result
+says nothing about the mutant. Its witness names a race, which points at the
+heap's clock gate. With registers paired it stopped on registers with no
+partner. The cause was not followed further, and the tool is not used for the
+heap.
+
+Each proof is seen to fail on a planted fault, as listed below with the
+last runs of ``make check-mutants-proof`` and ``make check-bad-mutant-proof``,
+which took 940 s and 648 s beside other jobs. The time of a failing guard is
+that of its trace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 22 16
+
+   * - Proof
+     - Planted fault
+     - Result
+     - Time
+   * - ``query``, mutant 15
+     - None
+     - PROVED, depth 2
+     - 2 s
+   * - ``query``
+     - ``bad_query_address.patch``: a load reads the slot after the head
+     - Guard fails in cycle 6
+     - 2 s
+   * - ``distance``, mutants 21 and 23
+     - None
+     - PROVED, depth 8
+     - 1 s
+   * - ``distance``
+     - ``bad_feed_beat.patch``: the feed marks beat 0 as beat 1
+     - Guard fails in cycle 8
+     - 1 s
+   * - ``results``, mutant 29
+     - None
+     - PROVED, depth 4
+     - 1 s
+   * - ``results``
+     - ``bad_early_done.patch``: ``output_done`` at the offer of the last
+       beat, before it is taken
+     - An invariant fails in cycle 6
+     - 1 s
+   * - Next state, mutant 109
+     - None
+     - PROVED, every pair
+     - 529 s
+   * - Next state
+     - ``bad_upper_lane.patch``: an insertion at age 3 compares with the
+       wrong lane of the upper key
+     - 58 pairs unproven
+     - 587 s
+
+In the results guard the planted fault breaks an invariant first, in the
+cycle in which ``output_done`` comes early, before the guard itself would
+fail.
 
 9. Spare and Metal-Fix Checks
 =============================

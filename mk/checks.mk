@@ -88,15 +88,27 @@ check-mutants-equal:
 	@grep -q "^PROVED m097" $(MUTANTS_DIR).m097.log && grep -q "^PROVED m101" $(MUTANTS_DIR).m101.log
 
 # Mutant 101 only drops a term of slot_release that the unchanged list unit
-# never needs, which the guard proof shows under the list response rule.
+# never needs, which the guard proof shows under the list response rule. The
+# survivors of the draw with seed 2 are proved the same way on their units,
+# and mutant 109 of that draw by the next state of the heap.
+MUTANT_GUARDS ?= list:m101 query:seed2_m015 distance:seed2_m021_m023 results:seed2_m029
+
 check-mutants-proof:
 	@mkdir -p $(MUTANTS_DIR)
-	scripts/mutant_guard.sh m101 $(MUTANTS_DIR)/proof > $(MUTANTS_DIR).m101_guard.log 2>&1; \
-	    cat $(MUTANTS_DIR).m101_guard.log
-	@grep -q "^PROVED m101" $(MUTANTS_DIR).m101_guard.log
+	@status=0; for pair in $(MUTANT_GUARDS); do \
+	    guard=$${pair%%:*}; name=$${pair#*:}; log=$(MUTANTS_DIR).$${name}_guard.log; \
+	    scripts/mutant_guard.sh $$guard $$name $(MUTANTS_DIR)/proof > $$log 2>&1; \
+	    cat $$log; grep -q "^PROVED $$name" $$log || status=1; \
+	done; exit $$status
+	scripts/mutant_next_state.sh seed2_m109 tests/cases/mutants/seed2_m109.patch gse_heap \
+	    $(MUTANTS_DIR)/next_state step carry_below_parent carry_equal_parent \
+	    > $(MUTANTS_DIR).seed2_m109_next_state.log 2>&1; \
+	    cat $(MUTANTS_DIR).seed2_m109_next_state.log
+	@grep -q "^PROVED seed2_m109" $(MUTANTS_DIR).seed2_m109_next_state.log
 
 # The unit bench of the staging and distance units must fail on mutant 11,
-# and that of the list and fetch units on mutant 97.
+# that of the list and fetch units on mutant 97, and that of the result list
+# on mutant 28 of the draw with seed 2.
 check-mutants-killed:
 	@rm -rf $(MUTANTS_DIR)/m011 && mkdir -p $(MUTANTS_DIR)/m011
 	@cp -r rtl tb tools $(MUTANTS_DIR)/m011/
@@ -112,6 +124,13 @@ check-mutants-killed:
 	    ( $(MAKE) --no-print-directory -f $(MUTANTS_DIR)/m097/tb/units/Makefile two-state-list_fetch; \
 	    status=$$?; cat $(MUTANTS_DIR)/m097/build/units/list_fetch/two_state.log; exit $$status ), \
 	    "a ready is not 0 during reset")
+	@rm -rf $(MUTANTS_DIR)/seed2_m028 && mkdir -p $(MUTANTS_DIR)/seed2_m028
+	@cp -r rtl tb tools $(MUTANTS_DIR)/seed2_m028/
+	patch -s -p1 -d $(MUTANTS_DIR)/seed2_m028 < tests/cases/mutants/seed2_m028.patch
+	$(call expect_failure,seed2_m028, \
+	    ( $(MAKE) --no-print-directory -f $(MUTANTS_DIR)/seed2_m028/tb/units/Makefile.c1 two-state-results; \
+	    status=$$?; cat $(MUTANTS_DIR)/seed2_m028/build/units_c1/results/two_state.log; exit $$status ), \
+	    "ERROR output_done with no output started")
 
 # =============================================================================
 # Front-end mutants that the crowded-table runs must kill
@@ -197,12 +216,31 @@ check-bad-mutant:
 	    $(MUTANT_EQUAL_RUN) tests/cases/mutants/bad_single_limit.patch $(LIST_ENV) $(MUTANTS_DIR), \
 	    "MISS bad_single_limit: not equivalent")
 
-# A list unit that finishes a list one word early must break the guard.
+# Each guard and the next-state proof must fail on a planted fault: a list
+# unit that finishes a list one word early, a query load that reads the slot
+# after the head, a feed that marks beat 0 as beat 1, an output_done at the
+# offer of the last result, and a heap that inserts against the wrong key.
 check-bad-mutant-proof:
 	$(call expect_failure,mutant_guard, \
-	    scripts/mutant_guard.sh bad_early_finish $(MUTANTS_DIR)/proof \
+	    scripts/mutant_guard.sh list bad_early_finish $(MUTANTS_DIR)/proof \
 	    tests/cases/mutants/bad_early_finish.patch, \
 	    "MISS bad_early_finish: the guard fails in cycle")
+	$(call expect_failure,query_guard, \
+	    scripts/mutant_guard.sh query bad_query_address $(MUTANTS_DIR)/proof \
+	    tests/cases/mutants/bad_query_address.patch, \
+	    "MISS bad_query_address: the guard fails in cycle")
+	$(call expect_failure,distance_guard, \
+	    scripts/mutant_guard.sh distance bad_feed_beat $(MUTANTS_DIR)/proof \
+	    tests/cases/mutants/bad_feed_beat.patch, \
+	    "MISS bad_feed_beat: the guard fails in cycle")
+	$(call expect_failure,results_guard, \
+	    scripts/mutant_guard.sh results bad_early_done $(MUTANTS_DIR)/proof \
+	    tests/cases/mutants/bad_early_done.patch, \
+	    "MISS bad_early_done: an invariant of the guard fails in cycle")
+	$(call expect_failure,mutant_next_state, \
+	    scripts/mutant_next_state.sh bad_upper_lane tests/cases/mutants/bad_upper_lane.patch gse_heap \
+	    $(MUTANTS_DIR)/next_state step carry_below_parent carry_equal_parent, \
+	    "MISS bad_upper_lane:")
 
 # The gate-level bad case needs the routed netlist, so it runs in sign-off.
 check-bad-gate:

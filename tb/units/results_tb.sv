@@ -77,6 +77,7 @@ module results_tb;
   int          ready_percent;
   logic        held_valid;
   logic [64:0] held_beat;
+  logic        output_open;
 
   always @(posedge clk) begin
     res_ready <= ($urandom % 100) < ready_percent;
@@ -86,10 +87,24 @@ module results_tb;
         $display("ERROR res_valid during reset");
         errors++;
       end
-      held_valid <= 1'b0;
+      held_valid  <= 1'b0;
+      output_open <= 1'b0;
     end else begin
-      if (output_done)
+      // output_done closes exactly one output, after its last beat
+      if (output_done) begin
         done_count++;
+        if (!output_open) begin
+          $display("ERROR output_done with no output started");
+          errors++;
+        end
+        if (res_valid) begin
+          $display("ERROR output_done while a result beat waits");
+          errors++;
+        end
+        output_open <= 1'b0;
+      end
+      if (start_output)
+        output_open <= 1'b1;
 
       // payload stays while a beat waits
       if (held_valid && (!res_valid || {res_last, res_data} != held_beat)) begin

@@ -63,7 +63,7 @@ module list_guard (
 
   always_comb begin
     if (!first) begin
-      assert (!held);
+      guard: assert (!held);
       assert (allocated <= 5'd16);
       assert (finished <= allocated);
       assert (finished <= 5'd1);
