@@ -12,6 +12,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # =============================================================================
 
 set touched_nets {}
+set opened [dict create]
+set extended [dict create]
+set survey 0
 
 proc find_inst {name} {
     set inst [[block] findInst $name]
@@ -27,8 +30,16 @@ proc find_or_create_net {name} {
     return $net
 }
 
-proc touch {net} {
-    if {$net ne "NULL"} { lappend ::touched_nets [$net getName] }
+# A net that a pin leaves is opened, and a net that a pin joins is extended.
+proc opened {net} {
+    if {$net eq "NULL"} return
+    dict set ::opened [$net getName] 1
+    lappend ::touched_nets [$net getName]
+}
+
+proc extended {name} {
+    dict set ::extended $name 1
+    lappend ::touched_nets $name
 }
 
 # Spares and their tie nets are held from the repairs. A spare that a fix
@@ -36,11 +47,12 @@ proc touch {net} {
 proc metal_take {name} {
     set inst [find_inst $name]
     if {![string match spare_c* $name]} { error "metal fix: $name is not a spare cell" }
-    $inst setDoNotTouch 0
+    if {!$::survey} { $inst setDoNotTouch 0 }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
-        touch $net
+        opened $net
+        if {$::survey} continue
         set held [$net isDoNotTouch]
         $net setDoNotTouch 0
         $iterm disconnect
@@ -51,19 +63,24 @@ proc metal_take {name} {
 proc metal_connect {name pin net_name} {
     set iterm [[find_inst $name] findITerm $pin]
     if {$iterm eq "NULL"} { error "metal fix: no pin $pin on $name" }
+    extended $net_name
+    if {$::survey} return
     set net [find_or_create_net $net_name]
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
     $iterm connect $net
     $net setDoNotTouch $held
-    touch $net
 }
 
 # An endpoint pin leaves its old net for the patch's output.
 proc metal_rewire {name pin net_name} {
     set iterm [[find_inst $name] findITerm $pin]
     if {$iterm eq "NULL"} { error "metal fix: no pin $pin on $name" }
-    touch [$iterm getNet]
+    opened [$iterm getNet]
+    if {$::survey} {
+        extended $net_name
+        return
+    }
     $iterm disconnect
     metal_connect $name $pin $net_name
 }
@@ -71,11 +88,11 @@ proc metal_rewire {name pin net_name} {
 proc metal_rewire_port {port net_name} {
     set bterm [[block] findBTerm $port]
     if {$bterm eq "NULL"} { error "metal fix: no port $port" }
-    touch [$bterm getNet]
+    opened [$bterm getNet]
+    extended $net_name
+    if {$::survey} return
     $bterm disconnect
-    set net [find_or_create_net $net_name]
-    $bterm connect $net
-    touch $net
+    $bterm connect [find_or_create_net $net_name]
 }
 
 # =============================================================================
@@ -87,9 +104,30 @@ foreach inst [[block] getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
 }
 
+# A survey of the plan finds the layout nets that only gain pins. Their wires
+# are taken off the nets while the global router's session runs, because it
+# removes the wires of every net whose pins change, and are put back after
+# it, so that the router only adds the branches to the new pins.
+set survey 1
+source $::env(METAL_PLAN)
+set survey 0
+
+set kept {}
+foreach name [dict keys $extended] {
+    set net [[block] findNet $name]
+    if {[dict exists $opened $name] || $net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set wire [$net getWire]
+    $wire detach
+    lappend kept $name $wire
+}
+
 global_route -start_incremental
 source $::env(METAL_PLAN)
 global_route -end_incremental
+
+foreach {name wire} $kept {
+    $wire attach [[block] findNet $name]
+}
 
 # The fix may change wires only, so every cell keeps its master and place.
 set cells_after 0
@@ -104,6 +142,11 @@ foreach inst [[block] getInsts] {
 if {$cells_after != [dict size $cells_before]} { error "metal fix: a cell was removed" }
 
 set touched_nets [lsort -unique $touched_nets]
-puts "metal fix: [llength $touched_nets] nets touched, [destroy_wires $touched_nets] wires removed"
+set rerouted {}
+foreach name $touched_nets {
+    if {![dict exists $kept $name]} { lappend rerouted $name }
+}
+puts "metal fix: [llength $touched_nets] nets touched, [dict size $kept] keep their wires,\
+    [destroy_wires $rerouted] wires removed"
 write_names $eco_dir/touched_nets.txt $touched_nets
 write_db $eco_dir/connect.odb

@@ -9,7 +9,9 @@ spare masters (DIR/mapped.v), and takes for each mapped cell the free spare
 of the same master nearest to the layout pins that the cell connects, within
 the reach of the spare plan. A new register's clock pin joins the clock net
 of the nearest register of the same clock. DIR receives plan.tcl (the
-connections for the layout session), used_spares.txt and map.txt. When a
+connections for the layout session), used_spares.txt, map.txt and
+registers.txt (each new register's spare flop, its synthesized twin and,
+where the spare holds the twin's complement, the word 'inverted'). When a
 master has too few free spares within reach, the missing spares are named
 and the exit status is 1; no cell is ever added or moved.
 """
@@ -245,13 +247,17 @@ def run(arguments):
     with open(os.path.join(arguments.patch, "used_spares.txt"), "w") as handle:
         for name, (spare, cluster, distance, master, pins) in sorted(chosen.items(), key=lambda item: item[1][0]):
             handle.write(f"{spare} {master}\n")
-    # Spare flops that stand for new registers, for the equivalence proof
-    register_of = {entry["output"]: name for name, entry in patch["registers"].items()}
+    # Spare flops that stand for new registers, for the equivalence proofs. A
+    # patch register holds the value of its twin's output pin, so where that
+    # pin is QN the spare holds the complement of the twin's state.
+    register_of = {entry["output"]: (name, entry["inverted"])
+                   for name, entry in patch["registers"].items()}
     with open(os.path.join(arguments.patch, "registers.txt"), "w") as handle:
         for name, (spare, cluster, distance, master, pins) in sorted(chosen.items()):
             signal = name.split("$")[0].lstrip("\\")
             if signal in register_of:
-                handle.write(f"{spare} {register_of[signal]}\n")
+                register, inverted = register_of[signal]
+                handle.write(f"{spare} {register}{' inverted' if inverted else ''}\n")
     with open(os.path.join(arguments.patch, "map.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
     counts = {}

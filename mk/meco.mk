@@ -23,7 +23,8 @@ KIT_SS_LIBS   = $(sort $(wildcard $(ECO_KIT_DIR)/lib/asap7sc7p5t_*_SS_nldm_*)) $
 METAL_RTL     = $(sort $(wildcard $(METAL_DIR)/src/rtl/*.sv))
 
 .PHONY: meco meco-synth meco-diff meco-map meco-connect meco-route meco-finish meco-checks \
-    meco-equivalence meco-equivalence-rtl meco-spares meco-timing meco-bad meco-patches meco-report
+    meco-equivalence meco-equivalence-rtl meco-spares meco-timing meco-bad meco-bad-masks meco-patches \
+    meco-report meco-masks
 
 meco: meco-finish meco-checks
 
@@ -107,19 +108,24 @@ $(METAL_FINAL)/gse.gds: $(METAL_FINAL)/gse_ss.lib scripts/klayout_tech.py
 # Checks of a fix
 # =============================================================================
 
-meco-checks: meco-spares meco-report meco-equivalence meco-bench meco-timing
+meco-checks: meco-spares meco-report meco-masks meco-equivalence meco-bench meco-timing
 
 # Cells, fill, nets and layers that the fix changed
 meco-report: $(METAL_FINAL)/gse.def
 	python3 eco/metal_report.py --start $(METAL_BASE)/gse.def --fixed $(METAL_FINAL)/gse.def \
 	    --touched $(METAL_DIR)/touched_nets.txt --out $(METAL_DIR)/metal_report.txt
 
+# Metal and via masks whose shapes differ from the hand-off GDS
+meco-masks: $(METAL_FINAL)/gse.gds
+	python3 eco/metal_masks.py --start $(METAL_BASE)/gse.gds --fixed $(METAL_FINAL)/gse.gds \
+	    --tech $(METAL_FINAL)/gse.lyt --out $(METAL_DIR)/mask_report.txt
+
 # The fix keeps every other spare as it was, and the layout check holds the
 # outline, SRAMs, pins and chains.
 meco-spares: $(METAL_FINAL)/gse.def
 	python3 scripts/spare_check.py --def $(METAL_FINAL)/gse.def --area $(FROZEN_DIR)/reports/floorplan_area.txt \
 	    --frozen $(METAL_BASE)/gse.def --used $(METAL_DIR)/diff/used_spares.txt
-	python3 scripts/check_layout.py --def $(METAL_FINAL)/gse.def --frozen $(METAL_BASE)/gse.def \
+	python3 scripts/check_layout.py --def $(METAL_FINAL)/gse.def --frozen $(METAL_BASE)/gse.def --pending signoff/pending \
 	    --area $(FROZEN_DIR)/reports/floorplan_area.txt --south-pins $(FROZEN_DIR)/south_pins.tcl
 
 # The fix's netlist against the patched synthesis, each new register's spare
@@ -128,10 +134,13 @@ meco-equivalence: $(METAL_FINAL)/gse.def
 	$(call run_logged,env EQUIV_DIR=$(METAL_DIR)/equivalence $(NETLIST_EQUIV_RUN) $(METAL_DIR)/syn/gse.v \
 	    $(METAL_FINAL)/gse.v $(METAL_DIR)/diff/registers.txt,$(METAL_DIR)/equivalence/netlists.log)
 
-# The same netlist against the patched RTL, as the placed netlist is proved
+# The same netlist against the patched RTL, as the placed netlist is proved.
+# The hints of the patched synthesis pair each RTL register with its
+# synthesized twin, so each new register's spare flop stands in with the
+# twin's name and state (registers.txt).
 meco-equivalence-rtl: $(METAL_FINAL)/gse.def
 	$(call run_logged,env EQUIV_DIR=$(METAL_DIR)/equivalence SYNTH_DIR=$(METAL_DIR)/syn RTL_FILES="$(METAL_RTL)" \
-	    $(EQUIV_RUN) $(METAL_FINAL)/gse.v,$(METAL_DIR)/equivalence/equivalence.log)
+	    $(EQUIV_RUN) $(METAL_FINAL)/gse.v $(METAL_DIR)/diff/registers.txt,$(METAL_DIR)/equivalence/equivalence.log)
 
 meco-bench: $(METAL_FINAL)/gse.def
 	$(MAKE) patch-bench-gate PATCH=$(PATCH) NETLIST=$(METAL_FINAL)/gse.v
@@ -147,7 +156,7 @@ meco-timing: kit-views $(METAL_FINAL)/gse.gds
 # A patch that needs more spares than stand within reach stops at the map.
 # The kit-update ECO moved cells, so the change report must refuse it as a
 # metal fix, and the fix of patch A must differ from the released synthesis.
-meco-bad:
+meco-bad: meco-bad-masks
 	$(call expect_failure,meco_bad, \
 	    $(MAKE) PATCH=bad meco-map, \
 	    "the patch needs spares that do not stand within reach" "more DFFHQNx1_ASAP7_75t_L within 45 um")
@@ -160,8 +169,16 @@ meco-bad:
 	    build/meco/A/final/gse.v build/meco/A/diff/registers.txt, \
 	    "Verdict: NOT-EQUIVALENT (exit 1)")
 
+# The mask report must refuse a GDS that it cannot read.
+meco-bad-masks:
+	$(call expect_failure,meco_masks_unreadable, \
+	    python3 eco/metal_masks.py --start tests/cases/masks_bad/unreadable.gds --fixed $(METAL_BASE)/gse.gds \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt, \
+	    "METAL MASKS FAIL: cannot read tests/cases/masks_bad/unreadable.gds" "unknown format")
+
 meco-patches:
 	$(MAKE) PATCH=A meco
 	$(MAKE) PATCH=B meco
 	$(MAKE) meco-bad
 	$(MAKE) PATCH=A meco-equivalence-rtl
+	$(MAKE) PATCH=B meco-equivalence-rtl
