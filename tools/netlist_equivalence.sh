@@ -25,7 +25,10 @@ done
 
 # Both copies keep the scan outputs as wires, and a register that a metal fix
 # built from a spare takes the name of its synthesized twin, one
-# 'SPARE REGISTER' pair a line of the names file.
+# 'SPARE REGISTER [inverted]' line of the names file. An inverted spare holds
+# the complement of its twin's state, so the copy puts inverters on its data
+# input and on its output, which keeps the netlist's function and gives the
+# flop the twin's state.
 python3 - "$golden" "$netlist" "$work/in" "$names" <<'COPY'
 import re
 import sys
@@ -34,11 +37,45 @@ renames = {}
 if names:
     for line in open(names):
         words = line.split()
-        if len(words) == 2:
-            renames[words[0]] = words[1]
+        if len(words) in (2, 3) and words[2:] in ([], ["inverted"]):
+            renames[words[0]] = (words[1], len(words) == 3)
+        elif words:
+            sys.exit(f"netlist_equivalence.sh: unparsed line in {names}: {line.strip()}")
+
+NET = r"(\\\S+\s|[^()\s]+)"
+
+def twin(statement, spare, register, inverted):
+    header = re.match(r"(\s*\w+\s+)" + re.escape(spare) + r"(\s*\()", statement)
+    statement = f"{header.group(1)}\\{register} {header.group(2)}{statement[header.end():]}"
+    if not inverted:
+        return statement
+    data = re.search(r"\.D\(\s*" + NET + r"\s*\)", statement)
+    output = re.search(r"\.(QN?)\(\s*" + NET + r"\s*\)", statement)
+    if not data or not output:
+        sys.exit(f"netlist_equivalence.sh: no data input or output on {spare}")
+    data_net, output_net = f"{spare}_twin_d", f"{spare}_twin_q"
+    statement = statement.replace(data.group(0), f".D({data_net})").replace(
+        output.group(0), f".{output.group(1)}({output_net})")
+    return (f"  wire {data_net};\n  wire {output_net};\n"
+            f"  INVx1_ASAP7_75t_R {spare}_twin_d_inv (.A({data.group(1)}), .Y({data_net}));\n"
+            f"{statement}"
+            f"  INVx1_ASAP7_75t_R {spare}_twin_q_inv (.A({output_net}), .Y({output.group(2)}));\n")
+
 def copy(source, target, renames):
+    found = set()
     kept = []
+    statement, spare = "", None
     for line in open(source):
+        instance = re.match(r"\s*\w+\s+(\S+)\s*\(", line)
+        if spare is None and instance and instance.group(1) in renames:
+            spare = instance.group(1)
+        if spare is not None:
+            statement += line
+            if line.rstrip().endswith(");"):
+                kept.append(twin(statement, spare, *renames[spare]))
+                found.add(spare)
+                statement, spare = "", None
+            continue
         declaration = re.match(r"(\s*)output (\[\d+:0\]) scan_out;", line)
         if declaration:
             kept.append(f"{declaration.group(1)}wire {declaration.group(2)} scan_out;\n")
@@ -49,10 +86,12 @@ def copy(source, target, renames):
             kept[-1] = kept[-1].rstrip().rstrip(",") + ");\n"
             continue
         line = re.sub(r"\bscan_out,\s*", "", line) if line.lstrip().startswith("module") else line
-        for spare, register in renames.items():
-            line = re.sub(r"(\s)" + re.escape(spare) + r"(\s*\()", lambda m: m.group(1) + "\\" + register + " " + m.group(2), line)
         kept.append(line)
+    missing = sorted(set(renames) - found)
+    if missing:
+        sys.exit(f"netlist_equivalence.sh: no instance {missing[0]} in {source}")
     open(target, "w").writelines(kept)
+
 copy(golden, f"{folder}/golden.v", {})
 copy(netlist, f"{folder}/net.v", renames)
 COPY
