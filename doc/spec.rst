@@ -504,8 +504,8 @@ that is both resized and moved counts once.
 The banned cells' replacements are the banned instances that were removed or
 given an allowed master, and the cells added in their place. Every other
 changed logic cell counts against the limit of the requirements. The base of
-that share is the layout that the ECO takes, R7, with its 114,091 logic
-cells, so fewer than 5% of them may change beyond the replacements. ``scripts/eco_changes.py`` counts both from the frozen and
+that share is the layout that the ECO takes, R8, with its 106,010 logic
+cells (R7 of release 1.1 had 114,091), so fewer than 5% of them may change beyond the replacements. ``scripts/eco_changes.py`` counts both from the frozen and
 ECO DEFs and writes the list of changed instances with their masters before
 and after and the reason for each.
 
