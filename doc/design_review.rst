@@ -330,6 +330,61 @@ arrival check run record, section 9.1.
      - None, change not built. Synthesis and an upper-walk test with no checks
        would cover it.
 
+1.5 Review of release 1.1
+-------------------------
+
+The points raised against release 1.1, and the power recovery of release
+1.2, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - The standard cells draw 25.2 mW in the workload run, three quarters
+       of it clock, and 8,059 free-running registers hold their value in
+       nine cycles of ten or more.
+     - High
+     - Synthesis gates every set of four or more register bits that share
+       a load enable (specification, section 13). Layout R8 and its ECO.
+     - Power breakdown PW1, sign-off goal ``cell_power_mw`` in runs W9
+       and W9S, ``make check-clock-gates``, ``make check-gate``.
+   * - S1
+     - ``make signoff`` was not run as one command on the release commit.
+     - Medium
+     - Run ``make signoff`` and ``make meco-patches`` each as one command in
+       a fresh clone of the release commit with an empty build folder.
+     - Runs W9 and M6 (``runs/r8_clock_gates.rst``).
+   * - S2
+     - Every sign-off run judged the same 123 of the die's 612 DRC windows,
+       and the mutants check ran one draw only.
+     - Medium
+     - The drc check ran with draws 2 and 3 on the hand-off layout, and the
+       markers that the draws found were routed again at their cause. The
+       survivors of the mutants check's draw 2 were killed or proved.
+     - Runs D1 to D7 (``runs/r8_clock_gates.rst``) and U1 to U4
+       (``runs/s2_mutants_seed2.rst``).
+   * - S3
+     - The proof of patch B's netlist against the patched RTL ended
+       undecided, with 547 registers without a partner.
+     - Medium
+     - The proof takes the spare flop under its synthesized twin's name and
+       state, with the polarity from the names file.
+     - Run M5 on release 1.1's hand-off layout and ``make meco-patches``
+       (run M6).
+   * - S4
+     - Patch B touched 68 nets and the router rerouted 4,694 others, so
+       every mask from M1 to M7 changed.
+     - Medium
+     - The fix's routing holds the wires of every untouched net, and a mask
+       report lists the layers that differ from the hand-off GDS.
+     - Runs M5 and M6, ``make meco-masks``, ``make meco-bad-masks``.
+
 2. Status
 =========
 

@@ -28,7 +28,10 @@ Die                    337.392 x 170.910 um  core plus 2.16 um on each side
 =====================  ====================  ===============================
 
 The outline is recomputed at every synthesis until RTL freeze, when it joins
-the limits.
+the limits. Layouts R5 to R7 started at 52.36% in it. Layout R8 of release
+1.2 keeps the frozen outline with fewer cells, because synthesis puts clock
+gates in place of hold multiplexers, and starts at 50.92%. The layout check
+reports that item as open, with its reason in the pending list.
 
 2. SRAM placement
 =================
@@ -284,26 +287,32 @@ fixed cell or blockage holds, and are fixed there. The reach of the plan is
 the Manhattan distance from a cell's centre to the nearest cluster centre.
 Every logic cell must lie within 45 um, which is the half pitch of the grid
 in both directions with 3 um for clusters moved off an SRAM, and half of the
-control units' registers within 15 um. The figures of layout R7 are given
-below, as ``make check-spares`` measures them (run W8). R7 has the cells and
-places of R6, and the check gave R6 the same figures (run W7).
+control units' registers within 15 um. The route stage moves any cell that
+its repairs leave beyond reach towards the nearest cluster before
+legalization (``pull_into_reach`` in ``flow/lib.tcl``). In layout R8 that
+took six hold buffers of the scan enable, which stood 47.6 um from a cluster
+in the strip beside the north-west heap SRAM. The figures of layouts R7
+(run W8) and R8 (run W9) are given below, as ``make check-spares`` measures
+them. R8 holds fewer cells, since synthesis replaced the hold multiplexers of
+10,156 register bits by clock gates, so the same 1,152 spares are 1.09% of
+its 106,010 logic cells.
 
-==================================== ==========
-Figure                               Layout R7
-==================================== ==========
-Spares, tie cells                    1,152, 48
-Spare area                           135.1 um2
-Utilization at the floorplan         52.36%
-Utilization with the spares          52.60%
-Worst reach, any logic cell          43.9 um
-Median reach, control unit registers 11.6 um
-Median reach, other registers        18.6 um
-==================================== ==========
+==================================== ========== ==========
+Figure                               Layout R7  Layout R8
+==================================== ========== ==========
+Spares, tie cells                    1,152, 48  1,152, 48
+Spare area                           135.1 um2  135.1 um2
+Utilization at the floorplan         52.36%     50.92%
+Utilization with the spares          52.60%     51.16%
+Worst reach, any logic cell          43.9 um    43.8 um
+Median reach, control unit registers 11.6 um    11.7 um
+Median reach, other registers        18.6 um    18.5 um
+==================================== ========== ==========
 
 The spares and their tie nets are marked don't-touch, so the repairs, the
 clock tree, the router and the kit-update ECO leave their masters, places,
 names and ties as they are. The check compares all 1,200 spare and tie cells
-of the ECO with those of R7.
+of the ECO with those of its frozen layout.
 
 A spare flip-flop has its clock pin tied low until a fix takes it. The fix
 then connects the clock pin to the leaf net of the nearest register of the
@@ -323,5 +332,5 @@ does not do this.
 ``doc/gse_placed.png`` shows the placed layout of the latest run with its
 SRAMs and cells. It is drawn by ``make image`` from the placed DEF.
 ``doc/images/gse_eco_placed.png`` shows the hand-off layout, the ECO of
-layout R7, with the cells colored by unit, the SRAMs named and the spare
+layout R8, with the cells colored by unit, the SRAMs named and the spare
 clusters framed. It is drawn by ``make image-placed``.
