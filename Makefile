@@ -37,7 +37,7 @@ define run_logged
 	@$(1) > $(2) 2>&1 || (tail -n 25 $(2); exit 1)
 endef
 
-.PHONY: all synth floorplan place cts route finish ci-flow early equivalence check check-final check-cases enable-tree image image-final image-eco image-placed clean FORCE
+.PHONY: all synth floorplan place cts route finish ci-flow ci-clock-gates early equivalence check check-final check-cases enable-tree image image-final image-eco image-placed clean FORCE
 all: place
 
 # =============================================================================
@@ -131,7 +131,11 @@ $(FINAL_DIR)/gse.gds: $(FINAL_DIR)/gse_ss.lib scripts/klayout_tech.py
 # Continuous integration
 # =============================================================================
 
-ci-flow: place equivalence check check-cases check-clock-gates
+ci-flow: place equivalence check check-cases ci-clock-gates
+
+# The placed netlist's clock gates, once the place stage has written it
+ci-clock-gates: $(FLOW_DIR)/place.odb
+	$(MAKE) --no-print-directory check-clock-gates
 
 # Early sign-off of the placed design, for CI after ci-flow
 early: $(FLOW_DIR)/place.odb
