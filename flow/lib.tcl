@@ -199,3 +199,24 @@ proc pull_into_reach {} {
     }
     puts "reach: $moved cells moved within [expr {$spare_reach - 1.5}] um of a spare cluster"
 }
+
+# A port that meets logic without a buffer between gets one. buffer_ports
+# gives every port a buffer at placement, but a later repair may take it into
+# a rebuilt cone (R8: res_ready, into an AND2 and an AND3).
+proc buffer_bare_ports {} {
+    set buffered 0
+    foreach bterm [[block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![regexp {^(BUF|HB|INV)} [$master getName]]} { set bare 1 }
+        }
+        if {!$bare} continue
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+            -buffer_name port_buffer -net_name port_net
+        incr buffered
+    }
+    puts "ports: $buffered ports buffered again"
+}

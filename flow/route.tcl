@@ -21,6 +21,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 pull_into_reach
+buffer_bare_ports
 detailed_placement
 global_connect
 global_route -start_incremental
