@@ -54,6 +54,8 @@ CELL = re.compile(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', re.M)
 PIN = re.compile(r'\bpin\s*\(\s*"?([\w$]+)"?\s*\)\s*\{')
 
 
+CLOCK_BUFFER = re.compile(r"^(BUF|HB|CKINV|INV)\w*_ASAP7_75t_")
+
 def read_liberty(paths):
     """Pins, output functions and register kind of every cell."""
     cells = {}
@@ -295,6 +297,25 @@ class Design:
             COMPILED[function] = code
         return eval(code, {"ZERO": ZERO, "ONE": ONE, "inputs": inputs})
 
+    def next_state(self, name):
+        """What a register holds after the clock: its data input where its
+        clock gate, if any, is open, and its own value where it is shut."""
+        master, pins = self.netlist.cells[name]
+        data = self.value(pins["D"])
+        clock = self.resolve(pins["CLK"]) if pins.get("CLK") else None
+        while clock in self.driver:
+            source, _ = self.driver[clock]
+            source_master, source_pins = self.netlist.cells[source]
+            if source_master.startswith("ICG"):
+                enable = self.value(source_pins["ENA"])
+                if source_pins.get("SE"):
+                    enable = enable | self.value(source_pins["SE"])
+                return (enable & data) | (~enable & stable_random("register " + name))
+            if not CLOCK_BUFFER.match(source_master) or not source_pins.get("A"):
+                break
+            clock = self.resolve(source_pins["A"])
+        return data
+
     def endpoints(self):
         """Register data inputs, output ports and SRAM inputs, by name."""
         points = {}
@@ -387,7 +408,13 @@ def difference(base, patched):
             if key[0] == "register":
                 continue
             raise Miss(f"endpoint {key} of the patched netlist is not in the layout")
-        if signature(patched.value(net)) != signature(base.value(base_points[key])):
+        # A register compares by what it holds after the clock, so that a
+        # clock gate that one synthesis takes for a hold multiplexer of the
+        # other makes no difference.
+        if key[0] == "register" and key[1] in base.registers and key[1] in patched.registers:
+            if signature(patched.next_state(key[1])) != signature(base.next_state(key[1])):
+                changed.append(key)
+        elif signature(patched.value(net)) != signature(base.value(base_points[key])):
             changed.append(key)
     # An endpoint that a new register reaches has changed, whatever the values.
     new_registers = [name for name in patched.registers if name not in base.registers
