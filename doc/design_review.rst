@@ -352,14 +352,14 @@ The points raised against release 1.1, and the power recovery of release
      - High
      - Synthesis gates every set of four or more register bits that share
        a load enable (specification, section 13). Layout R8 and its ECO.
-     - Power breakdown PW1, sign-off goal ``cell_power_mw`` in runs W9
-       and W9S, ``make check-clock-gates``, ``make check-gate``.
+     - Power breakdown PW1, sign-off goal ``cell_power_mw`` in runs W10
+       and W10S, ``make check-clock-gates``, ``make check-gate``.
    * - S1
      - ``make signoff`` was not run as one command on the release commit.
      - Medium
      - Run ``make signoff`` and ``make meco-patches`` each as one command in
        a fresh clone of the release commit with an empty build folder.
-     - Runs W9 and M6 (``runs/r8_clock_gates.rst``).
+     - Runs W10 and M6 (``runs/r8_clock_gates.rst``).
    * - S2
      - Every sign-off run judged the same 123 of the die's 612 DRC windows,
        and the mutants check ran one draw only.

@@ -292,7 +292,7 @@ its repairs leave beyond reach towards the nearest cluster before
 legalization (``pull_into_reach`` in ``flow/lib.tcl``). In layout R8 that
 took six hold buffers of the scan enable, which stood 47.6 um from a cluster
 in the strip beside the north-west heap SRAM. The figures of layouts R7
-(run W8) and R8 (run W9) are given below, as ``make check-spares`` measures
+(run W8) and R8 (run W10) are given below, as ``make check-spares`` measures
 them. R8 holds fewer cells, since synthesis replaced the hold multiplexers of
 10,156 register bits by clock gates, so the same 1,152 spares are 1.09% of
 its 106,010 logic cells.

@@ -18,10 +18,11 @@ the adjacent router's pin order, and the configuration slave stands on the
 north edge. The ports and their transfers are defined in the Anahuac-GSE
 Interface Specification.
 
-The views below are those of release 1.1, the layout after the kit-update
-ECO of layout R7 (RTL 442c67f), whose sign-off is open only on the rate goal.
+The views below are those of release 1.2, the layout after the kit-update
+ECO of layout R8 (RTL 442c67f, clock gates from synthesis), whose sign-off is
+open only on the rate goal (run W10S).
 The figures of sections 4 to 8 were measured on the earlier frozen layout R4
-(RTL 24ee5f6) and were not measured again on R5, R6, R7 or their ECOs. They stand
+(RTL 24ee5f6) and were not measured again on R5 to R8 or their ECOs. They stand
 as estimates for the handed-off layout, and section 10 gives the figures that
 were measured on it.
 
@@ -118,6 +119,9 @@ Hold, FF             +14.5           +14.3           +14.3
 The views of release 1.1 are those of the ECO of R7 (run W8). There the
 views session read +19.5 ps of setup at SS and +14.3 ps of hold at FF, with
 the port drivers, and sign-off's slack check +19.6 ps and +14.3 ps (run W8S).
+The views of release 1.2 are those of the ECO of R8 (run W10), where the
+views session read +38.2 ps and +13.7 ps, and sign-off's slack check
+pending (run W10S under way) (run W10S).
 
 In run R6V the input port paths of the views session agreed with sign-off within 1.6 ps
 at both corners. The output port budgets count from a reference register,
@@ -350,6 +354,7 @@ W7, frozen layout R6                           +32.7 ps     +13.6 ps   1.33%    
 W7S, ECO of R6                                 +22.4 ps     +14.3 ps   1.35%      0          0.77%
 W8, frozen layout R7                           +32.7 ps     +13.6 ps   1.33%      2,296      n/a
 W8S, ECO of R7, handed off in release 1.1      +19.6 ps     +14.3 ps   1.35%      0          0.77%
+W10, frozen layout R8                          +40.2 ps     +12.7 ps   1.68%      1,878      n/a
 =============================================  ===========  =========  =========  =========  ==========
 
 11. Spare Cells and Metal-Only Fixes

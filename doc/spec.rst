@@ -597,3 +597,19 @@ The target of the release is a standard-cell power (``power_mw`` less
 15% below release 1.1 in the same workload run. Sign-off computes it as the
 goal ``cell_power_mw`` of the hand-off and metal-fix configurations, and
 records it without a bound for the frozen layout.
+
+13.4 Results
+------------
+
+Sign-off of release 1.2 read the standard-cell power below in the same
+workload run, with the bench's 41,081 cycles and 383.2 M/s of release 1.1
+(runs W8, W8S, W10 and W10S).
+
+============================== ============ ============
+Layout                         Release 1.1  Release 1.2
+============================== ============ ============
+Frozen layout (R7, R8)         24.96 mW     17.27 mW
+Hand-off layout (ECO)          25.22 mW     pending (run W10S under way) mW
+============================== ============ ============
+
+pending (run W10S under way)
