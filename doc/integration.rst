@@ -121,7 +121,7 @@ views session read +19.5 ps of setup at SS and +14.3 ps of hold at FF, with
 the port drivers, and sign-off's slack check +19.6 ps and +14.3 ps (run W8S).
 The views of release 1.2 are those of the ECO of R8 (run W10), where the
 views session read +38.2 ps and +13.7 ps, and sign-off's slack check
-pending (run W10S under way) (run W10S).
++38.3 ps and +13.6 ps (run W10S).
 
 In run R6V the input port paths of the views session agreed with sign-off within 1.6 ps
 at both corners. The output port budgets count from a reference register,
@@ -355,6 +355,7 @@ W7S, ECO of R6                                 +22.4 ps     +14.3 ps   1.35%    
 W8, frozen layout R7                           +32.7 ps     +13.6 ps   1.33%      2,296      n/a
 W8S, ECO of R7, handed off in release 1.1      +19.6 ps     +14.3 ps   1.35%      0          0.77%
 W10, frozen layout R8                          +40.2 ps     +12.7 ps   1.68%      1,878      n/a
+W10S, ECO of R8, handed off in release 1.2    +38.3 ps     +13.6 ps   1.71%      0          1.44%
 =============================================  ===========  =========  =========  =========  ==========
 
 11. Spare Cells and Metal-Only Fixes

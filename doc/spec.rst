@@ -609,7 +609,7 @@ workload run, with the bench's 41,081 cycles and 383.2 M/s of release 1.1
 Layout                         Release 1.1  Release 1.2
 ============================== ============ ============
 Frozen layout (R7, R8)         24.96 mW     17.27 mW
-Hand-off layout (ECO)          25.22 mW     pending (run W10S under way) mW
+Hand-off layout (ECO)          25.22 mW     17.54 mW
 ============================== ============ ============
 
-pending (run W10S under way)
+The hand-off layout meets the target of 21.4 mW with 17.54 mW, 30% below release 1.1. The arrival flags and the levers marked not taken in section 13.2 were left as they are.

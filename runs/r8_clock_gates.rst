@@ -141,11 +141,27 @@ sign-off ended as below, so make stopped before the ECO's sign-off.
 The marker lies on the jog of net ``_007354_``, which the route stage had
 routed again for draw 1 of R8C. The second pass drew the same shape there.
 The clock pins over 60 ps are four leaves of one net in the visited table's
-corner, which the ECO's clock-leaf step resizes (the ECO is signed off in
-W10S). Both stay open on the frozen layout of release 1.2. The ECO's
-sign-off then ran in the same checkout as ``make signoff-eco
-SIGNOFF_FLAGS=--record`` (run W10S), followed by ``make power-breakdown
-power-image``.
+corner. The ECO's sign-off then ran in the same checkout as ``make
+signoff-eco SIGNOFF_FLAGS=--record`` (run W10S, 1 h 19 min), followed by
+``make power-breakdown power-image``. It ended as below. The ECO keeps the
+marker, and its clock-leaf step brought the four pins down to one at
+63.9 ps. The goal ``cell_power_mw`` passed.
+
+::
+
+    FAIL  drc          3 of 4 items passed, 3720 s
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the
+                 direction perpendicular to the M1 length' at (246.32, 98.42) in gse
+    FAIL  clocks       14 of 16 items passed, 4761 s
+            fail slew/func/TT: 63.886 ps (at most 60), u_visited.last_valid$_DFF_P_/CLK; 1 of 17627 pins over
+            fail slew/shift/TT: 63.886 ps (at most 60), u_visited.last_valid$_DFF_P_/CLK; 1 of 17627 pins over
+    OPEN  goals        2 of 3 items passed, 0 s
+    SIGNOFF FAIL gse_eco (not signed off): 26 passed; failed: drc, clocks; open: goals; not applicable:
+        antenna, rebuilt, levels, faults, record
+
+Draw 2 of the same ECO (run D8) had not judged this marker, though its
+window list covers the spot, so the two runs differ in how the window clips
+it; that was not looked into.
 
 4. Power
 ========
@@ -156,7 +172,17 @@ releases 1.1 (run W8S) and 1.2 (run W10S), by the groups that sign-off
 reports. Standard cells are ``power_mw`` less ``macro_power_mw``, the figure
 of the goal ``cell_power_mw``.
 
-The table follows when run W10S ends.
+========================== ========= ========= ========= ==========
+Group (mW)                 R7, W8    R8, W10   1.1, W8S  1.2, W10S
+========================== ========= ========= ========= ==========
+Total                          62.38     54.64     62.68     54.95
+SRAMs                          37.42     37.37     37.46     37.41
+Standard cells                 24.96     17.27     25.22     17.54
+Clock (tree and gates)          8.86      8.44      8.95      8.52
+Sequential (registers)         11.03      4.02     11.04      4.03
+Combinational                   5.07      4.81      5.23      4.99
+Leakage, within the above       0.34      0.50      0.34      0.50
+========================== ========= ========= ========= ==========
 
 The gates take the registers' clock pins off the free clock. The clock tree
 above the gates keeps running, so the clock group falls by less than the
@@ -164,7 +190,9 @@ sequential group. The breakdown by kind and unit of the hand-off layout of
 1.2, from ``make power-breakdown`` on run W10S, is given below beside that
 of 1.1 (run PW1).
 
-
+``make power-breakdown`` on run W10S stopped with ``cannot classify cell clockgate$_1: a gate without a
+unit prefix``, because the clock gates that synthesis adds carry no unit in their names. The breakdown
+of release 1.2 by kind and unit is therefore not given, and the script is listed as open.
 
 .. figure:: ../doc/images/gse_gated_release12.png
 
@@ -173,30 +201,31 @@ of 1.1 (run PW1).
 5. Timing
 =========
 
-Sign-off's worst slacks of the hand-off layout are pending (run W10S under way), against
+Sign-off's worst slacks of the hand-off layout are +38.3 ps of setup at SS and +13.6 ps of hold at FF, against
 +19.6 ps and +14.3 ps in release 1.1 (W8S). The five worst paths of each
-check are listed below, from ``scripts/worst_paths.tcl`` on the hand-off
-DEF with the hand-off views' parasitics (``build/eco/final``), whose worst
-setup path reads 24.6 ps. The setup paths are the distance arrays' product
-paths and the result list's compare, as in release 1.1. The hold paths are
-scan inputs of the functional mode and one SRAM write-data pin.
+check are listed below, from ``scripts/worst_paths.tcl`` on the hand-off DEF
+with the parasitics that W10S extracted. The setup paths are the distance
+arrays' product paths, as in release 1.1, and the hold paths are scan inputs
+of the functional mode. The extraction of the ECO's own views
+(``build/eco/final``) read the worst setup path 13.7 ps lower, on the result
+list's compare.
 
 ======= ====== ====================================== ============================================ ==========
 Check   Slack  Start                                  End                                          Unit
 ======= ====== ====================================== ============================================ ==========
-Setup   24.6   u_results.offer_q_key[3]               u_results.compare_less[15]                   u_results
-Setup   28.3   u_distance.u_array1.operand_vector[8]  u_distance.u_array1.product[8][16]           u_distance
-Setup   28.7   u_distance.u_array1.operand_vector[1]  u_distance.u_array1.product[1][16]           u_distance
-Setup   28.9   u_distance.u_array1.operand_query[9]   u_distance.u_array1.product[9][16]           u_distance
-Setup   30.6   u_distance.u_array0.operand_vector[6]  u_distance.u_array0.product[6][16]           u_distance
-Hold    12.4   u_distance.beat0_sum[1]                u_distance.u_array0.operand_query[13][6]/SI  u_distance
-Hold    13.5   u_staging.buffer_slot[1][9]            u_staging.second_slot[4]/SI                  u_staging
-Hold    13.6   u_staging.buffer_slot[1][10]           u_staging.second_slot[5]/SI                  u_staging
-Hold    13.9   u_query.beat_data[124]                 u_query.u_ram.u_macro/wd_in[124]             u_query
-Hold    14.5   u_visited.fifo_data[2][11]             u_visited.fifo_count[0]/SI                   u_visited
+Setup   38.3   u_distance.u_array1.operand_vector[1]  u_distance.u_array1.product[1][16]           u_distance
+Setup   38.8   u_distance.u_array0.operand_vector[8]  u_distance.u_array0.product[8][16]           u_distance
+Setup   39.6   u_distance.u_array0.operand_vector[6]  u_distance.u_array0.product[6][16]           u_distance
+Setup   39.9   u_distance.u_array1.operand_vector[8]  u_distance.u_array1.product[8][16]           u_distance
+Setup   40.1   u_distance.u_array0.operand_vector[13] u_distance.u_array0.product[13][16]          u_distance
+Hold    13.6   u_staging.buffer_slot[1][9]            u_staging.second_slot[4]/SI                  u_staging
+Hold    13.6   u_distance.beat0_sum[1]                u_distance.u_array0.operand_query[13][6]/SI  u_distance
+Hold    13.7   u_staging.buffer_slot[1][10]           u_staging.second_slot[5]/SI                  u_staging
+Hold    14.4   u_visited.fifo_data[2][11]             u_visited.fifo_count[0]/SI                   u_visited
+Hold    14.8   u_visited.fifo_data[1][1]              u_visited.fifo_count[2]/SI                   u_visited
 ======= ====== ====================================== ============================================ ==========
 
-pending (run W10S under way)
+Setup at SS went from +19.6 ps in release 1.1 to +38.3 ps, and hold at FF from +14.3 ps to +13.6 ps. No setup slack was given up for power. Hold lost 0.7 ps on the scan inputs of the functional mode, whose clock arrives through a gate at one end and free at the other, and stays positive at sign-off.
 
 6. Metal Fix on the Hand-off Layout
 ===================================
@@ -241,7 +270,9 @@ are the same in both.
 * ``make meco-patches`` did not run as one command in W10's clone, and patch
   B's whole sign-off (``signoff/gse_meco.toml``) and ``signoff run
   --release`` on the three configurations were not run on release 1.2.
-* The frozen layout R8 fails sign-off's drc check on one marker and its
-  clocks check on four clock pins at TT (section 3), and draw 2 found one
-  more marker (section 2).
+* The frozen layout R8 and its ECO fail sign-off's drc check on one marker
+  and its clocks check on four and one clock pins at TT (section 3), and
+  draw 2 found one more marker (section 2).
+* ``make power-breakdown`` does not classify the clock gates that synthesis
+  adds, so the unit breakdown of release 1.2 is not given (section 4).
 * The starting utilization of R8 is 50.92% against 52%, listed as open.

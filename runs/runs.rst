@@ -35,6 +35,7 @@ X3    442c67f  kit-update ECO  +10.8     0         +9.0     0         0     32,8
 Y1    8b1f799  synthesis       n/a       n/a       n/a      n/a       n/a   33,515      ``rate_attempt3.rst``
 Y2    139ccc4  final views     +16.3     0         +5.8     0         0     38,778      ``rate_attempt3.rst``
 R8    442c67f  final views     +40.2     0         +12.7    0         1     33,269      ``r8_clock_gates.rst``
+R8E   442c67f  kit-update ECO  +38.3     0         +13.6    0         1     n/a         ``r8_clock_gates.rst``
 ====  =======  ==============  ========  ========  =======  ========  ====  ==========  ======================
 
 2. Proofs, Early Sign-off and CI
@@ -108,7 +109,7 @@ M5    442c67f  metal fixes A and B on held wires, 1.1 hand-off   0 nets rerouted
 C11   442c67f  ``.ci/run``, fresh clone of the CI fix, loaded    passes in 16m58s        this table
 W10   442c67f  ``make signoff``, fresh clone of 56efef1          gse FAIL, drc, clocks   ``r8_clock_gates.rst``
 D8    442c67f  drc, draws 2 and 3, ECO of R8, 56efef1 (to D9)    FAIL 1 marker, PASS     ``r8_clock_gates.rst``
-W10S  442c67f  ``make signoff-eco --record`` in W10's clone      pending (run W10S under way)           ``r8_clock_gates.rst``
+W10S  442c67f  ``make signoff-eco --record`` in W10's clone      FAIL gse_eco           ``r8_clock_gates.rst``
 M6    442c67f  metal fix flow on R8's hand-off, development      A, B proved, timed      ``r8_clock_gates.rst``
 ====  =======  ================================================  ======================  ==========================
 
@@ -123,7 +124,7 @@ Release  Commit          Hand-off layout                         Runs
 =======  ==============  ======================================  ========================
 1.0      88e065b         ECO of R5 (design scripts of 7dde52c)   W6, V1, V2
 1.1      148f806         ECO of R7 with spares                   W8, W8S, M4, M4S, V4-V6
-1.2      to be named once run W10S ends         ECO of R8, clock gates                  W10, W10S, M6, D8, D9
+1.2      959898a         ECO of R8, clock gates                  W10, W10S, M6, D8, D9
 =======  ==============  ======================================  ========================
 
 Commit d0f41cb was a candidate for release 1.1 with layout R6, whose own

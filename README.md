@@ -32,36 +32,37 @@ and W8S (`runs/w8_r7.rst`). The runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Frozen block R8, W10 | ECO of R8 (hand-off), W10S | Hand-off of 1.1, W8S | State |
 |---|---|---|---|---|---|
-| Standard-cell power (`power_mw` less `macro_power_mw`) | at most 21.4 mW in the workload run, 15% below 1.1 | 17.27 mW | pending (run W10S under way) mW | 25.22 mW | pending (run W10S under way) |
-| Clock `clk_core` | 800 MHz at SS, 0.63 V, 100 C | setup +40.2 ps at SS, hold +12.7 ps at FF | setup pending (run W10S under way) ps, hold pending (run W10S under way) ps | +19.6 ps, +14.3 ps | pending (run W10S under way) |
+| Standard-cell power (`power_mw` less `macro_power_mw`) | at most 21.4 mW in the workload run, 15% below 1.1 | 17.27 mW | 17.54 mW | 25.22 mW | met |
+| Clock `clk_core` | 800 MHz at SS, 0.63 V, 100 C | setup +40.2 ps at SS, hold +12.7 ps at FF | setup +38.3 ps, hold +13.6 ps | +19.6 ps, +14.3 ps | met |
 | Clock `clk_cfg` | 400 MHz, synchronous to `clk_core` | timed with `clk_core` | timed with `clk_core` | timed with `clk_core` | met |
-| Clock pins | slew at most 60 ps at TT | 74.0 ps at 4 of 17,627 pins | pending (run W10S under way) | 41.9 ps | pending (run W10S under way) |
-| Scan shift | 100 MHz, 24 chains within 5% | setup +1,171.8 ps; 24 chains of 734 and 735 flops, shifted on the routed netlist | pending (run W10S under way); the same chains, shifted on the ECO netlist | +1,196.3 ps | met |
+| Clock pins | slew at most 60 ps at TT | 74.0 ps at 4 of 17,627 pins | 63.9 ps at 1 pin | 41.9 ps | open |
+| Scan shift | 100 MHz, 24 chains within 5% | setup +1,171.8 ps; 24 chains of 734 and 735 flops, shifted on the routed netlist | +1,168.1 ps; the same chains, shifted on the ECO netlist | +1,196.3 ps | met |
 | Port budgets | 500 ps router, 625 ps host queue, 1.25 ns AXI4-Lite | every port at its budget | every port at its budget | every port at its budget | met |
 | Outline | 2:1 rectangle at 52% starting utilization | core 333.1 by 166.6 um, 50.92% at the floorplan (R7's frozen outline) | outline, pins, SRAMs and grid of R7 kept | 52.36% (R7) | open, listed |
 | Die area | at most 57,664 um2 (freeze outline) | 57,664 um2 | 57,664 um2 | 57,664 um2 | met |
 | Pins | wide ports south in the router's order, AXI4-Lite north | 645 south, 165 north | unchanged | unchanged | met |
 | Layers | signals on M1 to M7, supply on M8 and M9 | 0 router violations | 0 router violations | 0 router violations | met |
 | SLVT share | at most 28% of cells | 14.7% of 107,211 cells | 13.1% of 107,629 cells | 14.4% of 115,556 cells | met |
-| Static IR drop | at most 2.5% per rail | 1.68% (11.7 mV) | pending (run W10S under way) | 1.35% (9.5 mV) | met |
+| Static IR drop | at most 2.5% per rail | 1.68% (11.7 mV) | 1.71% (12.0 mV) | 1.35% (9.5 mV) | met |
 | Throughput | 400 M candidates/s sustained | 383.2 M/s, 41,081 cycles in the workload run | same RTL and bench | 383.2 M/s, 41,081 cycles | open |
 | Banned cells | none after the kit update | 1,878 replaced by the ECO | 0 | 0 | met |
 | Changed cells | under 5% beyond the replacements | n/a | 1.44% (1,529 of R8's 106,011 logic cells), spares unchanged | 0.77% | met |
 | Spare cells | about 1% of the cells, clustered, within reach | 1,152 in 48 clusters (1.09%), every cell within 43.8 um | all 1,200 spare and tie cells as in R8 | 1,152, 43.9 um | met |
-| DRC and LVS | none | 1 marker judged (V0.M1.AUX.3), LVS clean | pending (run W10S under way) | 0 markers, LVS clean | pending (run W10S under way) |
+| DRC and LVS | none | 1 marker judged (V0.M1.AUX.3), LVS clean | 1 marker judged (V0.M1.AUX.3 at 246.32, 98.42), LVS clean; draw 2 found 1 more (run D8) | 0 markers, LVS clean | open |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches; mutants 96.7% | same RTL | same | met |
-| Metal-only fix | a late fix in the metal masks alone | n/a | patch A: 2 spares, 7 nets, proved, timed; patch B: 24 spares with 1 flop, 55 nets, proved against synthesis and RTL; no other net rerouted (run M6) | patch A 7 spares, patch B 27 | pending (run W10S under way) |
+| Metal-only fix | a late fix in the metal masks alone | n/a | patch A: 2 spares, 7 nets, proved, timed; patch B: 24 spares with 1 flop, 55 nets, proved against synthesis and RTL; no other net rerouted (run M6) | patch A 7 spares, patch B 27 | met, patch B's whole sign-off not run |
 
 ## State
 
-The hand-off configuration of release 1.2 ends in pending (run W10S under way). The
-frozen block's sign-off (run W10) ends in SIGNOFF FAIL on one DRC marker and
-on the slew of four clock pins, besides the open rate goal, and the metal
-fix's whole sign-off (`signoff/gse_meco.toml`) was not run on release 1.2.
-The block is not signed off.
+The hand-off configuration of release 1.2 (run W10S) ends in
+SIGNOFF FAIL gse_eco on one DRC marker of the router's M1 jog, besides the open
+rate goal. The frozen block's sign-off (run W10) fails on the same marker
+and on the slew of four clock pins, and the metal fix's whole sign-off
+(`signoff/gse_meco.toml`) was not run on release 1.2. The block is not
+signed off, and release 1.2 is handed off with these items open.
 
 ```
-pending (run W10S under way)
+SIGNOFF FAIL gse_eco (not signed off): 26 passed; failed: drc, clocks; open: goals; not applicable: antenna, rebuilt, levels, faults, record
 SIGNOFF FAIL gse (not signed off): 25 passed; failed: drc, clocks; open: goals;
     not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
@@ -72,7 +73,13 @@ The unit breakdown is in `runs/r8_clock_gates.rst`, section 4.
 
 | Figure (mW) | 1.1, ECO of R7, W8S | 1.2, ECO of R8, W10S | Change |
 |---|---|---|---|
-| Standard cells | 25.22 | pending | |
+| Total | 62.68 | 54.95 | -7.73 (-12%) |
+| SRAMs | 37.46 | 37.41 | -0.06 (-0%) |
+| Standard cells | 25.22 | 17.54 | -7.67 (-30%) |
+| Clock group (tree and gates) | 8.95 | 8.52 | -0.43 (-5%) |
+| Sequential (registers) | 11.04 | 4.03 | -7.00 (-63%) |
+| Combinational | 5.23 | 4.99 | -0.24 (-5%) |
+| Leakage, in the groups above | 0.34 | 0.50 | +0.17 (+49%) |
 
 Closed in release 1.2:
 
@@ -87,7 +94,8 @@ Closed in release 1.2:
   the frozen block's sign-off), and `make signoff-eco` then signed the ECO off
   in the same checkout (run W10S).
 * Review point S2: the drc check ran with draws 2 and 3 on the hand-off
-  layout (runs D6 to D9), and its markers were routed again at their cause;
+  layout (runs D6 to D9), and the markers of the first builds were routed
+  again at their cause (one stays, see Open);
   every survivor of the mutants check's draw 2 was killed by a unit bench or
   proved (runs U1 to U4, `runs/s2_mutants_seed2.rst`).
 * Review point S3: patch B's netlist is proved equal to the patched RTL
@@ -103,8 +111,9 @@ Open:
 * The sustained rate, 383.2 M/s against 400 after three attempts
   (`runs/rate.rst`, `runs/rate_attempt2.rst`, `runs/rate_attempt3.rst`), kept
   as it was.
-* The frozen layout R8 holds one V0.M1.AUX.3 marker at (246.32, 98.42) and
-  four clock pins at 74.0 ps against 60 ps at TT (run W10). Draw 2 found one
+* The frozen layout R8 and its ECO hold one V0.M1.AUX.3 marker at (246.32,
+  98.42), on a jog that the route stage's second pass drew again, and R8 has
+  four clock pins at 74.0 ps against 60 ps at TT (runs W10 and W10S). Draw 2 found one
   more V0.M1.AUX.3 marker at (70.06, 87.89), on the frozen and hand-off
   layouts (run D8). The router draws the same 36 nm M1 jog about once in a
   hundred windows, so a search for it over the whole die is needed, and is
@@ -121,7 +130,7 @@ Open:
 
 ## Releases
 
-Release 1.2 is commit to be named once run W10S ends. Its design, constraints and layout
+Release 1.2 is commit 959898a. Its design, constraints and layout
 scripts are those of commit 56efef1, which run W10 built, and the commits
 after 56efef1 change the metal fix's difference (959898a, clock gates taken
 as enables), records and documents. It adds clock gates from synthesis
@@ -130,7 +139,7 @@ as enables), records and documents. It adds clock gates from synthesis
 power-breakdown`), the sign-off goal `cell_power_mw`, the spare reach and
 port buffers of the route stage (`flow/lib.tcl`), a metal fix that holds the
 untouched wires with its mask report, and the proofs of the mutants of draw 2.
-`git checkout to be named once run W10S ends` and `make signoff` build it; `make
+`git checkout 959898a` and `make signoff` build it; `make
 meco-patches` then runs the qualification patches and the bad patch.
 
 Release 1.1 is commit 148f806, with the frozen layout R7 and its ECO (runs
