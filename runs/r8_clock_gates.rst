@@ -194,6 +194,11 @@ of 1.1 (run PW1).
 unit prefix``, because the clock gates that synthesis adds carry no unit in their names. The breakdown
 of release 1.2 by kind and unit is therefore not given, and the script is listed as open.
 
+``make power-image`` on the activity of W10S drew the picture below. Of the
+17,627 registers, 16,845 are behind the 1,936 gates and saw 12.3% of the
+clock edges on average, and 782 run free, 525 of them the arrival flags of
+the staging unit that section 13.2 of the specification held back.
+
 .. figure:: ../doc/images/gse_gated_release12.png
 
    Registers of the release 1.2 hand-off layout by unit and clock gating (run W10S)

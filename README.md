@@ -55,8 +55,8 @@ and W8S (`runs/w8_r7.rst`). The runs are listed in `runs/runs.rst`.
 ## State
 
 The hand-off configuration of release 1.2 (run W10S) ends in
-SIGNOFF FAIL gse_eco on one DRC marker of the router's M1 jog, besides the open
-rate goal. The frozen block's sign-off (run W10) fails on the same marker
+SIGNOFF FAIL gse_eco on one DRC marker of the router's M1 jog and on one
+clock pin at 63.9 ps against 60 ps at TT, besides the open rate goal. The frozen block's sign-off (run W10) fails on the same marker
 and on the slew of four clock pins, and the metal fix's whole sign-off
 (`signoff/gse_meco.toml`) was not run on release 1.2. The block is not
 signed off, and release 1.2 is handed off with these items open.
@@ -91,7 +91,7 @@ Closed in release 1.2:
   (specification, section 13).
 * Review point S1: `make signoff` ran as one command in a fresh clone of
   56efef1 with an empty build folder (run W10, exit 2 after 1 h 57 min, on
-  the frozen block's sign-off), and `make signoff-eco` then signed the ECO off
+  the frozen block's sign-off), and `make signoff-eco` then ran the ECO's sign-off
   in the same checkout (run W10S).
 * Review point S2: the drc check ran with draws 2 and 3 on the hand-off
   layout (runs D6 to D9), and the markers of the first builds were routed
