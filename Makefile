@@ -104,7 +104,7 @@ route: $(FLOW_DIR)/route.odb
 finish: $(FINAL_DIR)/gse.gds $(FINAL_DIR)/gse_ss.lib $(FINAL_DIR)/gse_ff.lib
 
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/cts.odb FORCE
-	@$(HASH) $@ $(FLOW_DIR)/cts.odb $(SDC_FUNC) $(FLOW_COMMON) flow/route.tcl flow/reroute_nets.txt THREADS=$(THREADS)
+	@$(HASH) $@ $(FLOW_DIR)/cts.odb $(SDC_FUNC) $(FLOW_COMMON) flow/route.tcl THREADS=$(THREADS)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sha
 	$(call run_logged,$(PNR_RUN) flow/route.tcl,$(FLOW_DIR)/route.log)
@@ -152,6 +152,7 @@ check: $(FLOW_DIR)/place.odb
 check-final: $(FINAL_DIR)/gse.def
 	python3 scripts/check_layout.py --def $(FINAL_DIR)/gse.def --pending signoff/pending \
 	    --area $(FLOW_DIR)/reports/floorplan_area.txt --south-pins $(SOUTH_PINS)
+	python3 scripts/m1_wires.py $(FINAL_DIR)/gse.def
 
 # Fanout, depth and slew of the scan enable tree in shift mode, from the
 # final views as they stand

@@ -65,7 +65,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
     -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_span \
     -sink_clustering_buffer $clock_leaf_buffer -max_slew $clock_slew
 
-# Each SRAM clock pin joins the leaf of its own clock nearest to it.
+# Each SRAM clock pin gets a leaf buffer of its own, beside the driver of the
+# nearest register leaf and fed by the same net, so that it arrives with that
+# leaf. Hung on the leaf itself, three SRAM pins made one leaf 120 um long, and
+# its registers' clock pins reached 74 ps at TT (layout R8).
+set sram_buffer [[ord::get_db] findMaster $clock_leaf_buffer]
+set sram_index 0
 foreach entry $sram_clocks {
     lassign $entry iterm net
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -82,9 +87,38 @@ foreach entry $sram_clocks {
         }
     }
     if {$best eq "NULL"} {
-        set best $net
+        $iterm connect $net
+        continue
     }
-    $iterm connect $best
+
+    set leaf_driver [[driver_of $best] getInst]
+    set feed NULL
+    foreach input [$leaf_driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set feed [$input getNet] }
+    }
+    if {$feed eq "NULL"} { error "cts: leaf driver [$leaf_driver getName] has no input net" }
+
+    # A far SRAM gets its buffer part of the way, so that neither wire
+    # grows beyond the reach of one leaf.
+    set buffer [odb::dbInst_create [block] $sram_buffer clkbuf_sram_${sram_index}]
+    lassign [$leaf_driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set reach [dbu $sram_clock_reach]
+    if {$distance > $reach} {
+        set share [expr {double($distance - $reach) / $distance}]
+        set x [expr {round($x + ($pin_x - $x) * $share)}]
+        set y [expr {round($y + ($pin_y - $y) * $share)}]
+    }
+    $buffer setLocation $x $y
+    $buffer setOrient [$leaf_driver getOrient]
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create [block] clknet_sram_${sram_index}]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    puts "cts: [[$iterm getInst] getName] on clkbuf_sram_${sram_index}, beside [$leaf_driver getName]"
+    incr sram_index
 }
 repair_clock_nets
 

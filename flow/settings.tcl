@@ -107,10 +107,15 @@ set clock_root       BUFx24_ASAP7_75t_SL
 set clock_leaf_size  16
 set clock_leaf_span  30
 set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
+# Longest wire (um, x plus y) from an SRAM's own clock buffer to its pin
+set sram_clock_reach 45
 set clock_slew       30
 set setup_margin     10
 set hold_margin      20
-set bottom_layer     M1
+# Detailed routing starts at M2 and reaches the M1 pins by V1 alone. An M1
+# jog of the router across a pin's arm left the V0 below it in an M1 wider than
+# the pin, which the deck rejects (V0.M1.AUX.3) and the router cannot see.
+set bottom_layer     M2
 set top_layer        M7
 # Fill of every threshold voltage, so that each gap takes its neighbours' implant
 set fill_cells {}

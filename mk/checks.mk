@@ -209,6 +209,9 @@ check-bad:
 	    python3 scripts/clock_gate_check.py --netlist tests/cases/clock_gate_bad/gse.v, \
 	    "MISS gate_tied: test enable from tied" "MISS gate_inverted: test enable from scan_en inverted" \
 	    "MISS gate_unused: clocks no register" "CLOCK GATE CHECK FAIL: 3 misses")
+	$(call expect_failure,m1_wires, \
+	    python3 scripts/m1_wires.py tests/cases/m1_wires_bad/gse.def, \
+	    "_007354_: wire NEW M1 ( 246321 98397 ) ( * 98433 )" "M1 WIRES FAIL: 1 of 3 nets draw on M1")
 
 # A mutant that changes the outputs must fail its proof.
 check-bad-mutant:

@@ -193,6 +193,7 @@ eco-changes: $(ECO_FINAL)/gse.def $(FROZEN_DIR)/final/gse.def
 check-eco: $(ECO_FINAL)/gse.def $(FROZEN_DIR)/final/gse.def
 	python3 scripts/check_layout.py --def $(ECO_FINAL)/gse.def --frozen $(FROZEN_DIR)/final/gse.def --pending signoff/pending \
 	    --area $(FROZEN_DIR)/reports/floorplan_area.txt --south-pins $(FROZEN_DIR)/south_pins.tcl
+	python3 scripts/m1_wires.py $(ECO_FINAL)/gse.def
 
 # The ECO's netlist against the RTL, as the placed netlist is proved
 eco-equivalence: $(ECO_FINAL)/gse.def $(SYNTH_NETLIST)

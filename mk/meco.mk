@@ -127,6 +127,7 @@ meco-spares: $(METAL_FINAL)/gse.def
 	    --frozen $(METAL_BASE)/gse.def --used $(METAL_DIR)/diff/used_spares.txt
 	python3 scripts/check_layout.py --def $(METAL_FINAL)/gse.def --frozen $(METAL_BASE)/gse.def --pending signoff/pending \
 	    --area $(FROZEN_DIR)/reports/floorplan_area.txt --south-pins $(FROZEN_DIR)/south_pins.tcl
+	python3 scripts/m1_wires.py $(METAL_FINAL)/gse.def
 
 # The fix's netlist against the patched synthesis, each new register's spare
 # flop named as its synthesized twin

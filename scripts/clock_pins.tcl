@@ -1,0 +1,96 @@
+# -----------------------------------------------------------------------------
+# clock_pins.tcl : worst clock pin slews and clock gate spread
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow lib.tcl]
+
+set_thread_count 4
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag $vt_tags {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach master $sram_masters {
+    read_lef $platform/lef/$master.lef
+}
+
+# Typical views, where sign-off judges clock pin slew
+foreach vt {RVT LVT SLVT} {
+    foreach pattern [list SEQ_${vt}_TT_nldm_220123.lib INVBUF_${vt}_TT_nldm_220122.lib.gz \
+                          SIMPLE_${vt}_TT_nldm_211120.lib.gz AO_${vt}_TT_nldm_211120.lib.gz \
+                          OA_${vt}_TT_nldm_211120.lib.gz] {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_$pattern
+    }
+}
+foreach master $sram_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+
+read_def $::env(LAYOUT_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_spef $::env(LAYOUT_SPEF)
+
+# =============================================================================
+# Clock pin slew
+# =============================================================================
+
+set rows {}
+foreach pin [all_registers -clock_pins] {
+    lappend rows [list [expr {[get_property $pin slew_max_rise] * 1.0}] $pin]
+}
+set rows [lsort -real -decreasing -index 0 $rows]
+set count $::env(PIN_COUNT)
+foreach row [lrange $rows 0 [expr {$count - 1}]] {
+    lassign $row slew pin
+    set net [get_net -of_objects $pin]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set driver_cell [get_property [get_cells -of_objects $driver] ref_name]
+    puts [format "pin %.1f %s %s %s %s" $slew [get_full_name $pin] [get_full_name $net] \
+              [get_full_name $driver] $driver_cell]
+}
+
+# =============================================================================
+# Clock gate spread
+# =============================================================================
+
+# Registers behind each gate, through the tree's buffers below it, and the
+# longest distance (x plus y) from the gate to one of them. Synthesis names
+# its gates clockgate$_N, the RTL's gates keep their unit's name.
+foreach kind {synthesis rtl} {
+    set gates($kind) 0
+    set widest($kind) {0 -}
+    set farthest($kind) {0 -}
+}
+foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set kind [expr {[string match clockgate* [$inst getName]] ? "synthesis" : "rtl"}]
+    incr gates($kind)
+    lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+    set registers 0
+    set reach 0
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$sink getMaster] getName]]} {
+                foreach out [$sink getITerms] {
+                    if {[$out isOutputSignal]} { lappend queue [$out getNet] }
+                }
+                continue
+            }
+            incr registers
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$distance > $reach} { set reach $distance }
+        }
+    }
+    if {$registers > [lindex $widest($kind) 0]} { set widest($kind) [list $registers [$inst getName]] }
+    if {$reach > [lindex $farthest($kind) 0]} { set farthest($kind) [list $reach [$inst getName]] }
+}
+foreach kind {synthesis rtl} {
+    puts [format "gates %s %d widest %d %s farthest %.1f %s" $kind $gates($kind) \
+              {*}$widest($kind) [microns [lindex $farthest($kind) 0]] [lindex $farthest($kind) 1]]
+}
