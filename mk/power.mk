@@ -8,6 +8,7 @@ POWER_DEF     ?= build/eco/final/gse.def
 POWER_DIR     ?= build/power
 POWER_RUN     := python3 scripts/power_breakdown.py
 POWER_CASE    := tests/cases/power_bad
+POWER_GATE    := tests/cases/power_bad_gate
 POWER_CASES    = $(POWER_DIR)/cases
 
 .PHONY: power-breakdown power-image check-power-cases
@@ -61,3 +62,29 @@ check-power-cases:
 	    $(POWER_RUN) --signoff $(POWER_CASES)/missing --netlist $(POWER_CASES)/missing/gse.v \
 	    --out $(POWER_CASES)/missing/out, \
 	    "missing file $(POWER_CASES)/missing/power/instances.tsv")
+
+# The gate case adds two synthesis gates to the mended case. clockgate$_2
+# clocks only a buffer with no load, which must fail. Its mended copy moves
+# u_csr.mode_q[0] behind it and must place clockgate$_1, which gates two
+# u_ctrl registers and one u_heap register, in u_ctrl. A copy with that gate
+# renamed out of the synthesis pattern must fail.
+	$(call expect_failure,power_lone_gate, \
+	    $(POWER_RUN) --signoff $(POWER_GATE) --netlist $(POWER_GATE)/gse.v --out $(POWER_CASES)/lone_gate, \
+	    "POWER BREAKDOWN FAIL: cannot classify cell clockgate\$$_2: a clock gate with no register behind it")
+
+	cp -r $(POWER_GATE) $(POWER_CASES)/gate_mended
+	sed -i '/u_csr.mode_q\[0\]/s/clknet_0_clk_cfg/clknet_0_csr_gated_clock/' $(POWER_CASES)/gate_mended/gse.v
+	$(POWER_RUN) --signoff $(POWER_CASES)/gate_mended --netlist $(POWER_CASES)/gate_mended/gse.v \
+	    --out $(POWER_CASES)/gate_mended/out
+	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); \
+	    units = {gate["gate"]: gate["unit"] for gate in data["gates"]}; \
+	    sys.exit(units.get("clockgate$$_1") != "u_ctrl" or data["kinds_mw"]["clock_below"]["cells"] != 2)' \
+	    $(POWER_CASES)/gate_mended/out/power_breakdown.json || \
+	    { echo 'power_gate_mended: clockgate$$_1 not in u_ctrl, or not two tree cells below the gates'; exit 1; }
+
+	cp -r $(POWER_CASES)/gate_mended $(POWER_CASES)/gate_name
+	sed -i 's/clockgate\$$_1/ctrl_gate_1/' $(POWER_CASES)/gate_name/gse.v $(POWER_CASES)/gate_name/power/instances.tsv
+	$(call expect_failure,power_gate_name, \
+	    $(POWER_RUN) --signoff $(POWER_CASES)/gate_name --netlist $(POWER_CASES)/gate_name/gse.v \
+	    --out $(POWER_CASES)/gate_name/out, \
+	    "cannot classify cell ctrl_gate_1: a gate without a unit prefix")

@@ -21,18 +21,28 @@ UNITS = ("u_heap", "u_distance", "u_ctrl", "u_staging", "u_nbr_list", "u_results
 RESET_UNIT   = "reset synchronizers"
 TOP_UNIT     = "top and spares"
 UNATTRIBUTED = "unattributed"
+UNIT_ORDER   = {unit: rank for rank, unit in enumerate(UNITS + (RESET_UNIT, TOP_UNIT))}
 CLOCK_PORTS  = ("clk_core", "clk_cfg")
 
 KINDS = (
-    ("clock", "Clock tree buffers and inverters"),
+    ("clock_above", "Clock tree above the gates"),
+    ("clock_below", "Clock tree below the gates"),
     ("gate", "Clock gates"),
     ("register_clock", "Register clock pins"),
     ("register_data", "Register data"),
     ("logic", "Combinational logic"),
     ("physical", "Fill, decap and tap cells"),
 )
+LEAKAGE_KINDS = (
+    ("clock_above", "Clock tree above the gates"),
+    ("clock_below", "Clock tree below the gates"),
+    ("gate", "Clock gates"),
+    ("register", "Registers"),
+    ("logic", "Combinational logic"),
+    ("physical", "Fill, decap and tap cells"),
+)
 FLAVORS = (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT"))
-UNIT_COLUMNS = ("clock", "gate", "register_clock", "register_data", "logic", "leakage")
+UNIT_COLUMNS = ("clock_above", "clock_below", "gate", "register_clock", "register_data", "logic", "leakage")
 
 FLAVOR      = re.compile(r"^(\w+_ASAP7_75t_)(R|L|SL)$")
 MACRO       = re.compile(r"^fakeram")
@@ -41,6 +51,7 @@ SEQUENTIAL  = re.compile(r"^(DFF|SDF|DHL|DLL)")
 CLOCK_GATE  = re.compile(r"^ICG")
 REPEATER    = re.compile(r"^(BUF|INV|CKINV|HB)")
 CLOCK_NAME  = re.compile(r"^(clkbuf|clkload)")
+SYNTH_GATE  = re.compile(r"^clockgate\$_\d+$")
 SPARE_NAME  = re.compile(r"^spare_")
 RESET_NAME  = re.compile(r"^u_\w*reset_sync$")
 FLAT_NAME   = re.compile(r"^[A-Za-z_][\w]*$")
@@ -52,6 +63,7 @@ HELD_LIMIT  = 0.10
 QUIET_LIMIT = 0.01
 NEARLY_STILL = 0.001
 MAX_GROUPS  = 4
+MAX_MASTERS = 15
 
 
 class Miss(Exception):
@@ -210,7 +222,11 @@ def classify(netlist, power, kit):
             else:
                 kind = "logic"
         unit = name_unit(name)
-        if kind in ("register", "gate", "macro") and unit is None:
+
+        # A gate that synthesis inferred has no unit in its name. It takes the
+        # unit of its registers once the clock network is traced.
+        inferred = kind == "gate" and SYNTH_GATE.match(name)
+        if kind in ("register", "gate", "macro") and unit is None and not inferred:
             raise Miss(f"cannot classify cell {name}: a {kind} without a unit prefix")
         if unit is None and "." in name:
             raise Miss(f"cannot classify cell {name}: no unit has the prefix {name.split('.')[0]}")
@@ -309,6 +325,57 @@ def pin_net(cell, pin):
     return nets[0] if nets else None
 
 
+def place_gates(cells):
+    """Unit of every clock gate without one, by the majority of the registers
+    behind it. Returns the number of gates placed and of those whose
+    registers belong to more than one unit."""
+    behind = collections.defaultdict(collections.Counter)
+    for cell in cells:
+        if cell["kind"] == "register":
+            for gate in cell["gates"]:
+                behind[gate][cell["unit"]] += 1
+    placed = mixed = 0
+    for index, cell in enumerate(cells):
+        if cell["kind"] != "gate":
+            continue
+        votes = behind.get(index)
+        if not votes:
+            raise Miss(f"cannot classify cell {cell['name']}: a clock gate with no register behind it")
+        cell["behind"] = dict(votes)
+        if cell["unit"] is None:
+            cell["unit"] = max(votes, key=lambda unit: (votes[unit], -UNIT_ORDER.get(unit, 99)))
+            cell["method"] = "registers"
+            placed += 1
+            mixed += len(votes) > 1
+    return placed, mixed
+
+
+def mark_tree(cells, driver):
+    """Mark every clock tree cell as above the gates or below one."""
+    below = {}
+
+    def gated(index):
+        if index in below:
+            return below[index]
+        below[index] = False
+        net = pin_net(cells[index], "A")
+        source = driver.get(net) if net else None
+        if source is None:
+            result = False
+        elif cells[source]["kind"] == "gate":
+            result = True
+        elif cells[source]["kind"] == "clock":
+            result = gated(source)
+        else:
+            result = False
+        below[index] = result
+        return result
+
+    for index, cell in enumerate(cells):
+        if cell["kind"] == "clock":
+            cell["tree"] = "clock_below" if gated(index) else "clock_above"
+
+
 def clock_shares(cells, sinks):
     """Units of the clocked cells below every clock tree cell, by count, and
     the clock tree power that each clocked cell takes, in equal shares of
@@ -363,7 +430,6 @@ def attribute_logic(cells, driver, sinks, levels):
     voters = {index for index, cell in enumerate(cells)
               if cell["unit"] and cell["kind"] in ("register", "gate", "macro", "logic")}
     walkers = {index for index, cell in enumerate(cells) if cell["kind"] == "logic" and not cell["unit"]}
-    order = {unit: rank for rank, unit in enumerate(UNITS + (RESET_UNIT, TOP_UNIT))}
 
     for start in sorted(walkers):
         seen = {start}
@@ -396,7 +462,7 @@ def attribute_logic(cells, driver, sinks, levels):
 
             # A tie goes to the side that drives the cell, then to the listed order.
             if votes:
-                unit = max(votes, key=lambda name: (votes[name], upstream[name], -order.get(name, 99)))
+                unit = max(votes, key=lambda name: (votes[name], upstream[name], -UNIT_ORDER.get(name, 99)))
                 cells[start]["unit"] = unit
                 cells[start]["method"] = f"nets, level {level}"
                 found[level] += 1
@@ -527,6 +593,7 @@ def breakdown(cells, shares, registers):
     for index, cell in enumerate(cells):
         if cell["kind"] == "macro":
             continue
+        kind = cell.get("tree", cell["kind"])
         leakage[cell["flavor"]][0] += 1
         leakage[cell["flavor"]][1] += cell["leakage"]
         if cell["kind"] == "register":
@@ -534,15 +601,15 @@ def breakdown(cells, shares, registers):
             kinds["register_clock"][1] += cell["clock_part"]
             kinds["register_data"][1] += cell["data_part"]
         else:
-            kinds[cell["kind"]][0] += 1
-            kinds[cell["kind"]][1] += cell["dynamic"]
+            kinds[kind][0] += 1
+            kinds[kind][1] += cell["dynamic"]
 
         # Clock tree cells are shared out over the units of their sinks.
         if cell["kind"] == "clock":
             share = shares.get(index) or collections.Counter({UNATTRIBUTED: 1})
             whole = sum(share.values())
             for unit, number in share.items():
-                units[unit]["clock"] += cell["dynamic"] * number / whole
+                units[unit][kind] += cell["dynamic"] * number / whole
                 units[unit]["leakage"] += cell["leakage"] * number / whole
                 units[unit]["cells"] += number / whole
             counts["clock"]["sinks" if index in shares and shares[index] else "unattributed"] += 1
@@ -560,6 +627,34 @@ def breakdown(cells, shares, registers):
             units[unit]["logic"] += cell["dynamic"]
         counts[cell["kind"]][cell.get("method", "name")] += 1
     return kinds, leakage, units, counts
+
+
+def leakage_table(cells):
+    """Leakage by kind and threshold voltage, and by master. Clock tree cells
+    by master and side of the gates."""
+    by_kind = collections.defaultdict(lambda: collections.defaultdict(lambda: [0, 0.0]))
+    masters = collections.defaultdict(lambda: {"cells": 0, "leakage": 0.0, "clock_cells": 0})
+    tree = collections.defaultdict(lambda: collections.defaultdict(float))
+    for cell in cells:
+        if cell["kind"] == "macro":
+            continue
+        kind = cell.get("tree", cell["kind"])
+        if cell["kind"] == "clock":
+            entry = tree[cell["master"]]
+            entry[kind + "_cells"] += 1
+            entry[kind] += cell["dynamic"]
+            entry[kind + "_leakage"] += cell["leakage"]
+        by_kind[kind][cell["flavor"]][0] += 1
+        by_kind[kind][cell["flavor"]][1] += cell["leakage"]
+        entry = masters[cell["master"]]
+        entry["cells"] += 1
+        entry["leakage"] += cell["leakage"]
+        entry["clock_cells"] += cell["kind"] in ("clock", "gate")
+    ranked = [dict(master=master, flavor=FLAVOR.match(master).group(2), **entry)
+              for master, entry in sorted(masters.items(), key=lambda item: -item[1]["leakage"])]
+    tree = [dict(master=master, **entry) for master, entry
+            in sorted(tree.items(), key=lambda item: -(item[1]["clock_above"] + item[1]["clock_below"]))]
+    return by_kind, ranked, tree
 
 
 def register_table(registers):
@@ -586,6 +681,8 @@ def register_table(registers):
             continue
         entry["free"] += 1
         entry["free_power"] += power
+        entry["free_clock"] += cell["clock_part"]
+        entry["free_tree"] += tree
         if cell["cycle_toggle"] < HELD_LIMIT:
             entry["held"] += 1
             entry["held_power"] += power
@@ -610,7 +707,8 @@ def gate_table(cells, registers, activity, full):
     for index, cell in enumerate(cells):
         if cell["kind"] == "gate":
             rate = full.get(cell["clock_port"], 0.0)
-            gates[index] = {"gate": cell["name"], "unit": cell["unit"], "registers": 0,
+            gates[index] = {"gate": cell["name"], "unit": cell["unit"], "placed_by": cell.get("method", "name"),
+                            "behind": cell["behind"], "registers": 0,
                             "clock_rate": pin_rate(activity, cell["name"], "GCLK") / rate if rate else 0.0,
                             "power": cell["dynamic"] + cell["leakage"]}
     for cell in registers:
@@ -691,8 +789,11 @@ def signoff_lines(name, figures, cells):
 
 
 def kind_lines(kinds, leakage, standard):
-    lines = paragraph("Standard-cell power is broken down by kind below. The first six rows are internal and"
-                      " switching power, and leakage is listed by threshold voltage over every kind.")
+    lines = paragraph("Standard-cell power is broken down by kind below. The first seven rows are internal and"
+                      " switching power, and leakage is listed by threshold voltage over every kind.",
+                      "The clock tree above the gates runs from the clock ports to the clock gates, the"
+                      " free-running registers and the macros. The tree below the gates is made of the buffers"
+                      " and inverters on the gated clock nets.")
     rows = []
     for key, title in KINDS:
         cells = "" if key == "register_data" else count(kinds[key][0])
@@ -705,6 +806,39 @@ def kind_lines(kinds, leakage, standard):
     lines += rst_table([("Kind", "<"), ("Cells", ">"), ("mW", ">"), ("Share", ">")], rows,
                        ["Total", count(cells), mw(total), percent(total, standard)])
     return lines, total
+
+
+def leakage_lines(by_kind, ranked, leakage):
+    whole = sum(value for _, value in leakage.values())
+    lines = paragraph("Leakage is broken down by kind and threshold voltage below, in mW. Register leakage is"
+                      " not split between the clock pin and the data.")
+    rows = []
+    for key, title in LEAKAGE_KINDS:
+        entry = by_kind.get(key, {})
+        power = sum(value for _, value in entry.values())
+        rows.append([title, count(sum(number for number, _ in entry.values()))]
+                    + [mw(entry[flavor][1]) if flavor in entry else mw(0.0) for flavor, _ in FLAVORS]
+                    + [mw(power), percent(power, whole)])
+    lines += rst_table([("Kind", "<"), ("Cells", ">")] + [(title, ">") for _, title in FLAVORS]
+                       + [("Total", ">"), ("Share", ">")], rows,
+                       ["Total", count(sum(number for number, _ in leakage.values()))]
+                       + [mw(leakage[flavor][1]) for flavor, _ in FLAVORS] + [mw(whole), "100.0%"])
+
+    lines += paragraph(f"The {MAX_MASTERS} masters with the most leakage are listed below, with the cells of each"
+                       " that serve the clock network (tree cells and gates).")
+    rows = []
+    for entry in ranked[:MAX_MASTERS]:
+        rows.append([f"``{entry['master']}``", count(entry["cells"]), count(entry["clock_cells"]),
+                     f"{1e6 * entry['leakage'] / entry['cells']:.1f}", mw(entry["leakage"]),
+                     percent(entry["leakage"], whole)])
+    rest = ranked[MAX_MASTERS:]
+    rows.append([f"Other {len(rest)} masters", count(sum(entry["cells"] for entry in rest)),
+                 count(sum(entry["clock_cells"] for entry in rest)), "",
+                 mw(sum(entry["leakage"] for entry in rest)),
+                 percent(sum(entry["leakage"] for entry in rest), whole)])
+    lines += rst_table([("Master", "<"), ("Cells", ">"), ("Clock", ">"), ("nW each", ">"), ("mW", ">"),
+                        ("Share", ">")], rows)
+    return lines
 
 
 def split_lines(methods, masters, registers):
@@ -735,11 +869,12 @@ def split_lines(methods, masters, registers):
                        " rates at which they run, of those at which the master is clocked. \"fJ\" is their"
                        " energy per clock transition. The last four columns count the registers that were"
                        " still, took the mean at their own rate, took the scaled energy, or had no clock part"
-                       " because their clock pin is tied (the spare flops).")
+                       " because their clock never toggled in the run (the tied spare flops, and registers"
+                       " whose gate stayed closed).")
     return lines
 
 
-def unit_lines(units, order, counts, found, levels, standard):
+def unit_lines(units, order, counts, found, levels, standard, placed, mixed):
     lines = paragraph("Standard-cell power is broken down by unit below. The columns before leakage hold"
                       " internal and switching power, by the kinds of the table above.")
     rows = []
@@ -753,9 +888,9 @@ def unit_lines(units, order, counts, found, levels, standard):
         for key, value in units[unit].items():
             whole[key] += value
     total = unit_power(whole)
-    lines += rst_table([("Unit", "<"), ("Cells", ">"), ("Registers", ">"), ("Clock tree", ">"), ("Gates", ">"),
-                        ("Reg. clock", ">"), ("Reg. data", ">"), ("Logic", ">"), ("Leakage", ">"),
-                        ("Total", ">"), ("Share", ">")], rows,
+    lines += rst_table([("Unit", "<"), ("Cells", ">"), ("Registers", ">"), ("Tree above", ">"),
+                        ("Tree below", ">"), ("Gates", ">"), ("Reg. clock", ">"), ("Reg. data", ">"),
+                        ("Logic", ">"), ("Leakage", ">"), ("Total", ">"), ("Share", ">")], rows,
                        ["Total", count(whole["cells"]), count(whole["registers"])]
                        + [mw(whole[key]) for key in UNIT_COLUMNS] + [mw(total), percent(total, standard)])
     walked = sum(found.values())
@@ -764,16 +899,68 @@ def unit_lines(units, order, counts, found, levels, standard):
         "Registers, clock gates, macros and other named cells take the unit of their name prefix"
         f" ({counts['logic'].get('name', 0):,} of them are logic cells). The reset synchronizers form a row"
         " of their own, and the spare, fill, decap and tap cells go to the top.",
+        "A clock gate that synthesis inferred (``clockgate$_N``) carries no unit in its name. It takes the unit"
+        " to which most of the registers behind it belong, counted through the clock tree cells below it and"
+        " through any gate further down. A tie goes to the unit that comes first in the script's unit list."
+        f" A gate with no register behind it stops the breakdown. {placed:,} gates were placed this way, and"
+        f" {mixed:,} of them have registers of more than one unit.",
         "An unnamed logic cell takes the unit that is most frequent among the named cells that its nets reach"
         " first, walking from its inputs to their drivers and from its outputs to their sinks, through other"
         f" unnamed cells, for up to {levels} levels ({walked:,} cells: {level_text}). A tie goes to the unit"
         " that drives the cell more often. Cells that reach no named cell within these levels are"
         f" unattributed ({counts['logic'].get('unattributed', 0):,} cells).",
         "A clock tree cell is shared out over the units of the registers, clock gates and macros below it,"
-        " through the tree, by their count, and so is its place in the cell column"
+        " through the tree, by their count, and so is its place in the cell column. A gate counts as one"
+        " sink of the tree above it, and the tree below a gate is shared over the registers that it"
+        " clocks"
         f" ({counts['clock'].get('sinks', 0):,} cells, {counts['clock'].get('unattributed', 0):,} of them"
         " with no clocked cell below).")
     return lines, total
+
+
+def clock_lines(units, table, order, tree):
+    lines = paragraph(
+        "The clock network of each unit is listed below: its share of the clock tree above and below the"
+        " gates, its clock gates, and the clock pins of its free-running and gated registers. All figures"
+        " are internal and switching power in mW, without leakage.")
+    keys = ("clock_above", "clock_below", "gate")
+    rows = []
+    sums = collections.defaultdict(float)
+    for unit in order:
+        entry = table.get(unit, {})
+        values = [units[unit][key] for key in keys]
+        values += [entry.get("free", 0), entry.get("free_clock", 0.0), entry.get("gated", 0),
+                   entry.get("gated_clock", 0.0)]
+        if not any(values):
+            continue
+        for key, value in zip(keys + ("free", "free_clock", "gated", "gated_clock"), values):
+            sums[key] += value
+        network = sum(values[:3]) + values[4] + values[6]
+        sums["network"] += network
+        rows.append([unit] + [mw(value) for value in values[:3]]
+                    + [count(values[3]), mw(values[4]), count(values[5]), mw(values[6]), mw(network)])
+    lines += rst_table([("Unit", "<"), ("Tree above", ">"), ("Tree below", ">"), ("Gates", ">"),
+                        ("Free-running", ">"), ("Clock pins", ">"), ("Gated", ">"), ("Clock pins", ">"),
+                        ("Clock network", ">")], rows,
+                       ["Total"] + [mw(sums[key]) for key in keys]
+                       + [count(sums["free"]), mw(sums["free_clock"]), count(sums["gated"]),
+                          mw(sums["gated_clock"]), mw(sums["network"])])
+
+    lines += paragraph("The clock tree cells are listed below by master, above and below the gates, with"
+                       " internal and switching power and leakage in mW.")
+    keys = ("clock_above_cells", "clock_above", "clock_above_leakage",
+            "clock_below_cells", "clock_below", "clock_below_leakage")
+    rows = []
+    sums = collections.defaultdict(float)
+    for entry in tree:
+        for key in keys:
+            sums[key] += entry.get(key, 0.0)
+        rows.append([f"``{entry['master']}``"] + [count(entry.get(key, 0)) if key.endswith("_cells")
+                                                  else mw(entry.get(key, 0.0)) for key in keys])
+    lines += rst_table([("Master", "<"), ("Above", ">"), ("mW", ">"), ("Leakage", ">"), ("Below", ">"),
+                        ("mW", ">"), ("Leakage", ">")], rows,
+                       ["Total"] + [count(sums[key]) if key.endswith("_cells") else mw(sums[key]) for key in keys])
+    return lines
 
 
 def register_lines(table, groups, gates, order, full):
@@ -848,16 +1035,19 @@ def register_lines(table, groups, gates, order, full):
 
 
 def write_outputs(out, report_name, sources, figures, cells, kinds, leakage, units, counts, found, levels,
-                  methods, masters, registers, table, groups, gates, full):
+                  methods, masters, registers, table, groups, gates, full, placed, mixed, by_kind, ranked,
+                  tree):
     order = unit_order(units)
     lines = [f".. Generated by scripts/power_breakdown.py from sign-off run {report_name}.", ""]
     text, standard = signoff_lines(report_name, figures, cells)
     lines += text
     text, kind_total = kind_lines(kinds, leakage, standard)
     lines += text
+    lines += leakage_lines(by_kind, ranked, leakage)
     lines += split_lines(methods, masters, registers)
-    text, unit_total = unit_lines(units, order, counts, found, levels, standard)
+    text, unit_total = unit_lines(units, order, counts, found, levels, standard, placed, mixed)
     lines += text
+    lines += clock_lines(units, table, order, tree)
     lines += register_lines(table, groups, gates, order, full)
 
     os.makedirs(out, exist_ok=True)
@@ -873,6 +1063,14 @@ def write_outputs(out, report_name, sources, figures, cells, kinds, leakage, uni
         "kinds_mw": {key: {"cells": kinds[key][0], "power": kinds[key][1]} for key, _ in KINDS},
         "leakage_mw": {title: {"cells": leakage[flavor][0], "power": leakage[flavor][1]}
                        for flavor, title in FLAVORS},
+        "leakage_by_kind_mw": {key: {title: {"cells": by_kind[key][flavor][0], "power": by_kind[key][flavor][1]}
+                                     for flavor, title in FLAVORS if flavor in by_kind[key]}
+                               for key, _ in LEAKAGE_KINDS if key in by_kind},
+        "leakage_by_master_mw": ranked,
+        "clock_tree_by_master_mw": tree,
+        "gate_placement": {"rule": "majority unit of the registers behind the gate, through the clock tree"
+                                   " cells below it and any further gate, ties to the unit first in UNITS",
+                           "placed": placed, "mixed": mixed},
         "register_split": {"still_limit": NEARLY_STILL, "methods": dict(methods), "masters": masters},
         "units_mw": {unit: dict(units[unit]) for unit in order},
         "attribution": {"levels": levels, "by_level": {str(level): number for level, number in sorted(found.items())},
@@ -923,16 +1121,19 @@ def main():
 
         driver, sinks = connect(cells, kit)
         trace_clocks(cells, driver)
+        placed, mixed = place_gates(cells)
+        mark_tree(cells, driver)
         found = attribute_logic(cells, driver, sinks, args.levels)
         shares = clock_shares(cells, sinks)
         registers, full = register_activity(cells, activity, kit)
         methods, masters = split_registers(registers)
         kinds, leakage, units, counts = breakdown(cells, shares, registers)
+        by_kind, ranked, tree = leakage_table(cells)
         table, groups = register_table(registers)
         gates = gate_table(cells, registers, activity, full)
         standard, kind_total, unit_total, order = write_outputs(
             args.out, report_name, sources, figures, cells, kinds, leakage, units, counts, found, args.levels,
-            methods, masters, registers, table, groups, gates, full)
+            methods, masters, registers, table, groups, gates, full, placed, mixed, by_kind, ranked, tree)
         for label, value in (("kinds", kind_total), ("units", unit_total)):
             if abs(value - standard) > 1e-3 * standard:
                 raise Miss(f"the {label} add up to {value:.4f} mW of {standard:.4f}")
