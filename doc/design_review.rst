@@ -385,6 +385,67 @@ The points raised against release 1.1, and the power recovery of release
        report lists the layers that differ from the hand-off GDS.
      - Runs M5 and M6, ``make meco-masks``, ``make meco-bad-masks``.
 
+1.6 Review of release 1.2
+-------------------------
+
+Release 1.2 met the power target but ended in SIGNOFF FAIL on drc and
+clocks. The points raised against it are listed below, with the runs of
+release 1.2.1 that cover them (``runs/r9_release121.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T1
+     - Four V0.M1.AUX.3 markers in three builds, each a 36 nm M1 jog of the
+       router between two V1 cuts across a pin's arm over its V0. Routing a
+       marked net again reached only the windows that a draw held, and drew
+       the same jog again on ``_007354_`` (runs W10 and D8).
+     - High
+     - Every route stage routes from M2 up, so the router draws no M1 wire
+       (R9: 0 um of M1, 0 router violations). ``scripts/m1_wires.py`` fails
+       a routed DEF with any M1 wire or patch of the router; the per-net
+       reroute list is removed.
+     - Runs W11 and W11S (drc draw 1), D10 to D14 (draws 2 to 5 of the
+       hand-off, draw 2 of the frozen layout), all PASS; ``make check-bad``
+       (``m1_wires``) and ``make check-final``.
+   * - T2
+     - Four register clock pins at 74.0 ps against 60 ps at TT on one leaf
+       of the visited table's corner, which three SRAM clock pins had made
+       120 um long (run W10).
+     - High
+     - The clock stage gives each SRAM clock pin a BUFx12f of its own, fed
+       by the net that feeds its nearest register leaf.
+     - Sign-off's clocks check in runs W11 (17.3 ps) and W11S (18.9 ps), 0
+       of 17,627 pins over 60 ps at TT.
+   * - T3
+     - ``make power-breakdown`` stopped on the synthesis clock gates, so
+       release 1.2 had no power by unit.
+     - Medium
+     - A synthesis gate takes the unit of the registers behind it, and one
+       with no register behind it fails (``tests/cases/power_bad_gate``).
+       The clock tree is split above and below the gates.
+     - Runs PW2 and PW3, ``make check-power-cases``.
+   * - T4
+     - The release runs were not run on 1.2: ``make meco-patches`` as one
+       command, patch B's whole sign-off and ``signoff run --release``.
+     - Medium
+     - Run them in a fresh clone of the release commit.
+     - Runs W11, W11S, M7, W11M and V7 to V8 in ``runs/r9_release121.rst``.
+   * - T5
+     - Sign-off's mutants check with ``--seed 2`` scores 83.3% against 85%,
+       and a patience above 3 had not been tried on it.
+     - Low
+     - Tried with patience 10: the survivors' proofs still run under a
+       20 s CPU limit and end without a verdict, so the score stays 83.3%.
+       The project's own proofs and unit bench settle the six survivors.
+     - Run U5 (``runs/r9_release121.rst``, section 7) and runs U1 to U4.
+
 2. Status
 =========
 

@@ -29,8 +29,9 @@ Die                    337.392 x 170.910 um  core plus 2.16 um on each side
 
 The outline is recomputed at every synthesis until RTL freeze, when it joins
 the limits. Layouts R5 to R7 started at 52.36% in it. Layout R8 of release
-1.2 keeps the frozen outline with fewer cells, because synthesis puts clock
-gates in place of hold multiplexers, and starts at 50.92%. The layout check
+1.2 and layout R9 of release 1.2.1 keep the frozen outline with fewer
+cells, because synthesis puts clock gates in place of hold multiplexers, and
+start at 50.92%. The layout check
 reports that item as open, with its reason in the pending list.
 
 2. SRAM placement
@@ -135,7 +136,10 @@ most 640 nm tall, so the M8 straps are 0.544 um wide (17 times the minimum
 width, an odd multiple as the kit's width rule asks) on a 7.2 um pitch, which
 keeps the M8 metal of straps 1.6 um wide on 21.6 um. The
 SRAM grid's halo is half the row halo, so that the core straps still reach
-the last rail beside each SRAM. Signals use M1 to M7 only. With the bumps of
+the last rail beside each SRAM. Signals use M1 to M7 only, and the router
+draws on M2 to M7, reaching the cells' M1 pins by V1 cuts. An M1 jog of the
+router across a pin's arm left the V0 below it in an M1 wider than the pin,
+which the kit's deck rejects (V0.M1.AUX.3) and the router cannot see. With the bumps of
 the specification as feed points and the power of the workload run, the
 static drop of the worst rail was 1.43% (10.0 mV) in sign-off run W2.
 
@@ -163,8 +167,13 @@ at FF.
 
 The tree is built with the SRAM clock pins taken off their nets, because the
 tree builder would otherwise give the SRAMs a tree of their own that arrives
-far from the registers' tree. Each SRAM clock pin then joins the leaf of its
-own clock nearest to it. Clock wires are estimated as M5, whose resistance
+far from the registers' tree. Each SRAM clock pin then gets a BUFx12f of its
+own, fed by the net that feeds the nearest register leaf of its clock, so
+that it arrives with that leaf. The buffer stands beside that leaf's driver,
+or part of the way to a far SRAM, so that its wire to the pin is at most
+45 um. Hung on a register leaf instead, three SRAM pins of the visited table
+made one leaf 120 um long in layout R8, whose registers reached 74 ps at TT
+against the limit of 60 ps. Clock wires are estimated as M5, whose resistance
 is close to that of the wires the router gives the trunk of the tree. The
 leaves reach register pins and are routed on the signal layers, which are
 two to three times as resistive, so they are built as clusters of at most 16
@@ -292,22 +301,22 @@ its repairs leave beyond reach towards the nearest cluster before
 legalization (``pull_into_reach`` in ``flow/lib.tcl``). In layout R8 that
 took six hold buffers of the scan enable, which stood 47.6 um from a cluster
 in the strip beside the north-west heap SRAM. The figures of layouts R7
-(run W8) and R8 (run W10) are given below, as ``make check-spares`` measures
-them. R8 holds fewer cells, since synthesis replaced the hold multiplexers of
+(run W8), R8 (run W10) and R9 (run W11) are given below, as ``make
+check-spares`` measures them. R8 holds fewer cells, since synthesis replaced the hold multiplexers of
 10,156 register bits by clock gates, so the same 1,152 spares are 1.09% of
 its 106,010 logic cells.
 
-==================================== ========== ==========
-Figure                               Layout R7  Layout R8
-==================================== ========== ==========
-Spares, tie cells                    1,152, 48  1,152, 48
-Spare area                           135.1 um2  135.1 um2
-Utilization at the floorplan         52.36%     50.92%
-Utilization with the spares          52.60%     51.16%
-Worst reach, any logic cell          43.9 um    43.8 um
-Median reach, control unit registers 11.6 um    11.7 um
-Median reach, other registers        18.6 um    18.5 um
-==================================== ========== ==========
+==================================== ========== ========== ==========
+Figure                               Layout R7  Layout R8  Layout R9
+==================================== ========== ========== ==========
+Spares, tie cells                    1,152, 48  1,152, 48  1,152, 48
+Spare area                           135.1 um2  135.1 um2  135.1 um2
+Utilization at the floorplan         52.36%     50.92%     50.92%
+Utilization with the spares          52.60%     51.16%     51.16%
+Worst reach, any logic cell          43.9 um    43.8 um    42.9 um
+Median reach, control unit registers 11.6 um    11.7 um    11.7 um
+Median reach, other registers        18.6 um    18.5 um    18.5 um
+==================================== ========== ========== ==========
 
 The spares and their tie nets are marked don't-touch, so the repairs, the
 clock tree, the router and the kit-update ECO leave their masters, places,
@@ -332,5 +341,5 @@ does not do this.
 ``doc/gse_placed.png`` shows the placed layout of the latest run with its
 SRAMs and cells. It is drawn by ``make image`` from the placed DEF.
 ``doc/images/gse_eco_placed.png`` shows the hand-off layout, the ECO of
-layout R8, with the cells colored by unit, the SRAMs named and the spare
+layout R9, with the cells colored by unit, the SRAMs named and the spare
 clusters framed. It is drawn by ``make image-placed``.

@@ -18,11 +18,11 @@ the adjacent router's pin order, and the configuration slave stands on the
 north edge. The ports and their transfers are defined in the Anahuac-GSE
 Interface Specification.
 
-The views below are those of release 1.2, the layout after the kit-update
-ECO of layout R8 (RTL 442c67f, clock gates from synthesis), whose sign-off is
-open only on the rate goal (run W10S).
+The views below are those of release 1.2.1, the layout after the kit-update
+ECO of layout R9 (RTL 442c67f, clock gates from synthesis, routed from M2),
+whose sign-off is open only on the rate goal (run W11S).
 The figures of sections 4 to 8 were measured on the earlier frozen layout R4
-(RTL 24ee5f6) and were not measured again on R5 to R8 or their ECOs. They stand
+(RTL 24ee5f6) and were not measured again on R5 to R9 or their ECOs. They stand
 as estimates for the handed-off layout, and section 10 gives the figures that
 were measured on it.
 
@@ -121,7 +121,11 @@ views session read +19.5 ps of setup at SS and +14.3 ps of hold at FF, with
 the port drivers, and sign-off's slack check +19.6 ps and +14.3 ps (run W8S).
 The views of release 1.2 are those of the ECO of R8 (run W10), where the
 views session read +38.2 ps and +13.7 ps, and sign-off's slack check
-+38.3 ps and +13.6 ps (run W10S).
++38.3 ps and +13.6 ps (run W10S). Release 1.2 ended in SIGNOFF FAIL on drc
+and clocks and is replaced by release 1.2.1, whose views are those of the
+ECO of R9 (run W11), where the views session read +37.7 ps and +12.6 ps
+with the port drivers, and sign-off's slack check +37.8 ps and +12.5 ps
+(run W11S).
 
 In run R6V the input port paths of the views session agreed with sign-off within 1.6 ps
 at both corners. The output port budgets count from a reference register,
@@ -355,7 +359,9 @@ W7S, ECO of R6                                 +22.4 ps     +14.3 ps   1.35%    
 W8, frozen layout R7                           +32.7 ps     +13.6 ps   1.33%      2,296      n/a
 W8S, ECO of R7, handed off in release 1.1      +19.6 ps     +14.3 ps   1.35%      0          0.77%
 W10, frozen layout R8                          +40.2 ps     +12.7 ps   1.68%      1,878      n/a
-W10S, ECO of R8, handed off in release 1.2    +38.3 ps     +13.6 ps   1.71%      0          1.44%
+W10S, ECO of R8, handed off in release 1.2     +38.3 ps     +13.6 ps   1.71%      0          1.44%
+W11, frozen layout R9                          +32.0 ps     +12.1 ps   1.75%      1,924      n/a
+W11S, ECO of R9, handed off in release 1.2.1   +37.8 ps     +12.5 ps   1.77%      0          1.02%
 =============================================  ===========  =========  =========  =========  ==========
 
 11. Spare Cells and Metal-Only Fixes

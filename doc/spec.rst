@@ -504,8 +504,8 @@ that is both resized and moved counts once.
 The banned cells' replacements are the banned instances that were removed or
 given an allowed master, and the cells added in their place. Every other
 changed logic cell counts against the limit of the requirements. The base of
-that share is the layout that the ECO takes, R8, with its 106,010 logic
-cells (R7 of release 1.1 had 114,091), so fewer than 5% of them may change beyond the replacements. ``scripts/eco_changes.py`` counts both from the frozen and
+that share is the layout that the ECO takes, R9, with its 103,921 logic
+cells (R8 of release 1.2 had 106,010 and R7 of release 1.1 had 114,091), so fewer than 5% of them may change beyond the replacements. ``scripts/eco_changes.py`` counts both from the frozen and
 ECO DEFs and writes the list of changed instances with their masters before
 and after and the reason for each.
 
@@ -601,15 +601,18 @@ records it without a bound for the frozen layout.
 13.4 Results
 ------------
 
-Sign-off of release 1.2 read the standard-cell power below in the same
-workload run, with the bench's 41,081 cycles and 383.2 M/s of release 1.1
-(runs W8, W8S, W10 and W10S).
+Sign-off of releases 1.2 and 1.2.1 read the standard-cell power below in
+the same workload run, with the bench's 41,081 cycles and 383.2 M/s of
+release 1.1 (runs W8, W8S, W10, W10S, W11 and W11S).
 
-============================== ============ ============
-Layout                         Release 1.1  Release 1.2
-============================== ============ ============
-Frozen layout (R7, R8)         24.96 mW     17.27 mW
-Hand-off layout (ECO)          25.22 mW     17.54 mW
-============================== ============ ============
+============================== ============ ============ =============
+Layout                         Release 1.1  Release 1.2  Release 1.2.1
+============================== ============ ============ =============
+Frozen layout (R7, R8, R9)     24.96 mW     17.27 mW     17.33 mW
+Hand-off layout (ECO)          25.22 mW     17.54 mW     17.57 mW
+============================== ============ ============ =============
 
-The hand-off layout meets the target of 21.4 mW with 17.54 mW, 30% below release 1.1. The arrival flags and the levers marked not taken in section 13.2 were left as they are.
+The hand-off layout of release 1.2.1 meets the target of 21.4 mW with
+17.57 mW, 30% below release 1.1. Its 0.03 mW over release 1.2 is the 14
+clock buffers of the SRAMs (0.23 mW), less what the lighter register leaves,
+the logic and the leakage of fewer SLVT cells give back (runs PW2 and PW3). The arrival flags and the levers marked not taken in section 13.2 were left as they are.

@@ -35,6 +35,7 @@ X3    442c67f  kit-update ECO  +10.8     0         +9.0     0         0     32,8
 Y1    8b1f799  synthesis       n/a       n/a       n/a      n/a       n/a   33,515      ``rate_attempt3.rst``
 Y2    139ccc4  final views     +16.3     0         +5.8     0         0     38,778      ``rate_attempt3.rst``
 R8    442c67f  final views     +40.2     0         +12.7    0         1     33,269      ``r8_clock_gates.rst``
+R9    442c67f  final views     +32.0     0         +12.1    0         0     33,106      ``r9_release121.rst``
 R8E   442c67f  kit-update ECO  +38.3     0         +13.6    0         1     n/a         ``r8_clock_gates.rst``
 ====  =======  ==============  ========  ========  =======  ========  ====  ==========  ======================
 
@@ -98,10 +99,10 @@ V5    442c67f  ``signoff run --release``, R7, alone              FAIL, goals    
 V6    442c67f  ``signoff run --release``, patch B, alone         FAIL, goals             ``w8_r7.rst``
 C10   442c67f  ``.ci/run`` in a fresh clone of 73ac395, loaded   passes in 17m13s        this table
 PW1   442c67f  power breakdown of W8S, 1.1's hand-off layout     25.2 mW standard cells  ``pw1_power_breakdown.rst``
-Q1    442c67f  power and slack of R8A, gates from synthesis      17.3 mW, +39.9, +13.0  ``r8_clock_gates.rst``
+Q1    442c67f  power and slack of R8A, gates from synthesis      17.3 mW, +39.9, +13.0   ``r8_clock_gates.rst``
 D1    442c67f  drc, draw 1, ECO of R8A                           FAIL, 2 markers         ``r8_clock_gates.rst``
 R8B   442c67f  R8 with placement blocked beyond reach            ECO padded 9,713 cells  ``r8_clock_gates.rst``
-D2    442c67f  drc, R8C's ECO draws 1-3, R8C draw 1 (to D5)     3 markers in all        ``r8_clock_gates.rst``
+D2    442c67f  drc, R8C's ECO draws 1-3, R8C draw 1 (to D5)      3 markers in all        ``r8_clock_gates.rst``
 D6    442c67f  drc, draws 2 and 3, ECO of R8D, 857168b (to D7)   PASS, PASS              ``r8_clock_gates.rst``
 W9    442c67f  ``make signoff``, fresh clone of 857168b          gse FAIL, electrical    ``r8_clock_gates.rst``
 U1    442c67f  mutants, draw 2 and default, own proofs (to U4)   6 survivors settled     ``s2_mutants_seed2.rst``
@@ -109,8 +110,18 @@ M5    442c67f  metal fixes A and B on held wires, 1.1 hand-off   0 nets rerouted
 C11   442c67f  ``.ci/run``, fresh clone of the CI fix, loaded    passes in 16m58s        this table
 W10   442c67f  ``make signoff``, fresh clone of 56efef1          gse FAIL, drc, clocks   ``r8_clock_gates.rst``
 D8    442c67f  drc, draws 2 and 3, ECO of R8, 56efef1 (to D9)    FAIL 1 marker, PASS     ``r8_clock_gates.rst``
-W10S  442c67f  ``make signoff-eco --record`` in W10's clone      FAIL gse_eco           ``r8_clock_gates.rst``
+W10S  442c67f  ``make signoff-eco --record`` in W10's clone      FAIL gse_eco            ``r8_clock_gates.rst``
 M6    442c67f  metal fix flow on R8's hand-off, development      A, B proved, timed      ``r8_clock_gates.rst``
+C12   442c67f  ``.ci/run``, fresh clone of 1899afc, empty HOME   passes in 18m36s        this table
+U5    442c67f  mutants, draw 2, patience 10, scratch checkout    FAIL, 83.3%, as U1      ``r9_release121.rst``
+PW2   442c67f  power breakdown of W10S, gated netlist            17.5 mW, by unit        ``pw2_power_breakdown.rst``
+W11   442c67f  ``make signoff``, fresh clone of a42ab89          exit 0, OPEN, goals     ``r9_release121.rst``
+W11S  442c67f  ECO's sign-off in W11's ``make signoff``          OPEN gse_eco, goals     ``r9_release121.rst``
+D10   442c67f  drc, draw 2, R9; draws 2 to 5, its ECO (to D14)   PASS in all five        ``r9_release121.rst``
+M7    442c67f  ``make meco-patches``, W11's clone                exit 0, A, B proved     ``r9_release121.rst``
+W11M  442c67f  patch B's whole sign-off, W11's clone             OPEN gse_meco, goals    ``r9_release121.rst``
+PW3   442c67f  power breakdown of W11S                           17.57 mW, by unit       ``r9_release121.rst``
+C13   442c67f  ``.ci/run``, fresh clone of 96466fe, loaded       passes in 17m39s        this table
 ====  =======  ================================================  ======================  ==========================
 
 3. Releases
@@ -124,7 +135,8 @@ Release  Commit          Hand-off layout                         Runs
 =======  ==============  ======================================  ========================
 1.0      88e065b         ECO of R5 (design scripts of 7dde52c)   W6, V1, V2
 1.1      148f806         ECO of R7 with spares                   W8, W8S, M4, M4S, V4-V6
-1.2      959898a         ECO of R8, clock gates                  W10, W10S, M6, D8, D9
+1.2      959898a         ECO of R8, clock gates (SIGNOFF FAIL)   W10, W10S, M6, D8, D9
+1.2.1    a42ab89         ECO of R9, routed from M2               W11, W11S, M7, W11M, D10-D14
 =======  ==============  ======================================  ========================
 
 Commit d0f41cb was a candidate for release 1.1 with layout R6, whose own

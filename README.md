@@ -9,146 +9,153 @@ and a tagged out-of-order fetch port. The block `gse` is flat on ASAP7 at
 update by ECO, and the ECO's layout is the one handed off, with 1,152 spare
 cells and a metal-only fix flow.
 
-Release 1.2 lowers the standard-cell power. Synthesis puts clock gates in
-front of the registers that share a load enable, so the RTL, the testbench
-and the cycle behaviour are those of release 1.1, in a new frozen layout R8
-with the outline, pins, SRAM places and power grid of R7. It also answers the
-review points of release 1.1 (`doc/design_review.rst`, section 1.5).
+Release 1.2.1 closes the sign-off of release 1.2, the power-recovery release,
+which ended in SIGNOFF FAIL on drc and clocks and is replaced by 1.2.1. The
+RTL, testbench, synthesis, constraints, floorplan and ECO are those of 1.2.
+The route stages now route from M2 up, so the router draws no M1 jog across
+a pin (the cause of every V0.M1.AUX.3 marker of layouts R7 and R8), and the clock
+stage gives each SRAM clock pin a buffer of its own, which the visited
+table's leaf lacked. The new frozen layout is R9, and its kit-update ECO is
+the hand-off layout. The review points of release 1.2 are T1 to T5 in
+`doc/design_review.rst`, section 1.6, and the run record is
+`runs/r9_release121.rst`.
 
 ![Placed hand-off layout of gse, cells colored by unit, SRAMs named, spare clusters framed](doc/images/gse_eco_placed.png)
 
 The routed picture of release 1.1 is `doc/images/gse_eco_layout.png`, and
 the registers by unit and clock gating are drawn in
-`doc/images/gse_gated_release11.png` and `doc/images/gse_gated_release12.png`.
+`doc/images/gse_gated_release11.png`, `doc/images/gse_gated_release12.png`
+and `doc/images/gse_gated_release121.png` (run W11S's activity, drawn by
+`make power-image`).
 
 ## Targets and results
 
-The figures of release 1.2 come from run W10 (`runs/r8_clock_gates.rst`):
+The figures of release 1.2.1 come from runs W11 and W11S:
 `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit
-56efef1 with an empty build folder, which built the frozen layout R8 and its
-kit-update ECO, ran the own checks on both and the whole sign-off of both
-configurations (runs W10 and W10S). Those of release 1.1 come from runs W8
-and W8S (`runs/w8_r7.rst`). The runs are listed in `runs/runs.rst`.
+a42ab89 with an empty build folder, which built the frozen layout R9 and its
+ECO, ran the own checks on both and the whole sign-off of `gse` (W11) and
+`gse_eco` (W11S). The figures of 1.2 come from runs W10 and W10S on commit
+56efef1 (`runs/r8_clock_gates.rst`), those of 1.1 from runs W8 and W8S of
+release 1.1, commit 148f806 (`runs/w8_r7.rst`). Every run is listed in `runs/runs.rst`.
 
-| Target | Specification | Frozen block R8, W10 | ECO of R8 (hand-off), W10S | Hand-off of 1.1, W8S | State |
-|---|---|---|---|---|---|
-| Standard-cell power (`power_mw` less `macro_power_mw`) | at most 21.4 mW in the workload run, 15% below 1.1 | 17.27 mW | 17.54 mW | 25.22 mW | met |
-| Clock `clk_core` | 800 MHz at SS, 0.63 V, 100 C | setup +40.2 ps at SS, hold +12.7 ps at FF | setup +38.3 ps, hold +13.6 ps | +19.6 ps, +14.3 ps | met |
-| Clock `clk_cfg` | 400 MHz, synchronous to `clk_core` | timed with `clk_core` | timed with `clk_core` | timed with `clk_core` | met |
-| Clock pins | slew at most 60 ps at TT | 74.0 ps at 4 of 17,627 pins | 63.9 ps at 1 pin | 41.9 ps | open |
-| Scan shift | 100 MHz, 24 chains within 5% | setup +1,171.8 ps; 24 chains of 734 and 735 flops, shifted on the routed netlist | +1,168.1 ps; the same chains, shifted on the ECO netlist | +1,196.3 ps | met |
-| Port budgets | 500 ps router, 625 ps host queue, 1.25 ns AXI4-Lite | every port at its budget | every port at its budget | every port at its budget | met |
-| Outline | 2:1 rectangle at 52% starting utilization | core 333.1 by 166.6 um, 50.92% at the floorplan (R7's frozen outline) | outline, pins, SRAMs and grid of R7 kept | 52.36% (R7) | open, listed |
-| Die area | at most 57,664 um2 (freeze outline) | 57,664 um2 | 57,664 um2 | 57,664 um2 | met |
-| Pins | wide ports south in the router's order, AXI4-Lite north | 645 south, 165 north | unchanged | unchanged | met |
-| Layers | signals on M1 to M7, supply on M8 and M9 | 0 router violations | 0 router violations | 0 router violations | met |
-| SLVT share | at most 28% of cells | 14.7% of 107,211 cells | 13.1% of 107,629 cells | 14.4% of 115,556 cells | met |
-| Static IR drop | at most 2.5% per rail | 1.68% (11.7 mV) | 1.71% (12.0 mV) | 1.35% (9.5 mV) | met |
-| Throughput | 400 M candidates/s sustained | 383.2 M/s, 41,081 cycles in the workload run | same RTL and bench | 383.2 M/s, 41,081 cycles | open |
-| Banned cells | none after the kit update | 1,878 replaced by the ECO | 0 | 0 | met |
-| Changed cells | under 5% beyond the replacements | n/a | 1.44% (1,529 of R8's 106,011 logic cells), spares unchanged | 0.77% | met |
-| Spare cells | about 1% of the cells, clustered, within reach | 1,152 in 48 clusters (1.09%), every cell within 43.8 um | all 1,200 spare and tie cells as in R8 | 1,152, 43.9 um | met |
-| DRC and LVS | none | 1 marker judged (V0.M1.AUX.3), LVS clean | 1 marker judged (V0.M1.AUX.3 at 246.32, 98.42), LVS clean; draw 2 found 1 more (run D8) | 0 markers, LVS clean | open |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches; mutants 96.7% | same RTL | same | met |
-| Metal-only fix | a late fix in the metal masks alone | n/a | patch A: 2 spares, 7 nets, proved, timed; patch B: 24 spares with 1 flop, 55 nets, proved against synthesis and RTL; no other net rerouted (run M6) | patch A 7 spares, patch B 27 | met, patch B's whole sign-off not run |
+| Target | Specification | 1.1 hand-off, W8S | 1.2 hand-off, W10S | 1.2.1 frozen R9, W11 | 1.2.1 hand-off, W11S | State |
+|---|---|---|---|---|---|---|
+| Standard-cell power (`power_mw` less `macro_power_mw`) | at most 21.4 mW in the workload run | 25.22 mW | 17.54 mW | 17.33 mW | 17.57 mW | met |
+| Clock `clk_core` | 800 MHz at SS, 0.63 V, 100 C | setup +19.6 ps at SS, hold +14.3 ps at FF | +38.3 ps, +13.6 ps | +32.0 ps, +12.1 ps | +37.8 ps, +12.5 ps | met |
+| Clock `clk_cfg` | 400 MHz, synchronous to `clk_core` | timed with `clk_core` | timed with `clk_core` | timed with `clk_core` | timed with `clk_core` | met |
+| Clock pins | slew at most 60 ps at TT | 41.9 ps | 63.9 ps at 1 pin (fail) | 17.3 ps, 0 of 17,627 pins over | 18.9 ps, 0 pins over | met |
+| Scan shift | 100 MHz, 24 chains within 5% | +1,196.3 ps | +1,168.1 ps | +1,162.5 ps; 24 chains of 734 and 735 flops, shifted on the routed netlist | +1,158.4 ps; the same chains, shifted on the ECO netlist | met |
+| Port budgets | 500 ps router, 625 ps host queue, 1.25 ns AXI4-Lite | every port at its budget | every port at its budget | every port at its budget | every port at its budget | met |
+| Outline | 2:1 rectangle at 52% starting utilization | 52.36% (R7) | 50.92% (R8) | core 333.1 by 166.6 um, 50.92% at the floorplan | outline, pins, SRAMs and grid of R7 kept | open, listed |
+| Die area | at most 57,664 um2 (freeze outline) | 57,664 um2 | 57,664 um2 | 57,664 um2 | 57,664 um2 | met |
+| Pins | wide ports south in the router's order, AXI4-Lite north | 645 south, 165 north | unchanged | 645 south, 165 north | unchanged | met |
+| Layers | signals on M1 to M7, supply on M8 and M9 | 0 router violations | 0 router violations | signal wires on M2 to M7, 0 um on M1, 0 router violations | 0 um on M1, 0 router violations | met |
+| SLVT share | at most 28% of cells | 14.4% of 115,556 cells | 13.1% of 107,629 cells | 10.6% of 105,121 cells | 9.2% of 105,346 cells | met |
+| Static IR drop | at most 2.5% per rail | 1.35% (9.5 mV) | 1.71% (12.0 mV) | 1.75% (12.2 mV) | 1.77% (12.4 mV) | met |
+| Throughput | 400 M candidates/s sustained | 383.2 M/s, 41,081 cycles | same | 383.2 M/s, 41,081 cycles in the workload run | same RTL and bench | open |
+| Banned cells | none after the kit update | 0 | 0 | 1,924 replaced by the ECO | 0 | met |
+| Changed cells | under 5% beyond the replacements | 0.77% | 1.44% | n/a | 1.02% (1,065 of R9's 103,921 logic cells), spares unchanged | met |
+| Spare cells | about 1% of the cells, clustered, within reach | 1,152, 43.9 um | 1,152, 43.8 um | 1,152 in 48 clusters (1.11%), every cell within 42.9 um | all 1,200 spare and tie cells as in R9 | met |
+| DRC and LVS | none | 0 markers, LVS clean | 1 marker (V0.M1.AUX.3), and 1 more in draw 2 (fail) | 0 markers in draws 1 and 2, LVS clean | 0 markers in draws 1 to 5, LVS clean | met |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | same RTL | same RTL; mutants pass | same RTL | met |
+| Metal-only fix | a late fix in the metal masks alone | patch A 7 spares, patch B 27 | patch A 2 spares, patch B 24 (whole sign-off not run) | n/a | patch A: 2 spares, 7 nets; patch B: 24 spares with 1 flop, 55 nets; no other net rerouted, M1 mask unchanged, both proved against synthesis and RTL (M7); patch B's whole sign-off OPEN on the rate goal alone (W11M) | met |
 
 ## State
 
-The hand-off configuration of release 1.2 (run W10S) ends in
-SIGNOFF FAIL gse_eco on one DRC marker of the router's M1 jog and on one
-clock pin at 63.9 ps against 60 ps at TT, besides the open rate goal. The frozen block's sign-off (run W10) fails on the same marker
-and on the slew of four clock pins, and the metal fix's whole sign-off
-(`signoff/gse_meco.toml`) was not run on release 1.2. The block is not
-signed off, and release 1.2 is handed off with these items open.
+The frozen layout R9 (run W11), its hand-off ECO (run W11S) and patch B of
+the metal fix (run W11M) each end in SIGNOFF OPEN, with every check passed
+and only the rate goal open, which the pending list carries. The block is
+not signed off, since only SIGNOFF PASS is. Release 1.2 ended in SIGNOFF
+FAIL on drc and clocks (runs W10 and W10S), and release 1.2.1 replaces it.
 
 ```
-SIGNOFF FAIL gse_eco (not signed off): 26 passed; failed: drc, clocks; open: goals; not applicable: antenna, rebuilt, levels, faults, record
-SIGNOFF FAIL gse (not signed off): 25 passed; failed: drc, clocks; open: goals;
-    not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF OPEN gse (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF OPEN gse_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+SIGNOFF OPEN gse_meco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
 ```
 
-The power of the hand-off layout in the workload run of sign-off is given
-below by the report's groups, for releases 1.1 (run W8S) and 1.2 (run W10S).
-The unit breakdown is in `runs/r8_clock_gates.rst`, section 4.
+The power of the hand-off layout in the workload run is given below by kind
+for releases 1.1 (run PW1), 1.2 (PW2) and 1.2.1 (PW3), in mW at TT. The
+units are in `runs/r9_release121.rst`, section 4.
 
-| Figure (mW) | 1.1, ECO of R7, W8S | 1.2, ECO of R8, W10S | Change |
+| Kind (mW) | 1.1, PW1 | 1.2, PW2 | 1.2.1, PW3 |
 |---|---|---|---|
-| Total | 62.68 | 54.95 | -7.73 (-12%) |
-| SRAMs | 37.46 | 37.41 | -0.06 (-0%) |
-| Standard cells | 25.22 | 17.54 | -7.67 (-30%) |
-| Clock group (tree and gates) | 8.95 | 8.52 | -0.43 (-5%) |
-| Sequential (registers) | 11.04 | 4.03 | -7.00 (-63%) |
-| Combinational | 5.23 | 4.99 | -0.24 (-5%) |
-| Leakage, in the groups above | 0.34 | 0.50 | +0.17 (+49%) |
+| Clock tree above the gates | 6.97 (estimated) | 3.57 | 3.68 |
+| Clock tree below the gates | 1.84 (estimated) | 3.80 | 3.81 |
+| Clock gates | 0.04 | 0.83 | 0.83 |
+| Register clock pins | 10.26 | 2.80 | 2.80 |
+| Register data | 0.75 | 1.20 | 1.20 |
+| Combinational logic | 5.03 | 4.84 | 4.80 |
+| Leakage | 0.34 | 0.50 | 0.45 |
+| Standard cells | 25.22 | 17.54 | 17.57 |
 
-Closed in release 1.2:
+Closed in release 1.2.1:
 
-* The power target. Synthesis puts 1,805 clock gates in front of 10,156
-  register bits that share a load enable, the scan insertion joins their test
-  enables to `scan_en`, and `make check-clock-gates` holds all 1,936 gates to
-  it. The placed netlist is proved equal to the RTL, the locked bench passes
-  with 41,081 cycles and 383.2 M/s as in 1.1, and the RTL is unchanged
-  (specification, section 13).
-* Review point S1: `make signoff` ran as one command in a fresh clone of
-  56efef1 with an empty build folder (run W10, exit 2 after 1 h 57 min, on
-  the frozen block's sign-off), and `make signoff-eco` then ran the ECO's sign-off
-  in the same checkout (run W10S).
-* Review point S2: the drc check ran with draws 2 and 3 on the hand-off
-  layout (runs D6 to D9), and the markers of the first builds were routed
-  again at their cause (one stays, see Open);
-  every survivor of the mutants check's draw 2 was killed by a unit bench or
-  proved (runs U1 to U4, `runs/s2_mutants_seed2.rst`).
-* Review point S3: patch B's netlist is proved equal to the patched RTL
-  (EQUIVALENT, exit 0) on the hand-off layouts of 1.1 (run M5) and 1.2 (run
-  M6).
-* Review point S4: the metal fix reroutes no untouched net (patch A 0 and
-  patch B 0 beside 7 and 55 touched nets on R8), and `make meco-masks` lists
-  the masks that differ from the hand-off GDS (runs M5 and M6,
-  `runs/m5_metal_masks.rst`).
+* T1, the router's M1 jog. Every route stage routes from M2 up, and R9 has
+  0 um of M1 wire (3,884 um in R8). `scripts/m1_wires.py` fails any routed
+  DEF with an M1 wire or patch of the router, and runs on the frozen, ECO and
+  metal-fix layouts. Sign-off's drc found no marker on the hand-off layout in
+  draws 1 to 5 (311 of the die's 612 windows) nor on the frozen
+  layout in draws 1 and 2 (runs W11, W11S, D10 to D14).
+* T2, clock pin slew. Each SRAM clock pin has a buffer of its own, and the
+  worst register clock pin is 17.3 ps at TT in R9 (74.0 ps in R8), with
+  every SRAM clock pin below 58 ps; the ECO's clock-leaf step found no leaf
+  to strengthen.
+* T3, power by unit. `make power-breakdown` places each synthesis clock gate
+  in the unit of its registers, and splits the clock tree above and below
+  the gates (runs PW2 and PW3).
+* T4, release runs: in a fresh clone of a42ab89 with an empty build folder,
+  `make signoff THREADS=8 SIGNOFF_FLAGS=--record` ran as one command to exit 0
+  in 3 h 38 min (run W11, with W11S), and `make meco-patches THREADS=8` as one
+  command to exit 0 in 58 min (run M7). M7 was started beside the frozen
+  block's sign-off, once W11 had built the ECO, rather than after W11 ended.
+  Patch B's whole sign-off ran in the same clone beside the ECO's sign-off
+  (run W11M, 98 min).
+  `signoff run --release` on `gse_eco` and `gse` (runs V7 and V8): both were started again after CI, and had not ended when these records were committed, so their verdicts are not stated. Two first starts of each, beside the CI run C13, were stopped by the own memory guard when the machine's free memory fell below 3 GB (03:33 and 03:44), and each was started again alone.
+* T5, the mutants check with `--seed 2` and a patience of 10 still scores
+  83.3%, since the survivors' proofs run under a 20 s CPU limit that the
+  patience does not raise (run U5); the six survivors stay settled by the
+  project's own proofs and unit bench.
 
 Open:
 
 * The sustained rate, 383.2 M/s against 400 after three attempts
   (`runs/rate.rst`, `runs/rate_attempt2.rst`, `runs/rate_attempt3.rst`), kept
   as it was.
-* The frozen layout R8 and its ECO hold one V0.M1.AUX.3 marker at (246.32,
-  98.42), on a jog that the route stage's second pass drew again, and R8 has
-  four clock pins at 74.0 ps against 60 ps at TT (runs W10 and W10S). Draw 2 found one
-  more V0.M1.AUX.3 marker at (70.06, 87.89), on the frozen and hand-off
-  layouts (run D8). The router draws the same 36 nm M1 jog about once in a
-  hundred windows, so a search for it over the whole die is needed, and is
-  not built.
-* The starting utilization of R8 is 50.92% in the frozen outline, against
-  the 52% of the requirements, because the clock gates replace hold
-  multiplexers. It is listed as open (`own:layout:starting_utilization`).
-* `make meco-patches` was not run as one command in the release clone. Its
-  targets ran in the development checkout, on a hand-off layout with the same
-  DEF content as W10's (SHA-256 compared), after the metal difference gained
-  the clock gates' enables (run M6). Patch B's whole sign-off in
-  `signoff/gse_meco.toml` was not run on 1.2; its slack check passed.
-* `signoff run --release` was not run on any configuration of 1.2.
+* The starting utilization is 50.92% in the frozen outline, against the 52%
+  of the requirements, because the clock gates replace hold multiplexers
+  (`own:layout:starting_utilization`).
+* The tree builder puts a BUFx24 root below each of the 1,805 synthesis
+  gates, which drives at most six registers. These roots leak 0.25 mW, half
+  of the standard-cell leakage, and draw about 2.3 mW in the hand-off of
+  release 1.2 (run PW2). Smaller roots below the gates are a power lever
+  that release 1.2.1 does not take.
+* `signoff run --release` was not run on `gse_meco` for release 1.2.1.
+  The release-bar runs on `gse_eco` and `gse` (V7, V8) had not ended when
+  these records were committed.
 
 ## Releases
 
-Release 1.2 is commit 959898a. Its design, constraints and layout
-scripts are those of commit 56efef1, which run W10 built, and the commits
-after 56efef1 change the metal fix's difference (959898a, clock gates taken
-as enables), records and documents. It adds clock gates from synthesis
-(`tools/synth.tcl`), their test enables and check (`flow/scan_insert.tcl`,
-`scripts/clock_gate_check.py`), the power breakdown (`make
-power-breakdown`), the sign-off goal `cell_power_mw`, the spare reach and
-port buffers of the route stage (`flow/lib.tcl`), a metal fix that holds the
-untouched wires with its mask report, and the proofs of the mutants of draw 2.
-`git checkout 959898a` and `make signoff` build it; `make
-meco-patches` then runs the qualification patches and the bad patch.
+Release 1.2.1 is commit a42ab89, with the frozen layout R9 and its ECO (runs
+W11, W11S, M7, W11M, D10 to D14, PW3, U5); the commits after it hold records
+and documents only. It changes the bottom routing layer and the SRAM clock
+buffers (`flow/settings.tcl`, `flow/cts.tcl`), adds the M1 wire check and the
+power breakdown of the gated netlist, and removes the route stage's per-net
+reroute list. `git checkout a42ab89` and `make signoff` build it; `make
+meco-patches` then runs the qualification patches and the bad patch, and
+`signoff run signoff/gse_meco.toml -D patch=B` signs patch B off.
 
-Release 1.1 is commit 148f806, with the frozen layout R7 and its ECO (runs
-W8, W8S, M4, M4S, V4 to V6, `runs/w8_r7.rst`). Release 1.0 is commit
-88e065b, whose design, constraints and layout scripts are those of commit
-7dde52c (run W6, `runs/w6_make_signoff.rst`). Each stays buildable from its
-own commit: `git checkout 148f806` (or `88e065b`) in a fresh clone, then
-`make signoff`, and for 1.1 `make meco-patches`. Their figures are kept in
-`runs/runs.rst` and in the run records.
+Release 1.2 is commit 959898a (design, constraints and layout scripts of
+56efef1, runs W10, W10S, M6, D8, D9). It ended in SIGNOFF FAIL on drc and
+clocks and is replaced by 1.2.1. Release 1.1 is commit 148f806, with the
+frozen layout R7 and its ECO (runs W8, W8S, M4, M4S, V4 to V6,
+`runs/w8_r7.rst`). Release 1.0 is commit 88e065b, whose design, constraints
+and layout scripts are those of commit 7dde52c (run W6,
+`runs/w6_make_signoff.rst`). Each stays buildable from its own commit: clone
+the repository, `git checkout 959898a` (or `148f806`, `88e065b`) with an
+empty build folder, then `make signoff`, and for 1.1 and 1.2 `make
+meco-patches`. Their figures are kept in `runs/runs.rst` and in the run
+records.
 
 ## Hand-off
 
