@@ -135,8 +135,9 @@ nearest. In R8 the four visited-table SRAMs lie in the die's north-east corner,
 where the clock gates had left few free-running registers, and three of them
 were hung on the one leaf ``clknet_leaf_128_clk_core``. That leaf's wire grew
 to 120 um and its load to 93 fF, and its registers reached 74.0 ps at TT,
-with the SRAM pins at up to 183 ps. In release 1.1 the same SRAMs had each
-found a leaf of its own among the ungated registers. The other candidates
+with the SRAM pins at up to 183 ps. Release 1.1's worst clock pin was
+41.9 ps (run W8S). Its layout was not read again for this record, so where
+its SRAM pins hung is not known. The other candidates
 were ruled out by the same measurements. Every synthesis gate drives a tree
 of its own (a root buffer below each of the 1,805 gates), and the gated
 registers' clock pins are all below 46 ps. The farthest register from its
@@ -457,8 +458,9 @@ each proof log is empty, so the patience setting does not reach these
 proofs and gives them no more time. The verdict of each survivor is that of
 run U1, and the project's own outcome for each stands as in
 ``runs/s2_mutants_seed2.rst``: mutant 28 is killed by the result list's unit
-bench, and mutants 15, 21, 23, 29 and 109 are proved equal to the RTL by the
-guards of their units. The committed configuration keeps ``patience = 3``.
+bench, mutants 15, 21, 23 and 29 are proved equal to the RTL by guards on
+their units, and mutant 109 by a proof of the heap's next state in every
+state. The committed configuration keeps ``patience = 3``.
 The draw, the design and the locked bench are unchanged.
 
 8. Not Run and Open
