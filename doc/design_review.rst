@@ -436,7 +436,8 @@ release 1.2.1 that cover them (``runs/r9_release121.rst``).
        command, patch B's whole sign-off and ``signoff run --release``.
      - Medium
      - Run them in a fresh clone of the release commit.
-     - Runs W11, W11S, M7, W11M and V7 to V8 in ``runs/r9_release121.rst``.
+     - Runs W11, W11S, M7 and W11M in ``runs/r9_release121.rst``. The
+       release-bar runs V7 and V8 were stopped for memory and not completed.
    * - T5
      - Sign-off's mutants check with ``--seed 2`` scores 83.3% against 85%,
        and a patience above 3 had not been tried on it.

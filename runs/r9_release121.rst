@@ -389,10 +389,10 @@ W11    ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``  0       3 h 38 min
 M7     ``make meco-patches THREADS=8``                    0       58 min
 W11M   ``signoff run signoff/gse_meco.toml -D patch=B     0       98 min
        -j 4 --record``
-V7     ``signoff run signoff/gse_eco.toml                 not     not
-       --release -j 6``                                   ended   ended
-V8     ``signoff run signoff/gse.toml                     not     not
-       --release -j 6``                                   ended   ended
+V7     ``signoff run signoff/gse_eco.toml                 stopped 32 min
+       --release -j 6``
+V8     ``signoff run signoff/gse.toml                     stopped 32 min
+       --release -j 6``
 ====== ================================================== ======= ==========
 
 W11 built R9 and its ECO, ran the own checks and bad inputs on both, built
@@ -474,7 +474,15 @@ The draw, the design and the locked bench are unchanged.
   the shape of the old markers there, not other rules.
 * M7 and W11M ran beside the sign-offs of W11's ``make signoff`` in the same
   clone, not after it.
-* ``signoff run --release`` was not run on ``gse_meco`` (patch B). The runs on ``gse_eco`` and ``gse`` (V7, V8) had not ended when this record was committed.
+* ``signoff run --release`` did not complete on any configuration. V7
+  (``gse_eco``) and V8 (``gse``) were run side by side three times, and a
+  memory guard of these runs stopped both each time the machine's free
+  memory fell below 3 GB: at 03:33 and 03:44 beside the CI run C13, and at
+  04:17, with both at six jobs, after their lock, bench, coverage, macros and
+  power checks had passed. The table above gives the last attempt. The run
+  on ``gse_meco`` was not started. One release-bar run alone took 48 minutes
+  on release 1.1 (run V4), so the three need about 2.5 hours one after the
+  other, which did not fit beside the other runs.
 * The tree builder's BUFx24 roots below the synthesis gates leak 0.25 mW and
   draw 2.3 mW. They were left as they are.
 * The views session's timing models were not checked at the top level.

@@ -122,6 +122,8 @@ M7    442c67f  ``make meco-patches``, W11's clone                exit 0, A, B pr
 W11M  442c67f  patch B's whole sign-off, W11's clone             OPEN gse_meco, goals    ``r9_release121.rst``
 PW3   442c67f  power breakdown of W11S                           17.57 mW, by unit       ``r9_release121.rst``
 C13   442c67f  ``.ci/run``, fresh clone of 96466fe, loaded       passes in 17m39s        this table
+V7    442c67f  ``signoff run --release``, ECO of R9, beside V8   stopped for memory      ``r9_release121.rst``
+V8    442c67f  ``signoff run --release``, R9, beside V7          stopped for memory      ``r9_release121.rst``
 ====  =======  ================================================  ======================  ==========================
 
 3. Releases

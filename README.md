@@ -104,14 +104,18 @@ Closed in release 1.2.1:
 * T3, power by unit. `make power-breakdown` places each synthesis clock gate
   in the unit of its registers, and splits the clock tree above and below
   the gates (runs PW2 and PW3).
-* T4, release runs: in a fresh clone of a42ab89 with an empty build folder,
+* T4, release runs, closed but for the release-bar runs: in a fresh clone of a42ab89 with an empty build folder,
   `make signoff THREADS=8 SIGNOFF_FLAGS=--record` ran as one command to exit 0
   in 3 h 38 min (run W11, with W11S), and `make meco-patches THREADS=8` as one
   command to exit 0 in 58 min (run M7). M7 was started beside the frozen
   block's sign-off, once W11 had built the ECO, rather than after W11 ended.
   Patch B's whole sign-off ran in the same clone beside the ECO's sign-off
   (run W11M, 98 min).
-  `signoff run --release` on `gse_eco` and `gse` (runs V7 and V8): both were started again after CI, and had not ended when these records were committed, so their verdicts are not stated. Two first starts of each, beside the CI run C13, were stopped by the own memory guard when the machine's free memory fell below 3 GB (03:33 and 03:44), and each was started again alone.
+  `signoff run --release` on `gse_eco` and `gse` (runs V7 and V8): not completed. The two were run side by side three times, and each time a
+  memory guard of these runs stopped both when the machine's free memory fell
+  below 3 GB: twice beside the CI run C13 and once with both at six jobs,
+  after their bench, power and macro checks had passed. No release-bar
+  verdict is stated for release 1.2.1.
 * T5, the mutants check with `--seed 2` and a patience of 10 still scores
   83.3%, since the survivors' proofs run under a 20 s CPU limit that the
   patience does not raise (run U5); the six survivors stay settled by the
@@ -131,8 +135,9 @@ Open:
   release 1.2 (run PW2). Smaller roots below the gates are a power lever
   that release 1.2.1 does not take.
 * `signoff run --release` was not run on `gse_meco` for release 1.2.1.
-  The release-bar runs on `gse_eco` and `gse` (V7, V8) had not ended when
-  these records were committed.
+  `signoff run --release` did not complete on `gse_eco` or `gse` (runs V7
+  and V8, stopped for memory), so release 1.2.1 has no release-bar verdict.
+  One such run alone took 48 minutes on release 1.1.
 
 ## Releases
 
