@@ -37,7 +37,7 @@ define run_logged
 	@$(1) > $(2) 2>&1 || (tail -n 25 $(2); exit 1)
 endef
 
-.PHONY: all synth floorplan place cts route finish ci-flow ci-clock-gates early equivalence check check-final check-cases enable-tree image image-final image-eco image-placed clean FORCE
+.PHONY: all synth floorplan place cts route finish ci-flow ci-clock-gates early equivalence check check-final check-cases enable-tree image image-final image-eco image-placed image-congestion clean FORCE
 all: place
 
 # =============================================================================
@@ -209,6 +209,13 @@ image-placed: build/eco/final/gse.def scripts/placement_image.py
 	python3 scripts/placement_image.py build/eco/final/gse.def doc/images/gse_eco_placed.png \
 	    > $(FLOW_DIR)/image_placed.log
 
+# Congestion at the route stage's first global route, from its guides
+image-congestion: $(FLOW_DIR)/route.odb scripts/congestion_image.py
+	@mkdir -p doc/images
+	python3 scripts/congestion_image.py $(FLOW_DIR)/cts.def $(FLOW_DIR)/reports/global_route.guide \
+	    doc/images/gse_congestion.png --width 900 > $(FLOW_DIR)/reports/congestion_image.txt
+	cat $(FLOW_DIR)/reports/congestion_image.txt
+
 clean:
 	rm -rf $(SYN_DIR) $(FLOW_DIR) $(EQUIV_DIR)
 
@@ -218,4 +225,5 @@ FORCE:
 # Checks, sign-off and continuous integration
 # =============================================================================
 
-include mk/checks.mk mk/signoff.mk mk/ci.mk mk/eco.mk mk/handoff.mk mk/meco.mk mk/patches.mk mk/power.mk
+include mk/checks.mk mk/signoff.mk mk/ci.mk mk/eco.mk mk/handoff.mk mk/meco.mk mk/patches.mk mk/power.mk \
+        mk/top.mk

@@ -31,8 +31,25 @@ The outline is recomputed at every synthesis until RTL freeze, when it joins
 the limits. Layouts R5 to R7 started at 52.36% in it. Layout R8 of release
 1.2 and layout R9 of release 1.2.1 keep the frozen outline with fewer
 cells, because synthesis puts clock gates in place of hold multiplexers, and
-start at 50.92%. The layout check
-reports that item as open, with its reason in the pending list.
+start at 50.92%.
+
+Release 1.3 is a derivative in a smaller outline, sized the same way from
+the floorplan's figures of layout R9 (specification, section 11.1). The two
+outlines are compared in the following table.
+
+=====================  =======================  =======================
+Quantity               Release 1.2.1 (R9)       Release 1.3 (R10)
+=====================  =======================  =======================
+Core                   333.072 x 166.590 um     329.886 x 164.700 um
+Sites and rows         6,168 by 617             6,109 by 610
+Die                    337.392 x 170.910 um     334.206 x 169.020 um
+Die area               57,664 um2               56,487 um2
+Starting utilization   50.92%                   52.00%
+=====================  =======================  =======================
+
+The floorplan script places every SRAM, pin and strap from the core's edges
+and the data flow, so the smaller outline needs no new coordinates. What it
+gives is checked in the sections below.
 
 2. SRAM placement
 =================
@@ -43,26 +60,27 @@ its left edge on M4, so the orientation decides which side they face: R0
 puts them on the west edge and MY on the east edge. No SRAM is turned by
 90 degrees, because the M4 pins would then cross the M4 track direction.
 
-The placement of run R1 is given in the following table, with the lower-left
-corner in um.
+The placement of layout R10 is given in the following table, with the
+lower-left corner in um. The north row stands 1.872 um lower than in R9, and
+every SRAM east of the heap pairs 1.59 to 3.19 um further west.
 
 ==============================  ===============  ====  =================  =============================
 Instance                        Master           Ori.  Corner (x, y)      Pins face
 ==============================  ===============  ====  =================  =============================
-u_heap.u_level4.u_macro         fakeram7_64x256  MY    4.160, 121.920     heap channel, level 5
-u_heap.u_level5.u_macro         fakeram7_64x256  R0    47.410, 121.920    heap channel, level 4
-u_heap.u_level6.u_macro         fakeram7_64x256  MY    81.740, 121.920    heap channel, level 7
-u_heap.u_level7.u_macro         fakeram7_64x256  R0    124.990, 121.920   heap channel, level 6
-u_query.u_ram.u_macro           fakeram7_64x256  R0    179.231, 121.920   west, towards the query port
-u_nbr_list.u_ram.u_macro        fakeram_256x64   R0    233.472, 126.720   west, controller
-u_visited.u_bank0.u_macro       fakeram_256x64   MY    251.272, 126.720   fetch channel, bank 1
-u_visited.u_bank1.u_macro       fakeram_256x64   R0    275.992, 126.720   fetch channel, bank 0
-u_visited.u_bank2.u_macro       fakeram_256x64   MY    293.792, 126.720   fetch channel, bank 3
-u_visited.u_bank3.u_macro       fakeram_256x64   R0    318.512, 126.720   fetch channel, bank 2
-u_staging.u_pair0_low.u_macro   fakeram_256x128  R0    160.247, 12.192    west, array 0
-u_staging.u_pair1_low.u_macro   fakeram_256x128  R0    186.967, 12.192    west, array 0
-u_staging.u_pair0_high.u_macro  fakeram_256x128  MY    204.767, 12.192    east, array 1
-u_staging.u_pair1_high.u_macro  fakeram_256x128  MY    231.487, 12.192    east, array 1
+u_heap.u_level4.u_macro         fakeram7_64x256  MY    4.160, 120.048     heap channel, level 5
+u_heap.u_level5.u_macro         fakeram7_64x256  R0    47.410, 120.048    heap channel, level 4
+u_heap.u_level6.u_macro         fakeram7_64x256  MY    81.740, 120.048    heap channel, level 7
+u_heap.u_level7.u_macro         fakeram7_64x256  R0    124.990, 120.048   heap channel, level 6
+u_query.u_ram.u_macro           fakeram7_64x256  R0    177.638, 120.048   west, towards the query port
+u_nbr_list.u_ram.u_macro        fakeram_256x64   R0    230.286, 124.848   west, controller
+u_visited.u_bank0.u_macro       fakeram_256x64   MY    248.086, 124.848   fetch channel, bank 1
+u_visited.u_bank1.u_macro       fakeram_256x64   R0    272.806, 124.848   fetch channel, bank 0
+u_visited.u_bank2.u_macro       fakeram_256x64   MY    290.606, 124.848   fetch channel, bank 3
+u_visited.u_bank3.u_macro       fakeram_256x64   R0    315.326, 124.848   fetch channel, bank 2
+u_staging.u_pair0_low.u_macro   fakeram_256x128  R0    158.306, 12.192    west, array 0
+u_staging.u_pair1_low.u_macro   fakeram_256x128  R0    185.026, 12.192    west, array 0
+u_staging.u_pair0_high.u_macro  fakeram_256x128  MY    202.826, 12.192    east, array 1
+u_staging.u_pair1_high.u_macro  fakeram_256x128  MY    229.546, 12.192    east, array 1
 ==============================  ===============  ====  =================  =============================
 
 The heap levels stand in a row flush with the north edge, in pairs whose pins
@@ -75,6 +93,14 @@ reach them across the port register band. The low halves face array 0 to the
 west and the high halves face array 1 to the east, and the two pairs stand
 back to back in the middle. A north row is placed on the M4 track grid just
 below the core edge, so that its pins sit on tracks.
+
+The north row holds 250.2 um of SRAM width in the core's 329.9 um. The gap
+that the heap row and the fetch row leave for the query buffer is 68.0 um in
+R10 (71.2 um in R9), which leaves 17.4 um of logic room on each side of it
+for the distance arrays' operand registers. The band between the staging
+SRAMs and the north row is 23.9 um tall below the heap row and 28.7 um below
+the fetch row (25.7 and 30.5 um in R9), which carries the response and list
+nets from the south pins to the fetch unit and the list unit.
 
 3. Halos and channels
 =====================
@@ -104,7 +130,8 @@ the channel for routing.
 The 645 pins of the fetch, query and result ports stand on the south edge in
 the router's order, which ``scripts/south_pin_order.py`` reads from the
 interface specification at every run. They are spread evenly over the edge,
-4 um in from each corner, at a mean pitch of 0.52 um, and alternate between
+4 um in from each corner, at a mean pitch of 0.506 um in R10 (0.511 um
+in R9), and alternate between
 M5 and M7. Each pin sits on the first free track at its share of the edge
 and east of the pin before it, and no pin stands on a supply strap. The 165
 other pins stand on the north edge: the clocks, resets and AXI4-Lite slave in
@@ -180,6 +207,16 @@ two to three times as resistive, so they are built as clusters of at most 16
 sinks within 30 um, each driven by a BUFx12f, with a slew aim of 30 ps at
 SS. The constraints are read again once the tree stands, so that the port
 budgets count from the mean arrival at the registers.
+
+Every clock net gets a root cell from a list that the tree builder sizes by
+load, from BUFx24 down to BUFx4f. The clock ports keep a BUFx24, and the net
+of a synthesis gate, at most six registers within a few tens of um, takes a
+BUFx4f. Until layout R9 the root was BUFx24 on every net, which loaded each
+ICGx1 output to about 40 ps of slew at SS and leaked 0.25 mW in the 1,805
+synthesis gates' trees. Roots down to BUFx3 or BUFx2, tried on R9's
+placement, gave the tree of ``clk_core`` 34 and 39 ps of skew in the tree
+builder's own report, against 26 ps with BUFx4f, so BUFx4f is the smallest
+root of the list.
 
 The repairs after the tree and after global routing aim at the margins of
 the following table, which come from the gaps between the flow's estimates

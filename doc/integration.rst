@@ -407,3 +407,43 @@ the base layers, ports, pins, pin order, outline and supply layers held. A
 new register's clock pin joins the clock leaf of the nearest register of the
 same clock. The flow takes no scan spare onto a chain, so a fix that adds
 state leaves that state outside scan test.
+
+12. Timing Models at a Test Top
+===============================
+
+``make top-model`` times a top that holds one ``gse`` as a library cell,
+wired straight to its ports, with the SS model for setup and the FF model for
+hold, a session each. The hand-off ``gse_func.sdc`` counts every budget from
+the clock pin of a register inside the block, so its constraints are carried
+to the top on the hand-off netlist and SPEF. Each budget moves by that
+register's late clock arrival for ``-max`` and early one for ``-min``, as
+sign-off counts it, and each reset bound by the early arrival at its first
+synchronizer stage. The data inputs keep their drivers and the clocks get
+none, as in the views. The 5% derates are kept, since the models carry them
+in their setup and hold arcs but not in their clock-to-output arcs (34 ps at
+SS). ``make top-model-bad`` shows the check failing on a changed arc and on a
+missing pin.
+
+The worst slack of each group is given below in ps for release 1.2.1's views,
+beside sign-off's (W11S) and, for inputs, the block session's on the hand-off
+netlist, since sign-off shows an input only where it is an endpoint's worst
+startpoint. All agree within 2.6 ps, inside the check's 5 ps, except where
+sign-off does not show the worst hold path of ``res_ready``.
+
+============  ======  ======  ========  ===========  ======  ========  ===========
+Group         Dir     SS top  SS block  SS sign-off  FF top  FF block  FF sign-off
+============  ======  ======  ========  ===========  ======  ========  ===========
+``mem_req_``  input   300.6   298.8     298.7        41.6    40.1      39.8
+``mem_req_``  output  261.8             262.4        68.4              68.6
+``mem_rsp_``  input   207.1   204.7     204.6        21.0    19.8      19.6
+``mem_rsp_``  output  308.3             308.9        67.4              67.8
+``qry_``      input   164.3   162.2     162.2        22.9    20.6      20.4
+``qry_``      output  255.2             255.5        120.0             120.2
+``res_``      input   59.5    56.8      56.8         56.3    55.2      73.0
+``res_``      output  153.6             153.9        66.4              66.6
+``s_axil_``   input   934.2   931.5     933.8        21.8    20.5      20.1
+``s_axil_``   output  788.9             787.1        54.0              54.5
+``scan_``     input   155.9   153.8     154.0        28.6    26.5      26.3
+``scan_``     output  208.3             208.7        60.8              61.2
+resets        input   1157.6  1158.4    1158.4       none    none      none
+============  ======  ======  ========  ===========  ======  ========  ===========

@@ -354,6 +354,34 @@ workload figure to 389.9 to 391.8 M/s, still short of 400, and it would start
 at 61.11% utilization in the frozen outline (run record of the arrival check,
 run Y2).
 
+11.1 Derivative Outline
+-----------------------
+
+Release 1.2 put synthesis clock gates in place of the load multiplexers of
+10,156 register bits, so the netlist of the frozen RTL fills only 50.92% of
+the freeze outline. Release 1.3 is a derivative in a smaller 2:1 outline that
+the same netlist fills at 52%. The core is sized from the floorplan's own
+figures of layout R9, as the freeze outline was sized from the first
+synthesis.
+
+=====================  ====================  ==============================================
+Quantity               Value                 Derivation
+=====================  ====================  ==============================================
+Cell area              11,343.0 um2          synthesized cells at the floorplan, before scan
+SRAM area              16,909.6 um2          14 macros
+Core area              54,332 um2            (11,343.0 + 16,909.6) / 0.520
+Core height            164.700 um            610 rows of 0.270 um, from (54,332 / 2) ** 0.5
+Core width             329.886 um            6,109 sites of 0.054 um, from 54,332 / 164.700
+Starting utilization   52.00%                layout R10, floorplan check
+Die                    334.206 x 169.020 um  core plus 2.16 um on each side
+Die area               56,487 um2            the limit's goal is at most 57,664 um2
+=====================  ====================  ==============================================
+
+The core is 2.003 to 1 and 3.19 um narrower and 1.89 um lower than the
+freeze outline. The pins, SRAM places and power grid follow from the new
+outline as the floorplan document describes, and the bumps of section 10 fall
+on the same grid, so the feed points are unchanged.
+
 12. Kit Update
 ==============
 

@@ -61,7 +61,7 @@ foreach inst [[block] getInsts] {
 # that of M5, so they get small clusters and strong drivers to keep the clock
 # pin slew within the kit's 60 ps at TT.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_roots \
     -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_span \
     -sink_clustering_buffer $clock_leaf_buffer -max_slew $clock_slew
 

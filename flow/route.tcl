@@ -14,7 +14,8 @@ run_hook route
 # Global routing
 # =============================================================================
 
-global_route -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
+global_route -congestion_report_file $flow_dir/reports/congestion.rpt -verbose \
+    -guide_file $flow_dir/reports/global_route.guide
 
 free_scan_enable
 estimate_parasitics -global_routing

@@ -22,9 +22,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 set core_utilization 0.52
 
-# Outline held at the RTL freeze (333.072 by 166.590 um core)
-set core_sites       6168
-set core_rows        617
+# Outline of the derivative: a 2:1 core that the synthesized cells and the 14
+# SRAMs (28,252.6 um2 at the floorplan of layout R9) fill at 52.0%. Rows of
+# 0.270 um and sites of 0.054 um give a 2:1 core at ten sites a row: 610 rows
+# (164.700 um) and 6,109 sites (329.886 um) hold 54,332 um2, 52.00%. The
+# release 1.2.1 outline (6,168 sites, 617 rows) started at 50.92%.
+set core_sites       6109
+set core_rows        610
 set core_margin      2.16
 set site_name        asap7sc7p5t
 set row_height       0.270
@@ -103,7 +107,12 @@ set spare_reach      45
 # =============================================================================
 
 set clock_buffers    {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
-set clock_root       BUFx24_ASAP7_75t_SL
+# Root cells that the tree builder sizes by load, largest first. A gate's net
+# (at most six registers behind a synthesis gate) takes a BUFx4f; the clock
+# ports' roots stay BUFx24. With a BUFx24 at every gate (layout R9) those roots
+# leaked 0.25 mW and drew 2.3 mW. BUFx3 and BUFx2 roots, tried at the clock
+# tree of layout R9's placement, gave 34 and 39 ps of skew, against 26 ps.
+set clock_roots      {BUFx24_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_leaf_size  16
 set clock_leaf_span  30
 set clock_leaf_buffer BUFx12f_ASAP7_75t_SL

@@ -65,6 +65,12 @@ foreach inst [[block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set kind [expr {[string match clockgate* [$inst getName]] ? "synthesis" : "rtl"}]
     incr gates($kind)
+    # Cells that the gate drives: the root of the tree below it, or registers
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict incr below($kind) [[[$iterm getInst] getMaster] getName]
+        }
+    }
     lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
     set registers 0
     set reach 0
@@ -91,6 +97,11 @@ foreach inst [[block] getInsts] {
     if {$reach > [lindex $farthest($kind) 0]} { set farthest($kind) [list $reach [$inst getName]] }
 }
 foreach kind {synthesis rtl} {
+    if {[info exists below($kind)]} {
+        dict for {master count} $below($kind) {
+            puts [format "below %s %s %d" $kind $master $count]
+        }
+    }
     puts [format "gates %s %d widest %d %s farthest %.1f %s" $kind $gates($kind) \
               {*}$widest($kind) [microns [lindex $farthest($kind) 0]] [lindex $farthest($kind) 1]]
 }
