@@ -447,6 +447,69 @@ release 1.2.1 that cover them (``runs/r9_release121.rst``).
        The project's own proofs and unit bench settle the six survivors.
      - Run U5 (``runs/r9_release121.rst``, section 7) and runs U1 to U4.
 
+1.7 Review of release 1.2.1
+---------------------------
+
+Release 1.2.1 signed the three configurations off as open on the rate goal
+alone, in the freeze outline at 50.92% starting utilization. The points
+raised against it are listed below, with the runs of release 1.3 that cover
+them (``runs/r10_release13.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - N1
+     - The netlist of release 1.2 fills only 50.92% of the freeze outline
+       against the 52% of the requirements (``own:layout:starting_utilization``
+       in the pending list, layouts R8 and R9).
+     - Medium
+     - A derivative 2:1 core of 6,109 sites by 610 rows (329.886 by
+       164.700 um), sized from R9's floorplan figures, with the SRAMs, pins,
+       grid and spares placed again by the floorplan script. The pending row is
+       removed.
+     - Layout check of R10: 52.00% at the floorplan, core 2.003 to 1, die
+       56,487 um2. Global route with no overflow and 0 router violations,
+       congestion picture ``doc/images/gse_congestion.png``. Runs @RUNS_N1@.
+   * - N2
+     - The tree builder put a BUFx24 root on every clock net, so each of the
+       1,805 synthesis gates, which clocks at most six registers, drove a
+       BUFx24 (run PW3: 0.25 mW of leakage, 2.3 mW in all).
+     - Medium
+     - The clock stage gives the tree builder a list of root cells, from
+       BUFx24 down to BUFx4f, which it sizes by load. BUFx3 and BUFx2 roots
+       gave the tree 34 and 39 ps of skew against 26 ps with BUFx4f.
+     - @COVER_N2@
+   * - N3
+     - ``signoff run --release`` did not complete on any configuration of
+       release 1.2.1, because two such runs side by side ran the machine
+       short of memory.
+     - Medium
+     - Run each configuration's release-bar run alone on the machine, one
+       after the other.
+     - @COVER_N3@
+   * - N4
+     - Sign-off's drc judges 123 of the die's windows a draw, and 301 of the
+       612 windows of release 1.2.1's hand-off were judged by no draw.
+     - Medium
+     - Draws 1 to 5 on the hand-off layout and 1 and 2 on the frozen layout,
+       each with its own output folder, and the windows that each adds.
+     - @COVER_N4@
+   * - N5
+     - The hand-off timing models had not been read at a top level.
+     - Medium
+     - ``make top-model`` times a test top that holds ``gse`` as a library
+       cell and abstract, with the requirements' port budgets carried to its
+       ports, and compares each port group's worst slack with sign-off's. A
+       changed arc and a missing pin each fail it
+       (``tests/cases/top_model_bad``).
+     - @COVER_N5@
+
 2. Status
 =========
 

@@ -9,7 +9,7 @@ Anahuac-GSE Integration Notes
 1. Design
 =========
 
-The block ``gse`` is a flat hard macro of 337.392 um by 170.910 um on ASAP7.
+The block ``gse`` is a flat hard macro of 334.206 um by 169.020 um on ASAP7.
 It contains about 115,600 placed cells, 1,152 spare cells among them, and 14
 SRAM macros, runs on two
 related clocks and is fed from the bumps of the chip above it. Every signal
@@ -142,7 +142,7 @@ The pins and layers that the top meets are listed below.
 ==============  ===============================================================
 Item            Value
 ==============  ===============================================================
-Outline         337.392 um by 170.910 um, origin at the lower left corner
+Outline         334.206 um by 169.020 um, origin at the lower left corner
 Signal pins     645 on the south edge, 165 on the north edge, on M5 and M7
 Supply pins     ``VDD`` and ``VSS`` straps, M8 horizontal and M9 vertical
 Obstructions    M1 to M9 where the block has metal, and the implant layers

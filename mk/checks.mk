@@ -212,6 +212,9 @@ check-bad:
 	$(call expect_failure,m1_wires, \
 	    python3 scripts/m1_wires.py tests/cases/m1_wires_bad/gse.def, \
 	    "_007354_: wire NEW M1 ( 246321 98397 ) ( * 98433 )" "M1 WIRES FAIL: 1 of 3 nets draw on M1")
+	$(call expect_failure,path_breakdown, \
+	    python3 scripts/path_breakdown.py tests/cases/path_breakdown_bad/report.txt, \
+	    "PATH BREAKDOWN FAIL:" "no slack in the report")
 	$(call expect_failure,congestion_image, \
 	    python3 scripts/congestion_image.py tests/cases/congestion_bad/gse.def \
 	    tests/cases/congestion_bad/gse.guide $(CHECKS_DIR)/bad/congestion_bad.png, \
