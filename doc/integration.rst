@@ -10,7 +10,7 @@ Anahuac-GSE Integration Notes
 =========
 
 The block ``gse`` is a flat hard macro of 334.206 um by 169.020 um on ASAP7.
-It contains about 115,600 placed cells, 1,152 spare cells among them, and 14
+It contains 103,793 placed cells (run W12S), 1,152 spare cells among them, and 14
 SRAM macros, runs on two
 related clocks and is fed from the bumps of the chip above it. Every signal
 port meets a register inside the block, the wide ports stand on the south edge in
@@ -18,11 +18,16 @@ the adjacent router's pin order, and the configuration slave stands on the
 north edge. The ports and their transfers are defined in the Anahuac-GSE
 Interface Specification.
 
-The views below are those of release 1.2.1, the layout after the kit-update
-ECO of layout R9 (RTL 442c67f, clock gates from synthesis, routed from M2),
-whose sign-off is open only on the rate goal (run W11S).
+The views below are those of release 1.3, the layout after the kit-update
+ECO of layout R10 (RTL 442c67f, the derivative outline at 52% starting
+utilization, clock roots sized by load), whose sign-off is open only on the
+rate goal (run W12S). Release 1.3 moves the die from 337.392 by 170.910 um to
+334.206 by 169.020 um. The pins keep their edges, order and layers, and stand
+at a mean pitch of 0.506 um on the south edge, from x 4.284 to 329.964 um,
+and from x 6.924 to 327.888 um on the north edge. The supply straps and the
+bump grid are unchanged in pitch and offset.
 The figures of sections 4 to 8 were measured on the earlier frozen layout R4
-(RTL 24ee5f6) and were not measured again on R5 to R9 or their ECOs. They stand
+(RTL 24ee5f6) and were not measured again on R5 to R10 or their ECOs. They stand
 as estimates for the handed-off layout, and section 10 gives the figures that
 were measured on it.
 
@@ -93,6 +98,12 @@ in OpenSTA                             160 unconnected outputs without parasitic
 
 Sign-off read +19.4 ps of setup and +7.1 ps of hold on the same layout in run
 W3, with its own extraction. The 10 ps gap in setup was not analysed further.
+
+The views of release 1.3 from the development build of commit 5fbe8e2, whose
+ECO DEF equals that of the release clone, were read again for their outline:
+the LEF holds one BLOCK ``gse`` of 334.206 by 169.02 um with 810 signal and 2
+supply pins, and the GDS one top cell ``gse`` with the box 0,0 to
+334.206,169.02 um (KLayout). Section 12 times the models below a test top.
 
 In run W6 the views session of the ECO of R5 read -3.3 ps of setup at SS on
 the address of the level-7 heap SRAM, where sign-off read +10.8 ps. The cause
@@ -362,6 +373,8 @@ W10, frozen layout R8                          +40.2 ps     +12.7 ps   1.68%    
 W10S, ECO of R8, handed off in release 1.2     +38.3 ps     +13.6 ps   1.71%      0          1.44%
 W11, frozen layout R9                          +32.0 ps     +12.1 ps   1.75%      1,924      n/a
 W11S, ECO of R9, handed off in release 1.2.1   +37.8 ps     +12.5 ps   1.77%      0          1.02%
+W12, frozen layout R10                         +38.0 ps     +12.8 ps   1.86%      1,893      n/a
+W12S, ECO of R10, handed off in release 1.3    +36.9 ps     +13.6 ps   1.88%      0          1.01%
 =============================================  ===========  =========  =========  =========  ==========
 
 11. Spare Cells and Metal-Only Fixes
@@ -424,26 +437,35 @@ in their setup and hold arcs but not in their clock-to-output arcs (34 ps at
 SS). ``make top-model-bad`` shows the check failing on a changed arc and on a
 missing pin.
 
-The worst slack of each group is given below in ps for release 1.2.1's views,
-beside sign-off's (W11S) and, for inputs, the block session's on the hand-off
+The worst slack of each group is given below in ps for release 1.3's views
+(run H1, ``make top-model`` in the release clone after runs W12S), beside
+sign-off's (W12S) and, for inputs, the block session's on the hand-off
 netlist, since sign-off shows an input only where it is an endpoint's worst
-startpoint. All agree within 2.6 ps, inside the check's 5 ps, except where
-sign-off does not show the worst hold path of ``res_ready``.
+startpoint. Every group agrees within 3.4 ps, inside the check's 5 ps, except
+the hold of the ``res_`` inputs, whose worst path (``res_ready``) sign-off's
+table does not show and the block session confirms. On release 1.2.1's views
+the largest difference was 2.6 ps.
 
 ============  ======  ======  ========  ===========  ======  ========  ===========
 Group         Dir     SS top  SS block  SS sign-off  FF top  FF block  FF sign-off
 ============  ======  ======  ========  ===========  ======  ========  ===========
-``mem_req_``  input   300.6   298.8     298.7        41.6    40.1      39.8
-``mem_req_``  output  261.8             262.4        68.4              68.6
-``mem_rsp_``  input   207.1   204.7     204.6        21.0    19.8      19.6
-``mem_rsp_``  output  308.3             308.9        67.4              67.8
-``qry_``      input   164.3   162.2     162.2        22.9    20.6      20.4
-``qry_``      output  255.2             255.5        120.0             120.2
-``res_``      input   59.5    56.8      56.8         56.3    55.2      73.0
-``res_``      output  153.6             153.9        66.4              66.6
-``s_axil_``   input   934.2   931.5     933.8        21.8    20.5      20.1
-``s_axil_``   output  788.9             787.1        54.0              54.5
-``scan_``     input   155.9   153.8     154.0        28.6    26.5      26.3
-``scan_``     output  208.3             208.7        60.8              61.2
-resets        input   1157.6  1158.4    1158.4       none    none      none
+``mem_req_``  input   318.2   316.2     316.6        40.3    39.2      42.4
+``mem_req_``  output  285.5             285.4        66.3              62.9
+``mem_rsp_``  input   184.3   182.8     183.3        19.2    18.2      21.4
+``mem_rsp_``  output  465.6             465.7        91.2              88.1
+``qry_``      input   163.3   162.1     162.5        19.4    18.1      21.4
+``qry_``      output  200.9             200.9        150.2             146.9
+``res_``      input   65.6    63.3      63.7         69.0    68.0      90.0
+``res_``      output  179.5             179.2        74.8              71.5
+``s_axil_``   input   916.1   913.8     913.8        20.9    19.6      20.1
+``s_axil_``   output  947.3             947.7        51.6              51.1
+``scan_``     input   131.8   130.5     130.8        22.1    20.3      23.6
+``scan_``     output  204.3             204.2        76.2              73.1
+resets        input   1192.0  1192.4    1192.4       none    none      none
 ============  ======  ======  ========  ===========  ======  ========  ===========
+
+The whole block's worst slack behind its port drivers reads +36.86 ps of
+setup and +13.57 ps of hold in the block session, against +36.9 and +13.6 ps
+in the views session. A top must apply the block constraints' 5% cell and
+net derates itself, because the models' clock-to-output arcs do not carry
+them.

@@ -4,55 +4,55 @@ gse,bench_mcand_per_s,383.2
 gse,bench_mean_new_neighbors,15.19
 gse,bench_port_bound_mcand_per_s,353.5
 gse,bench_port_mcand_per_s,228.5
-gse,cell_area_um2,16195.9
-gse,cell_power_mw,17.3297
-gse,core_area_um2,55486.5
-gse,die_area_um2,57663.7
+gse,cell_area_um2,15436.5
+gse,cell_power_mw,15.0785
+gse,core_area_um2,54332.2
+gse,die_area_um2,56487.5
 gse,excepted_endpoints,8
 gse,exceptions,5
-gse,hold_slack_ns,0.012147
+gse,hold_slack_ns,0.012801
 gse,max_delays_ns,1.25
 gse,period_ns,1.25
-gse,power_mw,54.7003
-gse,setup_slack_ns,0.032045
+gse,power_mw,52.4593
+gse,setup_slack_ns,0.03798
 gse,synth_cells,72092
 gse,timed_endpoints,98475
-gse,wire_length_um,1.01126e+06
+gse,wire_length_um,999728
 gse_eco,bench_cycles,41081
 gse_eco,bench_mcand_per_s,383.2
 gse_eco,bench_mean_new_neighbors,15.19
 gse_eco,bench_port_bound_mcand_per_s,353.5
 gse_eco,bench_port_mcand_per_s,228.5
-gse_eco,cell_area_um2,16216.3
-gse_eco,cell_power_mw,17.5744
-gse_eco,core_area_um2,55486.5
-gse_eco,die_area_um2,57663.7
+gse_eco,cell_area_um2,15469.6
+gse_eco,cell_power_mw,15.3407
+gse_eco,core_area_um2,54332.2
+gse_eco,die_area_um2,56487.5
 gse_eco,excepted_endpoints,8
 gse_eco,exceptions,5
-gse_eco,hold_slack_ns,0.012521
+gse_eco,hold_slack_ns,0.013564
 gse_eco,max_delays_ns,1.25
 gse_eco,period_ns,1.25
-gse_eco,power_mw,54.977
-gse_eco,setup_slack_ns,0.037822
+gse_eco,power_mw,52.7549
+gse_eco,setup_slack_ns,0.036889
 gse_eco,synth_cells,72049
 gse_eco,timed_endpoints,98475
-gse_eco,wire_length_um,1.01322e+06
+gse_eco,wire_length_um,1.00253e+06
 gse_meco,bench_cycles,41081
 gse_meco,bench_mcand_per_s,383.2
 gse_meco,bench_mean_new_neighbors,15.19
 gse_meco,bench_port_bound_mcand_per_s,353.5
 gse_meco,bench_port_mcand_per_s,228.5
-gse_meco,cell_area_um2,16216.3
-gse_meco,cell_power_mw,17.5756
-gse_meco,core_area_um2,55486.5
-gse_meco,die_area_um2,57663.7
+gse_meco,cell_area_um2,15469.6
+gse_meco,cell_power_mw,15.3423
+gse_meco,core_area_um2,54332.2
+gse_meco,die_area_um2,56487.5
 gse_meco,excepted_endpoints,8
 gse_meco,exceptions,5
-gse_meco,hold_slack_ns,0.012521
+gse_meco,hold_slack_ns,0.013564
 gse_meco,max_delays_ns,1.25
 gse_meco,period_ns,1.25
-gse_meco,power_mw,54.9782
-gse_meco,setup_slack_ns,0.037822
+gse_meco,power_mw,52.7565
+gse_meco,setup_slack_ns,0.036889
 gse_meco,synth_cells,71159
 gse_meco,timed_endpoints,98477
-gse_meco,wire_length_um,1.01402e+06
+gse_meco,wire_length_um,1.00358e+06

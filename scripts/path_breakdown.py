@@ -7,7 +7,8 @@
 Reads the full clock-expanded path reports of scripts/path_breakdown.tcl and
 splits each path's slack into the launch and capture clock latency, the cell
 and wire delay of the data path, a port's external delay, and the
-uncertainty, reconvergence credit and library time. A port's launch or
+uncertainty, reconvergence credit and library time. The clock column is the
+capture latency less the launch latency, with the reconvergence credit. A port's launch or
 capture latency is that of the register its budget refers to. With --compare, each path of the second report is given
 beside the first one's, with the differences. Exit status 1 when a report
 holds no path, a path lacks a section, or a line cannot be read.
@@ -117,6 +118,7 @@ def parse_path(report, start, end, lines):
         if key not in figures:
             fail(f"{name}: no {key} in the report")
     figures.setdefault("crpr", 0.0)
+    figures["clock"] = figures["capture"] - figures["launch"] + figures["crpr"]
     return figures
 
 
@@ -124,7 +126,7 @@ def parse_path(report, start, end, lines):
 # Table
 # =============================================================================
 
-COLUMNS = ("slack", "launch", "capture", "external", "cells", "wires", "crpr", "library")
+COLUMNS = ("slack", "launch", "capture", "crpr", "clock", "external", "cells", "wires", "library")
 
 
 def row(figures):
