@@ -475,7 +475,7 @@ them (``runs/r10_release13.rst``).
        removed.
      - Layout check of R10: 52.00% at the floorplan, core 2.003 to 1, die
        56,487 um2. Global route with no overflow and 0 router violations,
-       congestion picture ``doc/images/gse_congestion.png``. Runs @RUNS_N1@.
+       congestion picture ``doc/images/gse_congestion.png``. Runs W12 and W12S (SIGNOFF OPEN, goals only).
    * - N2
      - The tree builder put a BUFx24 root on every clock net, so each of the
        1,805 synthesis gates, which clocks at most six registers, drove a
@@ -484,7 +484,12 @@ them (``runs/r10_release13.rst``).
      - The clock stage gives the tree builder a list of root cells, from
        BUFx24 down to BUFx4f, which it sizes by load. BUFx3 and BUFx2 roots
        gave the tree 34 and 39 ps of skew against 26 ps with BUFx4f.
-     - @COVER_N2@
+     - ``scripts/clock_pins.tcl`` on R10: 1,799 synthesis gates on a BUFx4f
+       root, 4 on a BUFx8, 2 on a BUFx24 (R9: 1,778 on a BUFx24). Sign-off's
+       clocks check: worst register clock pin 25.8 ps (W12) and 27.6 ps
+       (W12S) at TT, 0 of 17,627 over 60 ps. Run PW4: tree below the gates
+       2.04 mW against 3.81 (PW3), leakage 0.29 against 0.45 mW,
+       standard cells 15.34 against 17.57 mW.
    * - N3
      - ``signoff run --release`` did not complete on any configuration of
        release 1.2.1, because two such runs side by side ran the machine
@@ -499,7 +504,10 @@ them (``runs/r10_release13.rst``).
      - Medium
      - Draws 1 to 5 on the hand-off layout and 1 and 2 on the frozen layout,
        each with its own output folder, and the windows that each adds.
-     - @COVER_N4@
+     - Runs W12 and W12S (draw 1), D15 (draw 2 of R10) and D16 to D19
+       (draws 2 to 5 of the ECO), all PASS with no marker. The smaller die
+       has 578 windows: 295 judged on the hand-off layout and 189 on the
+       frozen layout, 283 and 389 by no draw.
    * - N5
      - The hand-off timing models had not been read at a top level.
      - Medium
@@ -508,7 +516,10 @@ them (``runs/r10_release13.rst``).
        ports, and compares each port group's worst slack with sign-off's. A
        changed arc and a missing pin each fail it
        (``tests/cases/top_model_bad``).
-     - @COVER_N5@
+     - Run H1 on release 1.3's views: TOP MODEL PASS, every port group
+       within 3.4 ps of sign-off; ``top_model_arc`` and ``top_model_pin``
+       failed as expected. The models' clock-to-output arcs carry no derate,
+       which the integration notes, section 12, state.
 
 2. Status
 =========

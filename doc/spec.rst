@@ -532,8 +532,10 @@ that is both resized and moved counts once.
 The banned cells' replacements are the banned instances that were removed or
 given an allowed master, and the cells added in their place. Every other
 changed logic cell counts against the limit of the requirements. The base of
-that share is the layout that the ECO takes, R9, with its 103,921 logic
-cells (R8 of release 1.2 had 106,010 and R7 of release 1.1 had 114,091), so fewer than 5% of them may change beyond the replacements. ``scripts/eco_changes.py`` counts both from the frozen and
+that share is the layout that the ECO takes, R10, with its 102,310 logic
+cells (R9 of release 1.2.1 had 103,921, R8 of release 1.2 had 106,010 and R7
+of release 1.1 had 114,091), so fewer than 5% of them may change beyond the
+replacements. ``scripts/eco_changes.py`` counts both from the frozen and
 ECO DEFs and writes the list of changed instances with their masters before
 and after and the reason for each.
 
@@ -629,16 +631,22 @@ records it without a bound for the frozen layout.
 13.4 Results
 ------------
 
-Sign-off of releases 1.2 and 1.2.1 read the standard-cell power below in
-the same workload run, with the bench's 41,081 cycles and 383.2 M/s of
-release 1.1 (runs W8, W8S, W10, W10S, W11 and W11S).
+Sign-off of releases 1.2, 1.2.1 and 1.3 read the standard-cell power below
+in the same workload run, with the bench's 41,081 cycles and 383.2 M/s of
+release 1.1 (runs W8, W8S, W10, W10S, W11, W11S, W12 and W12S).
 
-============================== ============ ============ =============
-Layout                         Release 1.1  Release 1.2  Release 1.2.1
-============================== ============ ============ =============
-Frozen layout (R7, R8, R9)     24.96 mW     17.27 mW     17.33 mW
-Hand-off layout (ECO)          25.22 mW     17.54 mW     17.57 mW
-============================== ============ ============ =============
+=============================== ============ ============ ============= ===========
+Layout                          Release 1.1  Release 1.2  Release 1.2.1 Release 1.3
+=============================== ============ ============ ============= ===========
+Frozen layout (R7, R8, R9, R10) 24.96 mW     17.27 mW     17.33 mW      15.08 mW
+Hand-off layout (ECO)           25.22 mW     17.54 mW     17.57 mW      15.34 mW
+=============================== ============ ============ ============= ===========
+
+Release 1.3 takes 2.23 mW off the hand-off layout of release 1.2.1. The clock
+stage sizes the root below each clock gate by its load, so the synthesis
+gates drive BUFx4f roots in place of BUFx24, and the tree below the gates
+draws 1.77 mW less, the gates 0.10 mW and the tree above them 0.16 mW less,
+with 0.16 mW less leakage (runs PW3 and PW4).
 
 The hand-off layout of release 1.2.1 meets the target of 21.4 mW with
 17.57 mW, 30% below release 1.1. Its 0.03 mW over release 1.2 is the 14

@@ -52,6 +52,8 @@ South pins, x range            n/a                    4.284 to 329.964 um
 North pins, x range            n/a                    6.924 to 327.888 um
 Spare cells, reach             1,152, 42.9 um         1,152, 41.4 um
 Scan chains                    24 of 734 and 735      24 of 734 and 735
+Static IR drop, worst rail     1.75% (12.2 mV), W11   1.86% (13.0 mV), W12
+Static IR drop, ECO            1.77% (12.4 mV), W11S  1.88% (13.2 mV), W12S
 =============================  =====================  =====================
 
 The bumps of the specification fall on the same 43.2 um grid in the smaller
@@ -110,9 +112,11 @@ and the router cleared them all.
 ``clock_tree_synthesis -root_buf`` was given BUFx24 alone, so every clock net
 got a BUFx24 root, the net of each synthesis gate included. Each gate is an
 ICGx1 that clocks at most six registers. The BUFx24's input loaded the gate's
-output to about 40 ps of slew at SS, and its own leakage and switching were
-paid 1,805 times. Given a list of root cells, the tree builder sizes each
-root by its load. On R9's placement the list down to BUFx4f gave a skew of
+output to about 40 ps of slew at SS (estimated on R9's clock-tree database),
+and its own leakage and switching were paid 1,805 times. With the root taken
+out and the registers on the gate itself, the same estimate read 75 to 98 ps
+at the registers of the first ten gates, so every gate keeps a root. Given a
+list of root cells, the tree builder sizes each root by its load. On R9's placement the list down to BUFx4f gave a skew of
 26.3 ps on ``clk_core``, against 39.1 ps with BUFx2 and 34.0 ps with BUFx3 at
 the end of the list (tree builder's report), so BUFx4f is the smallest.
 
@@ -140,7 +144,7 @@ gate is 112.5 um away (``clockgate$_816``, 120.3 um in R9).
 3.3 Tree
 --------
 
-The tree builder's report and the flow's skew report are given below.
+The tree builder's report at the clock stage is given below.
 
 ==========================================  ==================  ==================
 Figure                                      R9                  R10
@@ -380,7 +384,11 @@ Slack, SS setup and FF hold     +36.9 ps, +13.6 ps            +36.9 ps, +13.6 ps
 
 M1 and the base layers are unchanged in both patches, and the bad patch stops
 the flow (``meco_bad``, ``meco_masks_unreadable``, ``meco_report_moved`` and
-``meco_equivalence_released`` each failed as expected). @WMECO@
+``meco_equivalence_released`` each failed as expected). Patch B's whole sign-off ran in the same clone once
+``make meco-patches`` had ended, beside the ECO's sign-off of ``make
+signoff`` (run W12M, ``signoff run signoff/gse_meco.toml -D patch=B -j 4
+--record``, 4,292 s): SIGNOFF OPEN ``gse_meco``, 28 checks passed, open on
+the rate goal alone.
 
 
 6. N4: DRC Draws
@@ -428,19 +436,115 @@ broke V0.M1.AUX.3 in release 1.2, and for no other rule.
 7. N5: Timing Models at a Test Top
 ==================================
 
-@TOPMODEL@
+``make top-model`` times a test top, ``gse_top``, that holds one ``gse`` as
+a library cell from the hand-off models and its abstract, with every port
+wired straight through, the SS model for setup and the FF model for hold in a
+session each. The hand-off ``gse_func.sdc`` counts every port budget from the
+clock pin of a register inside the block (``-reference_pin``), which a top
+cannot name, so ``scripts/top_constraints.tcl`` carries the budgets to the
+top's ports on the hand-off netlist and SPEF: each budget moves by its
+reference register's late clock arrival for ``-max`` and early one for
+``-min``. The data inputs keep their drivers and the clock inputs get none,
+as in the views. ``scripts/top_model_check.py`` compares each port group's
+worst slack with sign-off's timing table, within 5 ps, about twice the largest
+difference seen on release 1.2.1's views (2.6 ps). It fails on a missing group,
+a pin that the abstract, the model and the top do not share, and any unread
+line.
+
+Run H1 ran it in the release clone once W12S had ended: TOP MODEL PASS. Every
+group agrees within 3.4 ps, and the table is in the integration notes,
+section 12. The hold of the ``res_`` inputs reads 69.0 ps at the top and 90.0
+ps in sign-off's table, because that table shows an input only where it is
+an endpoint's worst start, and the block session on the hand-off netlist reads
+68.0 ps. The bad models of ``tests/cases/top_model_bad`` each failed as
+expected: a clock-to-output arc of ``qry_ready`` 15 ps longer
+(``top_model_arc``) and a model without ``res_last`` (``top_model_pin``).
+
+The check found one property of the models. Their clock-to-output arcs carry
+no derate, while their setup and hold arcs do, so a top that leaves out the
+block constraints' 5% derates reads the output groups about 34 ps optimistic
+at SS setup and 13 ps at FF hold (release 1.2.1's views). The integration
+notes say so.
+
 
 8. N3: Release-Bar Runs
 =======================
 
-@RELEASE@
+The release-bar runs of release 1.2.1 did not complete, because two of them
+ran side by side and the machine ran short of memory. For release 1.3 each
+configuration's ``signoff run --release -j 8`` ran alone on the machine, one
+after the other, on the release clone's build once ``make signoff``, M8 and
+W12M had ended (after H1, which took 7 s). The verdicts are given below.
+
+=====  ===================================  ============================================  ========
+Run    Configuration                        Verdict                                       Time
+=====  ===================================  ============================================  ========
+V9     ``gse``, frozen layout R10           SIGNOFF FAIL, 28 passed, failed: goals        1,951 s
+V10    ``gse_eco``, hand-off layout         SIGNOFF FAIL, 29 passed, failed: goals        3,130 s
+V11    ``gse_meco -D patch=B``              @V11@
+=====  ===================================  ============================================  ========
+
+At the release bar an open item fails, so the rate goal, open in the pending
+list, fails each run, and no other check does. The record check, which is
+not applicable without the bar, passed its 21 items in V9 and V10. The goal's
+line of V10 reads:
+
+::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail bench_mcand_per_s: 383.2 (at least 400) [open: the ECO keeps the frozen RTL ...
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL gse_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
 
 9. Runs
 =======
 
-@RUNS@
+The runs of release 1.3 are listed below. W12 to M8 ran in a fresh clone of
+commit 5fbe8e2 with an empty build folder, on 8 threads. The development
+build of the same commit ran the flow and its own checks first and gave the
+same frozen and ECO DEFs (SHA-256 compared), on which D15 to D19 ran.
+
+=====  ===============================================================  ===============================  ========
+Run    Command                                                          Result                           Time
+=====  ===============================================================  ===============================  ========
+W12    ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``                exit 0; SIGNOFF OPEN ``gse``,    9,045 s
+                                                                        27 passed, goals only
+W12S   the ECO's sign-off within W12                                    SIGNOFF OPEN ``gse_eco``, 28     in W12
+                                                                        passed, goals only
+M8     ``make meco-patches THREADS=8``, beside W12's frozen sign-off    exit 0, A and B proved           2,818 s
+W12M   ``signoff run signoff/gse_meco.toml -D patch=B -j 4 --record``   SIGNOFF OPEN ``gse_meco``, 28    4,292 s
+                                                                        passed, goals only
+PW4    ``make power-breakdown`` within W12                              15.34 mW, by kind and unit       in W12
+H1     ``make top-model top-model-bad THREADS=4``                       TOP MODEL PASS, bad models fail  7 s
+D15    drc draw 2 of R10                                                PASS                             2,292 s
+D16    drc draws 2 to 5 of the ECO of R10 (to D19)                      PASS in all four                 2,173 to
+                                                                                                         2,291 s
+V9     ``signoff run signoff/gse.toml --release -j 8``, alone          SIGNOFF FAIL, goals alone        1,951 s
+V10    ``signoff run signoff/gse_eco.toml --release -j 8``, alone      SIGNOFF FAIL, goals alone        3,130 s
+V11    ``signoff run signoff/gse_meco.toml -D patch=B --release``      @V11S@
+C14    ``.ci/run``, fresh clone of the last commit, empty HOME          @C14@
+=====  ===============================================================  ===============================  ========
+
 
 10. Not Run or Open
 ===================
 
-@OPEN@
+* The sustained rate, 383.2 M/s against 400, is the only open item, as in
+  release 1.2.1, and fails each release-bar run.
+* 283 of the hand-off layout's 578 drc windows and 389 of the frozen
+  layout's were judged by no draw.
+* M8 ran beside W12's frozen sign-off, and W12M beside its ECO sign-off, not
+  after ``make signoff``.
+* The models' clock-to-output arcs carry no derate (section 7). The views
+  session writes them as before, and the integration notes ask the top to
+  apply the derates.
+* The SLVT share of the frozen layout rose from 10.6% to 15.2% of the cells,
+  within the 28% limit. The repairs chose SLVT more often in the smaller
+  outline, and this was not analysed further.
+* The congestion picture and the placement and routed pictures were drawn
+  from the development build, whose route and ECO DEFs equal the clone's.
+  The congestion picture counts guide demand against free tracks, an
+  estimate of the router's own capacity, which the router's overflow (0) and
+  tightest area (118%) report directly.
+

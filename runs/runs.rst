@@ -37,6 +37,7 @@ Y2    139ccc4  final views     +16.3     0         +5.8     0         0     38,7
 R8    442c67f  final views     +40.2     0         +12.7    0         1     33,269      ``r8_clock_gates.rst``
 R9    442c67f  final views     +32.0     0         +12.1    0         0     33,106      ``r9_release121.rst``
 R8E   442c67f  kit-update ECO  +38.3     0         +13.6    0         1     n/a         ``r8_clock_gates.rst``
+R10   442c67f  final views     +38.0     0         +12.8    0         0     32,346      ``r10_release13.rst``
 ====  =======  ==============  ========  ========  =======  ========  ====  ==========  ======================
 
 2. Proofs, Early Sign-off and CI
@@ -124,7 +125,14 @@ PW3   442c67f  power breakdown of W11S                           17.57 mW, by un
 C13   442c67f  ``.ci/run``, fresh clone of 96466fe, loaded       passes in 17m39s        this table
 V7    442c67f  ``signoff run --release``, ECO of R9, beside V8   stopped for memory      ``r9_release121.rst``
 V8    442c67f  ``signoff run --release``, R9, beside V7          stopped for memory      ``r9_release121.rst``
-====  =======  ================================================  ======================  ==========================
+W12   442c67f  ``make signoff``, fresh clone of 5fbe8e2          exit 0, OPEN, goals     ``r10_release13.rst``
+W12S  442c67f  ECO's sign-off in W12's ``make signoff``          OPEN gse_eco, goals     ``r10_release13.rst``
+D15   442c67f  drc, draw 2, R10; draws 2 to 5, its ECO (to D19)  PASS in all five        ``r10_release13.rst``
+M8    442c67f  ``make meco-patches``, W12's clone                exit 0, A, B proved     ``r10_release13.rst``
+W12M  442c67f  patch B's whole sign-off, W12's clone             OPEN gse_meco, goals    ``r10_release13.rst``
+PW4   442c67f  power breakdown of W12S                           15.34 mW, by unit       ``pw4_power_breakdown.rst``
+H1    442c67f  ``make top-model``, hand-off models at a top      PASS, within 3.4 ps     ``r10_release13.rst``
+@RUNROWS@====  =======  ================================================  ======================  ==========================
 
 3. Releases
 ===========
@@ -139,6 +147,7 @@ Release  Commit          Hand-off layout                         Runs
 1.1      148f806         ECO of R7 with spares                   W8, W8S, M4, M4S, V4-V6
 1.2      959898a         ECO of R8, clock gates (SIGNOFF FAIL)   W10, W10S, M6, D8, D9
 1.2.1    a42ab89         ECO of R9, routed from M2               W11, W11S, M7, W11M, D10-D14
+1.3      5fbe8e2         ECO of R10, outline at 52%              W12, W12S, M8, W12M, D15-D19
 =======  ==============  ======================================  ========================
 
 Commit d0f41cb was a candidate for release 1.1 with layout R6, whose own
