@@ -497,7 +497,10 @@ them (``runs/r10_release13.rst``).
      - Medium
      - Run each configuration's release-bar run alone on the machine, one
        after the other.
-     - @COVER_N3@
+     - Runs V9 to V11, each ``signoff run --release -j 8`` alone on the
+       release clone's build, one after the other: SIGNOFF FAIL ``gse`` (28
+       passed), ``gse_eco`` and ``gse_meco`` patch B (29 passed each), failed
+       on the open rate goal alone, record check passing.
    * - N4
      - Sign-off's drc judges 123 of the die's windows a draw, and 301 of the
        612 windows of release 1.2.1's hand-off were judged by no draw.

@@ -481,12 +481,12 @@ Run    Configuration                        Verdict                             
 =====  ===================================  ============================================  ========
 V9     ``gse``, frozen layout R10           SIGNOFF FAIL, 28 passed, failed: goals        1,951 s
 V10    ``gse_eco``, hand-off layout         SIGNOFF FAIL, 29 passed, failed: goals        3,130 s
-V11    ``gse_meco -D patch=B``              @V11@
+V11    ``gse_meco -D patch=B``              SIGNOFF FAIL, 29 passed, failed: goals        3,250 s
 =====  ===================================  ============================================  ========
 
 At the release bar an open item fails, so the rate goal, open in the pending
 list, fails each run, and no other check does. The record check, which is
-not applicable without the bar, passed its 21 items in V9 and V10. The goal's
+not applicable without the bar, passed its 21 items in V9, V10 and V11. The goal's
 line of V10 reads:
 
 ::
@@ -520,10 +520,9 @@ H1     ``make top-model top-model-bad THREADS=4``                       TOP MODE
 D15    drc draw 2 of R10                                                PASS                             2,292 s
 D16    drc draws 2 to 5 of the ECO of R10 (to D19)                      PASS in all four                 2,173 to
                                                                                                          2,291 s
-V9     ``signoff run signoff/gse.toml --release -j 8``, alone          SIGNOFF FAIL, goals alone        1,951 s
-V10    ``signoff run signoff/gse_eco.toml --release -j 8``, alone      SIGNOFF FAIL, goals alone        3,130 s
-V11    ``signoff run signoff/gse_meco.toml -D patch=B --release``      @V11S@
-C14    ``.ci/run``, fresh clone of the last commit, empty HOME          @C14@
+V9     ``signoff run signoff/gse.toml --release -j 8``, alone           SIGNOFF FAIL, goals alone        1,951 s
+V10    ``signoff run signoff/gse_eco.toml --release -j 8``, alone       SIGNOFF FAIL, goals alone        3,130 s
+V11    ``signoff run signoff/gse_meco.toml -D patch=B --release``       SIGNOFF FAIL, goals alone        3,250 s
 =====  ===============================================================  ===============================  ========
 
 

@@ -132,7 +132,10 @@ M8    442c67f  ``make meco-patches``, W12's clone                exit 0, A, B pr
 W12M  442c67f  patch B's whole sign-off, W12's clone             OPEN gse_meco, goals    ``r10_release13.rst``
 PW4   442c67f  power breakdown of W12S                           15.34 mW, by unit       ``pw4_power_breakdown.rst``
 H1    442c67f  ``make top-model``, hand-off models at a top      PASS, within 3.4 ps     ``r10_release13.rst``
-@RUNROWS@====  =======  ================================================  ======================  ==========================
+V9    442c67f  ``signoff run --release``, R10, alone             FAIL, goals             ``r10_release13.rst``
+V10   442c67f  ``signoff run --release``, ECO of R10, alone      FAIL, goals             ``r10_release13.rst``
+V11   442c67f  ``signoff run --release``, patch B, alone         FAIL, goals             ``r10_release13.rst``
+====  =======  ================================================  ======================  ==========================
 
 3. Releases
 ===========

@@ -72,7 +72,16 @@ SIGNOFF OPEN gse_eco (not signed off): 28 passed; open: goals; not applicable: a
 SIGNOFF OPEN gse_meco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
 ```
 
-@RELEASE_STATE@
+At the release bar, where an open item fails, each configuration ran
+`signoff run --release -j 8` alone on the release clone's build, one after
+the other (runs V9 to V11). Each ends in SIGNOFF FAIL on the open rate goal
+alone, with every other check and the record check passed.
+
+```
+SIGNOFF FAIL gse (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF FAIL gse_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF FAIL gse_meco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+```
 
 The power of the hand-off layout in the workload run is given below by kind
 for releases 1.2.1 (run PW3) and 1.3 (PW4), in mW at TT. The units are in
@@ -114,6 +123,8 @@ Closed in release 1.3:
   command to exit 0 in 47 min (run M8), started once the clone's own checks
   and ECO were done, beside the frozen block's sign-off. Patch B's whole
   sign-off ran beside the ECO's sign-off (run W12M).
+* N3, the release-bar runs: V9 to V11 ran alone, one after the other, and
+  each failed on the rate goal alone.
 
 Open:
 
@@ -127,7 +138,6 @@ Open:
   apply the block constraints' 5% derates itself (integration notes,
   section 12).
 * M8 and W12M ran beside the sign-offs of `make signoff`, not after it.
-@OPEN_RELEASE@
 
 ## Releases
 
