@@ -996,3 +996,23 @@ layout net on fresh random values before the patch is mapped, and builds a
 failing one again from the patched netlist. Values drawn at random are no
 proof, so only the equivalence proofs and sign-off's equivalence check stand
 for the function of a fix.
+
+10. Hand-off and Layout Pictures
+================================
+
+The checks below judge the hand-off models and the pictures and tables of
+the run records. Each is seen to fail on its bad input, ``top-model-bad`` in
+``make top-model-bad`` and the other two in ``make check-bad``.
+
+=========================  ==============================================  ==============================================
+Check                      Passes when                                     Bad input
+=========================  ==============================================  ==============================================
+``top-model``              every port group's worst slack at a test top    ``tests/cases/top_model_bad``: a model with one
+                           with the hand-off models is within 5 ps of      clock-to-output arc 15 ps longer, and a model
+                           sign-off's, and the abstract, the models and    without ``res_last``
+                           the top hold the same pins
+``congestion_image.py``    every route guide line reads, on a known        ``tests/cases/congestion_bad``: a guide line
+                           layer and on the gcell grid                     without its layer
+``path_breakdown.py``      every path report holds its clocks, data path   ``tests/cases/path_breakdown_bad``: a report
+                           and slack                                       cut before its slack line
+=========================  ==============================================  ==============================================

@@ -523,6 +523,7 @@ D16    drc draws 2 to 5 of the ECO of R10 (to D19)                      PASS in 
 V9     ``signoff run signoff/gse.toml --release -j 8``, alone           SIGNOFF FAIL, goals alone        1,951 s
 V10    ``signoff run signoff/gse_eco.toml --release -j 8``, alone       SIGNOFF FAIL, goals alone        3,130 s
 V11    ``signoff run signoff/gse_meco.toml -D patch=B --release``       SIGNOFF FAIL, goals alone        3,250 s
+C14    ``.ci/run``, fresh clone of 36a039a, empty HOME                  passes                           878 s
 =====  ===============================================================  ===============================  ========
 
 

@@ -135,6 +135,7 @@ H1    442c67f  ``make top-model``, hand-off models at a top      PASS, within 3.
 V9    442c67f  ``signoff run --release``, R10, alone             FAIL, goals             ``r10_release13.rst``
 V10   442c67f  ``signoff run --release``, ECO of R10, alone      FAIL, goals             ``r10_release13.rst``
 V11   442c67f  ``signoff run --release``, patch B, alone         FAIL, goals             ``r10_release13.rst``
+C14   442c67f  ``.ci/run``, fresh clone of 36a039a, empty HOME   passes in 14m38s        this table
 ====  =======  ================================================  ======================  ==========================
 
 3. Releases

@@ -123,8 +123,10 @@ Closed in release 1.3:
   command to exit 0 in 47 min (run M8), started once the clone's own checks
   and ECO were done, beside the frozen block's sign-off. Patch B's whole
   sign-off ran beside the ECO's sign-off (run W12M).
-* N3, the release-bar runs: V9 to V11 ran alone, one after the other, and
-  each failed on the rate goal alone.
+* N3, the release-bar runs. V9 to V11 ran alone, one after the other, and
+  their verdicts are stated above: SIGNOFF FAIL on the open rate goal alone.
+* CI: `.ci/run` on a fresh clone of 36a039a with an empty HOME passed in
+  14 min 38 s (run C14); the later commits change documents only.
 
 Open:
 
