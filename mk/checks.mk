@@ -12,7 +12,7 @@ SLVT_NETLISTS ?= $(SCAN_NETLIST)
 GATE_NETLIST  ?= $(FLOW_DIR)/final/gse.v
 
 .PHONY: check-scan check-reset check-cells check-gate check-bad check-bad-gate heap-cells check-spares
-.PHONY: check-clock-gates
+.PHONY: check-clock-gates account
 .PHONY: check-mutants check-mutants-equal check-mutants-killed check-mutants-proof check-bad-mutant
 .PHONY: check-bad-mutant-proof check-arrival-mutants
 
@@ -45,6 +45,16 @@ SPARE_USED  ?=
 check-spares:
 	python3 scripts/spare_check.py --def $(SPARE_DEF) --area $(SPARE_AREA) \
 	    $(if $(SPARE_START),--frozen $(SPARE_START)) $(if $(SPARE_USED),--used $(SPARE_USED))
+
+# Cells and area that the layout and the ECO add to the synthesized netlist
+ACCOUNT_DIR ?= build/account
+
+account:
+	@mkdir -p $(ACCOUNT_DIR)
+	python3 scripts/layout_account.py --netlist $(SYN_DIR)/gse.v --scan-def $(FLOW_DIR)/floorplan.def \
+	    --def $(FLOW_DIR)/final/gse.def --eco-def $(ECO_FINAL)/gse.def --banned $(BANNED_LIST) \
+	    --rst $(ACCOUNT_DIR)/account.rst --json $(ACCOUNT_DIR)/account.json > $(ACCOUNT_DIR)/account.txt; \
+	    status=$$?; cat $(ACCOUNT_DIR)/account.txt; exit $$status
 
 # The reset tests of the top-level bench on the routed netlist, from random
 # starts
@@ -219,6 +229,16 @@ check-bad:
 	    python3 scripts/congestion_image.py tests/cases/congestion_bad/gse.def \
 	    tests/cases/congestion_bad/gse.guide $(CHECKS_DIR)/bad/congestion_bad.png, \
 	    "CONGESTION IMAGE FAIL: tests/cases/congestion_bad/gse.guide line 13: cannot parse")
+	$(call expect_failure,layout_account_class, \
+	    python3 scripts/layout_account.py --netlist tests/cases/layout_account_bad/gse.v \
+	    --scan-def tests/cases/layout_account_bad/floorplan.def \
+	    --def tests/cases/layout_account_bad/unclassified.def, \
+	    "MISS added instance patch_buf7 (BUFx2_ASAP7_75t_R) fits no class" "LAYOUT ACCOUNT FAIL")
+	$(call expect_failure,layout_account_balance, \
+	    python3 scripts/layout_account.py --netlist tests/cases/layout_account_bad/gse.v \
+	    --scan-def tests/cases/layout_account_bad/floorplan.def \
+	    --def tests/cases/layout_account_bad/unreconciled.def, \
+	    "cells DIFFER by -1" "area DIFFERS by -0.07 um2" "LAYOUT ACCOUNT FAIL")
 
 # A mutant that changes the outputs must fail its proof.
 check-bad-mutant:
