@@ -114,7 +114,8 @@ $(FINAL_DIR)/gse_views.sdc: $(SDC_FUNC)
 	@mkdir -p $(FINAL_DIR)
 	grep -v set_driving_cell $(SDC_FUNC) > $@
 
-$(FINAL_DIR)/gse_%.lib: $(FLOW_DIR)/route.odb $(FINAL_DIR)/gse_views.sdc flow/finish.tcl
+$(FINAL_DIR)/gse_%.lib: $(FLOW_DIR)/route.odb $(FINAL_DIR)/gse_views.sdc flow/finish.tcl \
+                         scripts/model_derates.tcl scripts/model_derates.py
 	$(call run_logged,env CORNER=$* SDC_VIEWS=$(FINAL_DIR)/gse_views.sdc $(PNR_RUN) flow/finish.tcl,$(FINAL_DIR)/finish_$*.log)
 
 $(FINAL_DIR)/gse.def: $(FINAL_DIR)/gse_ss.lib

@@ -71,6 +71,62 @@ cell would leave its arcs out of the model without an error. ``make
 handoff-bad`` shows it refusing the frozen layout R7 against the updated
 libraries, on its 2,296 banned instances of six masters.
 
+The models carry the block's own derates and clock uncertainty in every arc,
+so that a top applies neither to the block. The model writer puts the
+derates into the setup and hold arcs only. It writes the clock-to-output and
+clock tree arcs without derates, and it leaves the clock uncertainty out of
+every port arc. The views session therefore measures each output's early
+and late arrival for each clock edge and transition, and each clock's
+arrival at its earliest and latest register, once with the derates and once
+without them, and it takes the clock uncertainty of each port path from the path's
+required time. ``scripts/model_derates.py`` then scales each such arc by the
+ratio of the two delays and adds the uncertainty. It stops on any arc without
+figures and on any figure without an arc, and any path through the block from
+an input straight to an output would be scaled in the same way (the block has
+none). The hand-off session reads its constraints once more to set the
+derates back and stops unless the worst slack comes back unchanged. The
+writer's own model and the figures stay in a ``work`` folder below the
+views (``build/handoff/work/`` for the hand-off). The final views of the
+frozen layout, of the kit-update ECO and of the metal fixes are written in
+the same way, with the figures timed without derates at the end of the
+session, after the other views. Their constraints were read before the
+wires, and a second reading could choose other reference registers. With
+run H2 this step ran at both corners on copies of the frozen and ECO route
+databases of release 1.3. The ECO's DEF, netlist, abstract, SDC and SPEF
+came out byte-identical to those of release 1.3, and its models took the
+same ratios and uncertainties as the hand-off models. The metal-fix views
+were not written again.
+
+The arcs of the hand-off models hold the following (run H2, both corners).
+
+============================  =================================  ====================================  ==============================
+Arc                           Derates                            Clock uncertainty                     Source
+============================  =================================  ====================================  ==============================
+Clock-to-output, late         1.05 on clock tree and data path   setup, added: 38 ps, 48 ps on         writer, scaled and shifted
+                                                                 ``scan_out[23]``
+Clock-to-output, early        0.95 on clock tree and data path   hold, taken off: 8 ps, 18 ps on       writer, scaled and shifted
+                                                                 ``scan_out[23]``
+Setup check                   late data path, early capture      setup, added: 38 ps                   writer, shifted
+                              tree
+Hold check                    early data path, late capture      hold, added: 8 ps                     writer, shifted
+                              tree
+Setup check of a reset        as a setup check                   none, since the bound ignores clock   writer
+                                                                 latency
+Clock tree, min and max       0.95 and 1.05                      none                                  writer, scaled
+Minimum period, pulse width   included by the writer             included in the minimum period        writer
+============================  =================================  ====================================  ==============================
+
+``scan_out[23]`` leaves a ``clk_cfg`` register against a ``clk_core``
+budget, so it carries the uncertainty between the two clocks. Every scaled
+arc moved by exactly 1.0500 or 0.9500 at both corners. No port arc shares a
+clock path with the top, so the port arcs hold no CRPR credit. The writer
+credits CRPR in its minimum period arcs only. This was found on the SS model
+of release 1.3, written in scratch sessions in the build folder with the
+derates, the uncertainty or CRPR left out in turn. Without the derates only
+the setup, hold, period and pulse width arcs moved (by 9 to 34 ps on the
+checks), without the uncertainty only the period arcs moved (by 38 ps), and
+without CRPR only the period arcs moved (by 7.6 and 33.2 ps).
+
 The models cover the functional mode only, with ``scan_en`` at 0. Shift mode
 is timed at the top from the netlist, the SPEF and ``gse_shift.sdc``. The
 source constraints count each port budget from the mean clock arrival at the
@@ -255,7 +311,9 @@ Ports                                                    Registers
 The timing models of R4 were timed below a test top whose flops meet every
 port with an ideal clock at the block's pins. The figures below are the worst
 of each interface, with times from the clock edge at the pin. A negative hold
-time means that the input may change that long before the edge.
+time means that the input may change that long before the edge. The models
+of R4 held the derates in their setup and hold arcs only and no clock
+uncertainty, and the figures were not measured again on the models of run H2.
 
 ================  ==============  ==================  ==================  ==============
 Interface         Setup, SS       Clock to output,    Clock to output,    Hold, FF
@@ -349,7 +407,9 @@ every corner. The following rest on them and are estimates.
   reach them.
 
 The port arcs of the timing models pass no SRAM, since every port meets a
-flop. The power and IR figures take each SRAM at the power of the
+flop. The views session confirms it, since every clock-to-output arc of run
+H2 scaled by exactly the cell and net derates (1.05 and 0.95) and none by
+those of the SRAMs. The power and IR figures take each SRAM at the power of the
 requirements (2.0 mW or 3.0 mW) and not from its view.
 
 10. ECO Figures
@@ -432,40 +492,84 @@ to the top on the hand-off netlist and SPEF. Each budget moves by that
 register's late clock arrival for ``-max`` and early one for ``-min``, as
 sign-off counts it, and each reset bound by the early arrival at its first
 synchronizer stage. The data inputs keep their drivers and the clocks get
-none, as in the views. The 5% derates are kept, since the models carry them
-in their setup and hold arcs but not in their clock-to-output arcs (34 ps at
-SS). ``make top-model-bad`` shows the check failing on a changed arc and on a
-missing pin.
+none, as in the views.
 
-The worst slack of each group is given below in ps for release 1.3's views
-(run H1, ``make top-model`` in the release clone after runs W12S), beside
-sign-off's (W12S) and, for inputs, the block session's on the hand-off
-netlist, since sign-off shows an input only where it is an endpoint's worst
-startpoint. Every group agrees within 3.4 ps, inside the check's 5 ps, except
-the hold of the ``res_`` inputs, whose worst path (``res_ready``) sign-off's
-table does not show and the block session confirms. On release 1.2.1's views
-the largest difference was 2.6 ps.
+12.1 Derates and Uncertainty at the Top
+---------------------------------------
 
-============  ======  ======  ========  ===========  ======  ========  ===========
-Group         Dir     SS top  SS block  SS sign-off  FF top  FF block  FF sign-off
-============  ======  ======  ========  ===========  ======  ========  ===========
-``mem_req_``  input   318.2   316.2     316.6        40.3    39.2      42.4
-``mem_req_``  output  285.5             285.4        66.3              62.9
-``mem_rsp_``  input   184.3   182.8     183.3        19.2    18.2      21.4
-``mem_rsp_``  output  465.6             465.7        91.2              88.1
-``qry_``      input   163.3   162.1     162.5        19.4    18.1      21.4
-``qry_``      output  200.9             200.9        150.2             146.9
-``res_``      input   65.6    63.3      63.7         69.0    68.0      90.0
-``res_``      output  179.5             179.2        74.8              71.5
-``s_axil_``   input   916.1   913.8     913.8        20.9    19.6      20.1
-``s_axil_``   output  947.3             947.7        51.6              51.1
-``scan_``     input   131.8   130.5     130.8        22.1    20.3      23.6
-``scan_``     output  204.3             204.2        76.2              73.1
-resets        input   1192.0  1192.4    1192.4       none    none      none
-============  ======  ======  ========  ===========  ======  ========  ===========
+The models hold the block's derates and clock uncertainty (section 2), so a
+top applies neither of them to the ``gse`` cell. A top applies the
+following:
+
+* Its own derates on its own cells and nets. A derate set without objects
+  also scales the arcs of the ``gse`` cell, so the top sets that library
+  cell to 1.0, early and late, for cell delays and for cell checks
+  (``set_timing_derate -early 1.0 -cell_delay [get_lib_cells */gse]`` and
+  the three like it). A library cell's derate takes precedence over the
+  design's.
+* Its own clock uncertainty. It applies to the paths into and out of the
+  block too, and there it adds to the block's share in the arcs.
+* None of the SRAM derates of the block's constraints, which name cells
+  inside the block.
+
+The test top has no cells or wires of its own. Its port drivers stand for the
+top's cells and are derated in the block's own sessions, so the test top
+keeps the block constraints' global 5% derates for them, sets the ``gse``
+cell to 1.0 as above and sets no clock uncertainty. Without any derate at
+the test top the input groups read up to 0.8 ps higher. With the derates
+left on the ``gse`` cell the output groups read 23 to 37 ps below sign-off
+at SS and 6 to 12 ps at FF (scratch sessions of run H2).
+
+12.2 Results
+------------
+
+The worst slack of each group is given below in ps for release 1.3's views,
+beside sign-off's (W12S). Run H2 ran ``make handoff``, ``make top-model``
+and ``make top-model-bad`` with 4 threads on copies of the release build's
+ECO database, kit, ECO views and sign-off timing. Run H1 had the models of
+the writer alone and applied the block's 5% derates and uncertainty at the
+top. H2 reads the figures of H1 in every group, and every group agrees with
+sign-off within 3.4 ps, inside the check's 5 ps. The exception is the hold of
+the ``res_`` inputs, whose worst path (``res_ready``) sign-off's table does
+not show, and which the block session on the hand-off netlist reads at
+68.0 ps.
+
+============  ======  ===========  ======  ======  ======  ===========  ======  ======  ======
+Group         Dir     SS sign-off  SS H1   SS H2   H2-SO   FF sign-off  FF H1   FF H2   H2-SO
+============  ======  ===========  ======  ======  ======  ===========  ======  ======  ======
+``mem_req_``  input   316.6        318.2   318.2   +1.6    42.4         40.3    40.3    -2.1
+``mem_req_``  output  285.4        285.5   285.5   +0.1    62.9         66.3    66.3    +3.3
+``mem_rsp_``  input   183.3        184.3   184.3   +1.0    21.4         19.2    19.2    -2.2
+``mem_rsp_``  output  465.7        465.6   465.6   -0.1    88.1         91.2    91.2    +3.2
+``qry_``      input   162.5        163.3   163.3   +0.8    21.4         19.4    19.4    -2.0
+``qry_``      output  200.9        200.9   200.9   -0.0    146.9        150.2   150.2   +3.3
+``res_``      input   63.7         65.6    65.6    +1.9    90.0         69.0    69.0    -21.1
+``res_``      output  179.2        179.5   179.5   +0.3    71.5         74.8    74.8    +3.4
+``s_axil_``   input   913.8        916.1   916.1   +2.4    20.1         20.9    20.9    +0.8
+``s_axil_``   output  947.7        947.3   947.3   -0.4    51.1         51.6    51.6    +0.5
+``scan_``     input   130.8        131.8   131.8   +1.0    23.6         22.1    22.1    -1.5
+``scan_``     output  204.2        204.3   204.3   +0.1    73.1         76.2    76.2    +3.2
+resets        input   1192.4       1192.0  1192.0  -0.4    none         none    none
+============  ======  ===========  ======  ======  ======  ===========  ======  ======  ======
 
 The whole block's worst slack behind its port drivers reads +36.86 ps of
 setup and +13.57 ps of hold in the block session, against +36.9 and +13.6 ps
-in the views session. A top must apply the block constraints' 5% cell and
-net derates itself, because the models' clock-to-output arcs do not carry
-them.
+in the views session. Apart from the models, every view of H2 equals that of
+the release (the SPEF up to its date line).
+
+12.3 Bad Inputs
+---------------
+
+``make top-model-bad`` shows the check failing on a clock-to-output arc of
+``qry_ready`` 15 ps longer, on a model without ``res_last`` and on the
+writer's own models, which lack the derates and uncertainty that the
+post-step adds. With the writer's models the output groups read 58 to 72 ps
+above sign-off at SS and 16 to 28 ps at FF, and the input groups 39 to
+40 ps and 6 to 9 ps. The post-step fails on figures in which one output was
+timed with derates only, on a model arc through the block that no path has,
+and on figures of a pin that the model lacks. Each case is described with
+its inputs under ``tests/cases/top_model_bad``.
+
+A model without the hold uncertainty alone would move the FF input groups by
+the 8 ps of that uncertainty, which the 5 ps tolerance finds by a small
+margin (5.8 to 8.8 ps above sign-off in the case of the writer's models).

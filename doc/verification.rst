@@ -1001,8 +1001,9 @@ for the function of a fix.
 ================================
 
 The checks below judge the hand-off models and the pictures and tables of
-the run records. Each is seen to fail on its bad input, ``top-model-bad`` in
-``make top-model-bad`` and the other two in ``make check-bad``.
+the run records. Each is seen to fail on its bad input, ``top-model`` and
+``model_derates.py`` in ``make top-model-bad`` and the other three in
+``make check-bad``.
 
 =========================  ==============================================  ==============================================
 Check                      Passes when                                     Bad input
@@ -1015,4 +1016,16 @@ Check                      Passes when                                     Bad i
                            layer and on the gcell grid                     without its layer
 ``path_breakdown.py``      every path report holds its clocks, data path   ``tests/cases/path_breakdown_bad``: a report
                            and slack                                       cut before its slack line
+``model_derates.py``       every arc of the writer's model takes its       ``tests/cases/top_model_bad``: the writer's
+                           derate and uncertainty from the figures of the  models without the post-step (writer, failed
+                           views session, and every figure finds its arc   by ``top-model``), figures that lack the
+                                                                           arrivals of ``qry_ready`` without derates
+                                                                           (plain), an arc from ``qry_valid`` to
+                                                                           ``qry_ready`` (through) and a model without
+                                                                           ``res_last`` (unused)
+``layout_account.py``      every cell that the layout stages and the ECO   ``tests/cases/layout_account_bad``: a buffer
+                           add to the synthesized netlist fits a class,    whose name no layout step gives
+                           and the account matches the layout's logic      (``layout_account_class``) and a layout that
+                           cells in count and within 0.01 um2 in area      lists one cell twice
+                                                                           (``layout_account_balance``)
 =========================  ==============================================  ==============================================

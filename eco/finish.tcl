@@ -24,7 +24,13 @@ report_stage final_$corner
 
 # The views take the constraints without driving cells, so that no arc of
 # the timing model carries the delay of a port's driver.
-write_timing_model -library_name gse_$corner $final_dir/gse_$corner.lib
+set scripts_dir [file join [file dirname [info script]] .. scripts]
+source $scripts_dir/model_derates.tcl
+file mkdir $final_dir/work
+set writer_model $final_dir/work/gse_${corner}_writer.lib
+write_timing_model -library_name gse_$corner $writer_model
+set figures [model_uncertainty_lines]
+lappend figures {*}[model_delay_lines derated]
 
 if {$corner eq "ss"} {
     write_def $final_dir/gse.def
@@ -32,3 +38,14 @@ if {$corner eq "ss"} {
     write_abstract_lef $final_dir/gse.lef
     write_sdc $final_dir/gse.sdc
 }
+
+# The writer leaves the derates and clock uncertainty out of some arcs, and
+# the post-step puts in the session's own, as in the hand-off views. The
+# delays without derates are timed last, once the constraints are written
+# with their derates, since reading the constraints again after the wires
+# could choose other reference pins.
+unset_timing_derate
+lappend figures {*}[model_delay_lines plain]
+set figures_file $final_dir/work/gse_${corner}_figures.txt
+write_model_figures $figures_file $corner $figures
+exec python3 $scripts_dir/model_derates.py $writer_model $figures_file $final_dir/gse_$corner.lib >@ stdout

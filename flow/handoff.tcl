@@ -96,21 +96,44 @@ if {[info exists ::env(SDC_MODE)]} {
 
 # The extracted wires are read before the constraints, so that timing
 # and the port budgets, which refer to the clock tree's arrival, see them.
-file mkdir $views_dir
+file mkdir $views_dir/work
 file copy -force $::env(HANDOFF_SPEF) $views_dir/gse_$corner.spef
 read_spef $views_dir/gse_$corner.spef
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_VIEWS)
 
-puts [format "handoff %s setup %.1f ps hold %.1f ps" $corner \
-    [worst_slack -max] [worst_slack -min]]
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+puts [format "handoff %s setup %.1f ps hold %.1f ps" $corner $setup_slack $hold_slack]
 
 # =============================================================================
 # Timing model, netlist and abstract
 # =============================================================================
 
-write_timing_model -library_name gse_$corner $views_dir/gse_$corner.lib
+set scripts_dir [file join [file dirname [info script]] .. scripts]
+source $scripts_dir/model_derates.tcl
+
+# The model writer leaves the derates out of the clock-to-output and clock
+# tree arcs, and the clock uncertainty out of every port arc. The session
+# times those delays once more without derates, and the post-step puts the
+# ratio and the uncertainty into each arc. Reading the constraints again
+# sets the derates back, which the unchanged slack confirms.
+set writer_model $views_dir/work/gse_${corner}_writer.lib
+set figures_file $views_dir/work/gse_${corner}_figures.txt
+write_timing_model -library_name gse_$corner $writer_model
+
+set figures [model_uncertainty_lines]
+lappend figures {*}[model_delay_lines derated]
+unset_timing_derate
+lappend figures {*}[model_delay_lines plain]
+read_sdc $::env(SDC_VIEWS)
+if {[worst_slack -max] != $setup_slack || [worst_slack -min] != $hold_slack} {
+    error "handoff: the constraints read again give another slack"
+}
+write_model_figures $figures_file $corner $figures
+
+exec python3 $scripts_dir/model_derates.py $writer_model $figures_file $views_dir/gse_$corner.lib >@ stdout
 
 if {$corner eq "ss"} {
     write_verilog $views_dir/gse.v

@@ -163,7 +163,8 @@ $(ECO_FINAL)/gse_views.sdc: $(SDC_FUNC)
 	@mkdir -p $(ECO_FINAL)
 	grep -v set_driving_cell $(SDC_FUNC) > $@
 
-$(ECO_FINAL)/gse_%.lib: $(ECO_DIR)/route.odb $(ECO_FINAL)/gse_views.sdc eco/finish.tcl
+$(ECO_FINAL)/gse_%.lib: $(ECO_DIR)/route.odb $(ECO_FINAL)/gse_views.sdc eco/finish.tcl \
+                         scripts/model_derates.tcl scripts/model_derates.py
 	$(call run_logged,$(ECO_ENV) CORNER=$* SDC_VIEWS=$(ECO_FINAL)/gse_views.sdc $(PNR_RUN) eco/finish.tcl,$(ECO_FINAL)/finish_$*.log)
 
 $(ECO_FINAL)/gse.def: $(ECO_FINAL)/gse_ss.lib

@@ -53,7 +53,7 @@ $(HANDOFF_WORK)/views_%.sha: $(HANDOFF_DB) $(HANDOFF_WORK)/gse_views.sdc $(HANDO
 	@$(HASH) $@ $(HANDOFF_DB) $(HANDOFF_LAYER_RC) $(HANDOFF_WORK)/gse.spef \
 	    $(wildcard $(HANDOFF_LIBS)/asap7sc7p5t_*_$(if $(filter ss,$*),SS,FF)_nldm_*) \
 	    $(HANDOFF_WORK)/gse_views.sdc $(HANDOFF_WORK)/gse_drivers.sdc $(HANDOFF_HOOKS) flow/handoff.tcl \
-	    flow/settings.tcl
+	    flow/settings.tcl scripts/model_derates.tcl scripts/model_derates.py
 
 # Each corner is written in a session of its own, so that the fast model
 # never takes the slow corner's delays.

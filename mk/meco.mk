@@ -93,7 +93,8 @@ $(METAL_FINAL)/gse_views.sdc: $(SDC_FUNC)
 	@mkdir -p $(METAL_FINAL)
 	grep -v set_driving_cell $(SDC_FUNC) > $@
 
-$(METAL_FINAL)/gse_%.lib: $(METAL_DIR)/route.odb $(METAL_FINAL)/gse_views.sdc eco/finish.tcl
+$(METAL_FINAL)/gse_%.lib: $(METAL_DIR)/route.odb $(METAL_FINAL)/gse_views.sdc eco/finish.tcl \
+                           scripts/model_derates.tcl scripts/model_derates.py
 	$(call run_logged,$(METAL_ENV) CORNER=$* SDC_VIEWS=$(METAL_FINAL)/gse_views.sdc $(PNR_RUN) eco/finish.tcl,$(METAL_FINAL)/finish_$*.log)
 
 $(METAL_FINAL)/gse.def: $(METAL_FINAL)/gse_ss.lib

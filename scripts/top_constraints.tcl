@@ -189,12 +189,15 @@ foreach command $commands {
             }
         }
         set_timing_derate {
-            # The model's clock-to-output arcs are written without derates,
-            # and its check arcs with them, so the global derates are kept
-            # and reach only the former. SRAM derates name cells inside it.
+            # The global derates stay for the port drivers, which stand for
+            # the top's own cells and are derated in the block's sessions too.
+            # Those that name library cells are the SRAMs' inside the block.
             if {![string match *get_lib_cells* $command]} {
                 puts $handle $command
             }
+        }
+        set_clock_uncertainty {
+            # The model's port arcs hold the block's clock uncertainty.
         }
         default {
             if {[regexp {get_(pins|cells|nets|lib_cells)} $command]} {
@@ -203,6 +206,13 @@ foreach command $commands {
             puts $handle $command
         }
     }
+}
+
+# Every arc of the model holds the block's derates, so the cell takes none of
+# the top's. A library cell's derate wins over the global one.
+foreach kind {-cell_delay -cell_check} {
+    puts $handle "set_timing_derate -early 1.0 $kind \[get_lib_cells */gse\]"
+    puts $handle "set_timing_derate -late 1.0 $kind \[get_lib_cells */gse\]"
 }
 close $handle
 puts "top_constraints $corner wrote $top_sdc"
