@@ -91,7 +91,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha
 cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.odb FORCE
-	@$(HASH) $@ $(FLOW_DIR)/place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/cts.tcl THREADS=$(THREADS)
+	@$(HASH) $@ $(FLOW_DIR)/place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/cts.tcl flow/scan_order.tcl THREADS=$(THREADS)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha
 	$(call run_logged,$(PNR_RUN) flow/cts.tcl,$(FLOW_DIR)/cts.log)

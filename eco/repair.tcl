@@ -89,6 +89,9 @@ set dirty_nets [read_lines $eco_dir/touched_nets.txt]
 destroy_wires $dirty_nets
 global_route -end_incremental
 
+# The port budgets' reference pin is picked on the wires that the repairs use.
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FUNC)
 free_scan_enable
 report_round eco_replaced
 
@@ -109,7 +112,7 @@ while {$round < 3} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
-    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+    repair_hold {*}$hold_repair_options
 
     # Only cells that the repairs added or resized take new places.
     legalize_cells [changed_cells $repair_states]

@@ -71,6 +71,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_roots \
 # its registers' clock pins reached 74 ps at TT (layout R8).
 set sram_buffer [[ord::get_db] findMaster $clock_leaf_buffer]
 set sram_index 0
+set sram_taps {}
+set sram_plan {}
 foreach entry $sram_clocks {
     lassign $entry iterm net
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -117,22 +119,108 @@ foreach entry $sram_clocks {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $sram_net
     $iterm connect $sram_net
+    lappend sram_taps [list $iterm $buffer $best]
     puts "cts: [[$iterm getInst] getName] on clkbuf_sram_${sram_index}, beside [$leaf_driver getName]"
     incr sram_index
 }
+
+# =============================================================================
+# SRAM clock arrival
+# =============================================================================
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+proc sram_clock_lead {sram} {
+    global sram_clock_leads
+    foreach {pattern lead} $sram_clock_leads {
+        if {[string match $pattern $sram]} { return $lead }
+    }
+    error "cts: no clock lead planned for $sram"
+}
+
+proc late_arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Each SRAM buffer moves up its leaf's branch to the net whose arrival puts
+# the SRAM clock pin nearest its planned lead over the leaf's registers.
+# The walk stops at the first cell that is not a buffer, so that no SRAM
+# leaves the clock gate that it shares with its unit.
+foreach tap $sram_taps {
+    lassign $tap iterm buffer leaf
+    set sram [[$iterm getInst] getName]
+    set lead [sram_clock_lead $sram]
+
+    set register_arrivals {}
+    foreach sink [$leaf getITerms] {
+        if {![$sink isInputSignal]} continue
+        if {[regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]]} {
+            lappend register_arrivals [late_arrival [iterm_name $sink]]
+        }
+    }
+    set leaf_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+    set pin_arrival [late_arrival $sram/clk]
+    set feed [[$buffer findITerm A] getNet]
+    set feed_driver [driver_of $feed]
+    set stage_delay [expr {$pin_arrival - [late_arrival [iterm_name $feed_driver]]}]
+    set aim [expr {$leaf_arrival - $lead}]
+
+    set best_net $feed
+    set best_error [expr {abs($pin_arrival - $aim)}]
+    set net $feed
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {![regexp {^BUF} [[$cell getMaster] getName]]} break
+        set input NULL
+        foreach pin [$cell getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { set input $pin }
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+        set upper [driver_of $net]
+        if {$upper eq "NULL"} break
+        set estimate [expr {[late_arrival [iterm_name $upper]] + $stage_delay}]
+        if {abs($estimate - $aim) < $best_error} {
+            set best_net $net
+            set best_error [expr {abs($estimate - $aim)}]
+        }
+    }
+    if {$best_net ne $feed} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $best_net
+    }
+    lappend sram_plan [list $sram $lead $leaf_arrival [$best_net getName]]
+}
+
 repair_clock_nets
+estimate_parasitics -placement
+foreach entry $sram_plan {
+    lassign $entry sram lead leaf_arrival net
+    set pin_arrival [late_arrival $sram/clk]
+    puts [format "cts: %-32s lead %5.1f ps planned %5.1f ps, clock %6.1f ps, leaf registers %6.1f ps, fed by %s" \
+        $sram [expr {$leaf_arrival - $pin_arrival}] $lead $pin_arrival $leaf_arrival $net]
+}
 
 # =============================================================================
 # Timing repair
 # =============================================================================
 
-set ::clock_tree_built 1
+source [file join [file dirname [info script]] scan_order.tcl]
+
+estimate_parasitics -placement
 read_sdc $::env(SDC_FUNC)
 free_scan_enable
-estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_connect
 

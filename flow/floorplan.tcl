@@ -166,26 +166,6 @@ place_row [expr {($gap_x0 + $gap_x1 - $query_width) / 2.0}] [north_row_y [lindex
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Channels on the SRAM pin edges keep room for hold buffers. The strip starts
-# past the row ends, so that no endcap lies under it.
-set strip_offset [expr {$macro_halo + 1.0}]
-foreach inst [[block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "MY"} {
-        set x0 [expr {[microns [$box xMax]] + $strip_offset}]
-        set x1 [expr {$x0 + $hold_room}]
-    } else {
-        set x1 [expr {[microns [$box xMin]] - $strip_offset}]
-        set x0 [expr {$x1 - $hold_room}]
-    }
-    set x0 [expr {max($x0, $core_x0)}]
-    set x1 [expr {min($x1, $core_x1)}]
-    if {$x1 > $x0} {
-        create_blockage -region [list $x0 [microns [$box yMin]] $x1 [microns [$box yMax]]] -max_density 50
-    }
-}
-
 run_hook floorplan
 source [file join [file dirname [info script]] powergrid.tcl]
 source [file join [file dirname [info script]] pins.tcl]

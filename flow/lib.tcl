@@ -47,10 +47,21 @@ proc read_constraints {} {
 }
 
 # Scan enable is left free during the repairs, so that shift paths get their
-# buffers and hold cells too. Reports and checks hold it low as written.
+# buffers and hold cells too. It arrives at the mean clock arrival, as the
+# shift constraints give it; from the clock's edge at the port it took hold
+# cells for 180 ps that sign-off never sees. Reports and checks hold it low
+# as written.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
-    set_input_delay -clock clk_core 0 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
+}
+
+# Hold repair pads with the slowest buffers and the hold cells alone.
+proc repair_hold {args} {
+    global hold_margin hold_fast_buffers
+    set_dont_use $hold_fast_buffers
+    repair_timing -hold -hold_margin $hold_margin {*}$args
+    unset_dont_use $hold_fast_buffers
 }
 
 proc hold_scan_enable {} {
@@ -104,6 +115,30 @@ proc macros_of {master pattern} {
 
 proc compare_names {a b} {
     string compare -nocase [$a getName] [$b getName]
+}
+
+proc center_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The clock port that reaches a flop, back through buffers and clock gates.
+proc clock_port_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} { return [[lindex $ports 0] getName] }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} break
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    error "scan: no clock port reaches [$inst getName]"
 }
 
 proc microns {dbu} {

@@ -14,14 +14,17 @@ free_scan_enable
 # Global placement
 # =============================================================================
 
-global_placement -timing_driven -density $place_density
+# The placer weights nets by timing but changes no cell. Its own buffering
+# at the overflow of a rough placement kept 7,800 buffers in layout R10,
+# which the repairs after placement do with 5,000 fewer (trials E5 and E6).
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Every port that switches gets a buffer of its own, the stitched scan ports
 # too, so that no port drives or loads logic straight.
-buffer_ports -inputs -outputs
-global_placement -incremental -timing_driven -density $place_density
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow 0
 source [file join [file dirname [info script]] spares.tcl]
 
 # =============================================================================

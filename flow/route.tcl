@@ -17,10 +17,16 @@ run_hook route
 global_route -congestion_report_file $flow_dir/reports/congestion.rpt -verbose \
     -guide_file $flow_dir/reports/global_route.guide
 
-free_scan_enable
 estimate_parasitics -global_routing
+# The port budgets count from the register clock pin that the constraints
+# pick at the mean clock arrival. Picked before any wire was estimated, that
+# pin stood 37 ps after the mean on the global routes and hid a hold miss at
+# scan_in[4] (trial R11a), so the constraints are read again on the wires that
+# the repairs use.
+read_sdc $::env(SDC_FUNC)
+free_scan_enable
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 pull_into_reach
 buffer_bare_ports
 detailed_placement

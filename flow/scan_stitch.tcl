@@ -2,11 +2,6 @@
 # scan_stitch.tcl : stitch scan chains by location
 # -----------------------------------------------------------------------------
 
-proc center_of {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc port_net {name} {
     set bterm [[block] findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -51,25 +46,6 @@ proc remove_dead_net {net} {
         odb::dbInst_destroy $driver
         foreach input $inputs { remove_dead_net $input }
     }
-}
-
-# The clock port that reaches a flop, back through buffers and clock gates.
-proc clock_port_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set ports [$net getBTerms]
-        if {[llength $ports]} { return [[lindex $ports 0] getName] }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "NULL"} break
-        set input [$driver findITerm CLK]
-        if {$input eq "NULL"} { set input [$driver findITerm A] }
-        if {$input eq "NULL"} break
-        set net [$input getNet]
-    }
-    error "scan: no clock port reaches [$inst getName]"
 }
 
 # =============================================================================

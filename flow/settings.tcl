@@ -14,7 +14,22 @@ set sram_masters  {fakeram7_64x256 fakeram_256x128 fakeram_256x64}
 set corner_names  {ss ff}
 set corner_files  {ss SS ff FF}
 
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+# Cells kept out of every layout repair, each for a reason of its own.
+#   HB in LVT and SLVT  hold cells serve in RVT, with most delay for area and least leakage
+#   ICG                 clock gates keep their size, so the tree's balance of gated branches holds
+#   DFFHQx4, DFFLQx4    no scan flop of that kind, so the scan swap could not take them
+#   DFFASRHQN           no scan flop has a set or reset
+# The xp and x1p cells of the kit's platform list routed with 0 violations in
+# trial E1 and are free. Synthesis keeps its own list, so the netlist stays
+# that of release 1.3.
+set dont_use_cells {
+    HB*_ASAP7_75t_L HB*_ASAP7_75t_SL
+    ICG*
+    DFFHQx4* DFFLQx4*
+    DFFASRHQN*
+}
+# Hold repair pads with RVT buffers and hold cells alone.
+set hold_fast_buffers {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
 
 # =============================================================================
 # Floorplan
@@ -44,7 +59,6 @@ set heap_channel     10.0
 set staging_channel  10.0
 set fetch_channel    8.0
 set back_to_back     1.08
-set hold_room        4.0
 
 # =============================================================================
 # Power grid
@@ -73,6 +87,7 @@ set edge_margin      4.0
 # =============================================================================
 
 set place_density    0.62
+set port_buffer      BUFx3_ASAP7_75t_SL
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set scan_chain_count 24
@@ -118,9 +133,14 @@ set clock_leaf_span  30
 set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
 # Longest wire (um, x plus y) from an SRAM's own clock buffer to its pin
 set sram_clock_reach 45
+# Lead of each SRAM's clock pin over the registers of its leaf, at SS (ps)
+set sram_clock_leads {
+    u_heap.*  -15
+    *          50
+}
 set clock_slew       30
 set setup_margin     10
-set hold_margin      20
+set hold_margin      15
 # Detailed routing starts at M2 and reaches the M1 pins by V1 alone. An M1
 # jog of the router across a pin's arm left the V0 below it in an M1 wider than
 # the pin, which the deck rejects (V0.M1.AUX.3) and the router cannot see.

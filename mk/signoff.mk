@@ -39,6 +39,7 @@ signoff-checks: kit-views finish bumps-check
 	    check-mutants-killed check-bad-mutant check-mutants-proof check-bad-mutant-proof
 	$(MAKE) eco handoff handoff-bad check-rc check-bad-eco check-power-cases
 	$(MAKE) BANNED_DESIGN=$(ECO_FINAL)/gse.def check-banned
+	$(MAKE) account
 	$(MAKE) SPARE_DEF=$(ECO_FINAL)/gse.def SPARE_START=$(FINAL_DIR)/gse.def check-spares
 	$(MAKE) SCAN_NETLIST=$(ECO_FINAL)/gse.v SLVT_NETLISTS=$(ECO_FINAL)/gse.v \
 	    GATE_NETLIST=$(ECO_FINAL)/gse.v CHECKS_DIR=$(ECO_CHECKS_DIR) \

@@ -205,7 +205,7 @@ def check_macros(report, design, sizes, settings, core):
                 intruders += 1
                 break
     report.check(intruders == 0, f"{intruders} cells inside SRAM halos")
-    report.check(design["blockages"] >= 14, f"{design['blockages']} hold-buffer channels")
+    report.check(design["blockages"] == 0, f"{design['blockages']} placement blockages beside the SRAMs")
 
 
 def check_pins(report, design, settings, south_pins):
