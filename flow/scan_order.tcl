@@ -97,6 +97,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 set crossings_before 0
 set crossings_after 0
 set idle_nets {}
+set chain_orders {}
 foreach entry $chains {
     lassign $entry chain head_net members tail_load
     set first_x [lindex [center_of [lindex $members 0]] 0]
@@ -134,6 +135,7 @@ foreach entry $chains {
         lappend idle_nets [[$iterm getNet] getName]
         $iterm disconnect
     }
+    lappend chain_orders [list $chain $ordered]
     set previous $head_net
     set previous_leaf ""
     foreach inst $ordered {
@@ -155,3 +157,12 @@ foreach name [lsort -unique $idle_nets] {
     if {$net ne "NULL"} { remove_idle_buffers $net }
 }
 puts "scan order: $crossings_before leaf crossings before, $crossings_after after"
+
+# The stitch's chain report follows the new ends of each chain.
+set report [open $flow_dir/reports/scan_chains.txt w]
+foreach entry $chain_orders {
+    lassign $entry chain ordered
+    puts $report [format "chain %2d length %5d first %s last %s" $chain [llength $ordered] \
+        [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
+}
+close $report
