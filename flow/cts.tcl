@@ -148,32 +148,21 @@ proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Each SRAM buffer moves up its leaf's branch to the net whose arrival puts
-# the SRAM clock pin nearest its planned lead over the leaf's registers.
-# The walk stops at the first cell that is not a buffer, so that no SRAM
-# leaves the clock gate that it shares with its unit.
-foreach tap $sram_taps {
-    lassign $tap iterm buffer leaf
-    set sram [[$iterm getInst] getName]
-    set lead [sram_clock_lead $sram]
-
-    set register_arrivals {}
+proc register_arrival {leaf} {
+    set arrivals {}
     foreach sink [$leaf getITerms] {
         if {![$sink isInputSignal]} continue
         if {[regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]]} {
-            lappend register_arrivals [late_arrival [iterm_name $sink]]
+            lappend arrivals [late_arrival [iterm_name $sink]]
         }
     }
-    set leaf_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-    set pin_arrival [late_arrival $sram/clk]
-    set feed [[$buffer findITerm A] getNet]
-    set feed_driver [driver_of $feed]
-    set stage_delay [expr {$pin_arrival - [late_arrival [iterm_name $feed_driver]]}]
-    set aim [expr {$leaf_arrival - $lead}]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
 
-    set best_net $feed
-    set best_error [expr {abs($pin_arrival - $aim)}]
-    set net $feed
+# Nets of the branch above a net, through buffers alone, so that no SRAM
+# leaves the clock gate that it shares with its unit.
+proc branch_above {net} {
+    set nets [list $net]
     while {1} {
         set driver [driver_of $net]
         if {$driver eq "NULL"} break
@@ -183,30 +172,82 @@ foreach tap $sram_taps {
         foreach pin [$cell getITerms] {
             if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { set input $pin }
         }
-        if {$input eq "NULL"} break
+        if {$input eq "NULL" || [driver_of [$input getNet]] eq "NULL"} break
         set net [$input getNet]
-        set upper [driver_of $net]
-        if {$upper eq "NULL"} break
-        set estimate [expr {[late_arrival [iterm_name $upper]] + $stage_delay}]
-        if {abs($estimate - $aim) < $best_error} {
-            set best_net $net
-            set best_error [expr {abs($estimate - $aim)}]
+        lappend nets $net
+    }
+    return $nets
+}
+
+# The SRAM buffer is fed from the net a given number of stages up its leaf's
+# branch, through as many buffers of its own, so that the SRAM clock passes
+# as many cells as the registers of its leaf.
+proc feed_sram {index buffer branch steps} {
+    global sram_step_buffer sram_chains
+    set input [$buffer findITerm A]
+    lassign [$buffer getLocation] x y
+    $input disconnect
+    if {[dict exists $sram_chains $index]} {
+        foreach {cell net} [dict get $sram_chains $index] {
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
         }
     }
-    if {$best_net ne $feed} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $best_net
+    set chain {}
+    set net [lindex $branch $steps]
+    for {set step 0} {$step < $steps} {incr step} {
+        set cell [odb::dbInst_create [block] $sram_step_buffer clkbuf_sram_${index}_step$step]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set out [odb::dbNet_create [block] clknet_sram_${index}_step$step]
+        $out setSigType CLOCK
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $out
+        lappend chain $cell $out
+        set net $out
     }
-    lappend sram_plan [list $sram $lead $leaf_arrival [$best_net getName]]
+    dict set sram_chains $index $chain
+    $input connect $net
+}
+
+# Each SRAM clock is moved up its leaf's branch by the number of stages that
+# brings its lead over the leaf's registers at SS nearest the plan. A lead
+# taken by fewer stages than the registers pass would leave the SRAM clock
+# ahead of them in a simulation without delays, where the SRAM's output
+# then changes before the registers that read it are clocked.
+set sram_step_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set sram_chains [dict create]
+foreach tap $sram_taps {
+    lassign $tap iterm buffer leaf
+    set sram [[$iterm getInst] getName]
+    set lead [sram_clock_lead $sram]
+    set index [lindex [split [$buffer getName] _] end]
+    set branch [branch_above [[$buffer findITerm A] getNet]]
+
+    set best_steps 0
+    set best_error inf
+    for {set steps 0} {$steps < [llength $branch] && $steps <= 6} {incr steps} {
+        feed_sram $index $buffer $branch $steps
+        estimate_parasitics -placement
+        set reached [expr {[register_arrival $leaf] - [late_arrival $sram/clk]}]
+        if {abs($reached - $lead) < $best_error} {
+            set best_error [expr {abs($reached - $lead)}]
+            set best_steps $steps
+        }
+        if {$reached > $lead} break
+    }
+    feed_sram $index $buffer $branch $best_steps
+    lappend sram_plan [list $sram $lead $leaf $best_steps]
 }
 
 repair_clock_nets
 estimate_parasitics -placement
 foreach entry $sram_plan {
-    lassign $entry sram lead leaf_arrival net
+    lassign $entry sram lead leaf steps
     set pin_arrival [late_arrival $sram/clk]
-    puts [format "cts: %-32s lead %5.1f ps planned %5.1f ps, clock %6.1f ps, leaf registers %6.1f ps, fed by %s" \
-        $sram [expr {$leaf_arrival - $pin_arrival}] $lead $pin_arrival $leaf_arrival $net]
+    set leaf_arrival [register_arrival $leaf]
+    puts [format "cts: %-32s lead %5.1f ps planned %5.1f ps, clock %6.1f ps, leaf registers %6.1f ps, %d stages up" \
+        $sram [expr {$leaf_arrival - $pin_arrival}] $lead $pin_arrival $leaf_arrival $steps]
 }
 
 # =============================================================================

@@ -93,7 +93,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # The flops of one clock leaf follow each other in their chain, so that a
 # shift crosses the tree's skew only between leaves. Leaves keep the chain's
 # direction along its band, clk_cfg flops stay last, and falling-edge flops
-# shift after the rising-edge ones.
+# shift after the rising-edge ones. Each chain keeps its first and last flop,
+# beside which the placement put the port buffers: a new first flop far from
+# its buffer missed hold by 9 ps at SS in the extracted view (trial R11b).
 set crossings_before 0
 set crossings_after 0
 set idle_nets {}
@@ -114,7 +116,7 @@ foreach entry $chains {
     }
 
     set keyed {}
-    foreach inst $members {
+    foreach inst [lrange $members 1 end-1] {
         set leaf [leaf_of $inst]
         set xs [dict get $leaf_x $leaf]
         set centre [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
@@ -128,7 +130,7 @@ foreach entry $chains {
     set keyed [lsort -real -index 2 $keyed]
     set keyed [lsort -integer -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
-    set ordered [lmap item $keyed {lindex $item 5}]
+    set ordered [concat [lindex $members 0] [lmap item $keyed {lindex $item 5}] [lindex $members end]]
 
     foreach inst $members {
         set iterm [$inst findITerm SI]
