@@ -16,7 +16,7 @@ free_scan_enable
 
 # The placer weights nets by timing but changes no cell. Its own buffering
 # at the overflow of a rough placement kept 7,800 buffers in layout R10,
-# which the repairs after placement do with 5,000 fewer (trials E5 and E6).
+# which the repairs after placement do with 5,000 fewer (trials T5 and T6).
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -20,7 +20,7 @@ set corner_files  {ss SS ff FF}
 #   DFFHQx4, DFFLQx4    no scan flop of that kind, so the scan swap could not take them
 #   DFFASRHQN           no scan flop has a set or reset
 # The xp and x1p cells of the kit's platform list routed with 0 violations in
-# trial E1 and are free. Synthesis keeps its own list, so the netlist stays
+# trial T1 and are free. Synthesis keeps its own list, so the netlist stays
 # that of release 1.3.
 set dont_use_cells {
     HB*_ASAP7_75t_L HB*_ASAP7_75t_SL
