@@ -20,9 +20,9 @@ global_route -congestion_report_file $flow_dir/reports/congestion.rpt -verbose \
 estimate_parasitics -global_routing
 # The port budgets count from the register clock pin that the constraints
 # pick at the mean clock arrival. Picked before any wire was estimated, that
-# pin stood 37 ps after the mean on the global routes and hid a hold miss at
-# scan_in[4] (trial R11A), so the constraints are read again on the wires that
-# the repairs use.
+# pin stood 37 ps after the mean on the global routes, so that the inputs'
+# hold read that much better (trial R11A). The constraints are read again on
+# the wires that the repairs use.
 read_sdc $::env(SDC_FUNC)
 free_scan_enable
 repair_timing -setup -setup_margin $setup_margin

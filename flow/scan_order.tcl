@@ -94,8 +94,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # shift crosses the tree's skew only between leaves. Leaves keep the chain's
 # direction along its band, clk_cfg flops stay last, and falling-edge flops
 # shift after the rising-edge ones. Each chain keeps its first and last flop,
-# beside which the placement put the port buffers: a new first flop far from
-# its buffer missed hold by 9 ps at SS in the extracted view (trial R11B).
+# beside which the placement put the port buffers, so that no port buffer
+# drives a far flop (trial R11B).
 set crossings_before 0
 set crossings_after 0
 set idle_nets {}

@@ -16,14 +16,18 @@ set corner_files  {ss SS ff FF}
 
 # Cells kept out of every layout repair, each for a reason of its own.
 #   HB in LVT and SLVT  hold cells serve in RVT, with most delay for area and least leakage
+#   xp AOI, OAI and     the kit update bans these families and the SLVT xp inverters, so the
+#   inverters in SLVT   repairs add no cell that the ECO must replace (trial R11C added 779)
 #   ICG                 clock gates keep their size, so the tree's balance of gated branches holds
 #   DFFHQx4, DFFLQx4    no scan flop of that kind, so the scan swap could not take them
 #   DFFASRHQN           no scan flop has a set or reset
-# The xp and x1p cells of the kit's platform list routed with 0 violations in
-# trial T1 and are free. Synthesis keeps its own list, so the netlist stays
-# that of release 1.3.
+# The other xp and x1p cells of the kit's platform list routed with 0
+# violations in trial T1 and are free. Synthesis keeps its own list, so the
+# netlist stays that of release 1.3.
 set dont_use_cells {
     HB*_ASAP7_75t_L HB*_ASAP7_75t_SL
+    AOI*xp*_ASAP7_75t_* OAI*xp*_ASAP7_75t_* A2O1A1*xp*_ASAP7_75t_* O2A1O1*xp*_ASAP7_75t_*
+    INVxp*_ASAP7_75t_SL
     ICG*
     DFFHQx4* DFFLQx4*
     DFFASRHQN*
