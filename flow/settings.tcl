@@ -16,8 +16,9 @@ set corner_files  {ss SS ff FF}
 
 # Cells kept out of every layout repair, each for a reason of its own.
 #   HB in LVT and SLVT  hold cells serve in RVT, with most delay for area and least leakage
-#   xp AOI, OAI and     the kit update bans these families and the SLVT xp inverters, so the
-#   inverters in SLVT   repairs add no cell that the ECO must replace (trial R11C added 779)
+#   xp complex gates,   the kit update bans these xp AOI, OAI, A2O1A1 and O2A1O1 families and
+#   SLVT xp inverters   the SLVT xp inverters, so the repairs add none that the ECO must
+#                       replace (trial R11C added 779)
 #   ICG                 clock gates keep their size, so the tree's balance of gated branches holds
 #   DFFHQx4, DFFLQx4    no scan flop of that kind, so the scan swap could not take them
 #   DFFASRHQN           no scan flop has a set or reset
@@ -26,7 +27,9 @@ set corner_files  {ss SS ff FF}
 # netlist stays that of release 1.3.
 set dont_use_cells {
     HB*_ASAP7_75t_L HB*_ASAP7_75t_SL
-    AOI*xp*_ASAP7_75t_* OAI*xp*_ASAP7_75t_* A2O1A1*xp*_ASAP7_75t_* O2A1O1*xp*_ASAP7_75t_*
+    A2O1A1*xp*_ASAP7_75t_* O2A1O1*xp*_ASAP7_75t_*
+    AOI2[12]1xp*_ASAP7_75t_* AOI222xp*_ASAP7_75t_* AOI3*xp*_ASAP7_75t_*
+    OAI2[12]1xp*_ASAP7_75t_* OAI222xp*_ASAP7_75t_* OAI3*xp*_ASAP7_75t_*
     INVxp*_ASAP7_75t_SL
     ICG*
     DFFHQx4* DFFLQx4*
