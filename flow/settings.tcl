@@ -28,8 +28,8 @@ set corner_files  {ss SS ff FF}
 set dont_use_cells {
     HB*_ASAP7_75t_L HB*_ASAP7_75t_SL
     A2O1A1*xp*_ASAP7_75t_* O2A1O1*xp*_ASAP7_75t_*
-    AOI2[12]1xp*_ASAP7_75t_* AOI222xp*_ASAP7_75t_* AOI3*xp*_ASAP7_75t_*
-    OAI2[12]1xp*_ASAP7_75t_* OAI222xp*_ASAP7_75t_* OAI3*xp*_ASAP7_75t_*
+    AOI211xp*_ASAP7_75t_* AOI221xp*_ASAP7_75t_* AOI222xp*_ASAP7_75t_* AOI3*xp*_ASAP7_75t_*
+    OAI211xp*_ASAP7_75t_* OAI221xp*_ASAP7_75t_* OAI222xp*_ASAP7_75t_* OAI3*xp*_ASAP7_75t_*
     INVxp*_ASAP7_75t_SL
     ICG*
     DFFHQx4* DFFLQx4*
