@@ -181,7 +181,11 @@ proc branch_above {net} {
 
 # The SRAM buffer is fed from the net a given number of stages up its leaf's
 # branch, through as many buffers of its own, so that the SRAM clock passes
-# as many cells as the registers of its leaf.
+# as many cells as the registers of its leaf. The chain's buffers stand
+# evenly between the upper net's driver and the SRAM buffer, so that no net
+# of the trunk takes the whole distance: fed from the SRAM buffer's place,
+# one trunk net grew beyond the wire length limit and took a wire buffer
+# above 736 leaves (trial R11E).
 proc feed_sram {index buffer branch steps} {
     global sram_step_buffer sram_chains
     set input [$buffer findITerm A]
@@ -195,9 +199,16 @@ proc feed_sram {index buffer branch steps} {
     }
     set chain {}
     set net [lindex $branch $steps]
+    set start_x $x
+    set start_y $y
+    if {$steps > 0} {
+        lassign [[[driver_of $net] getInst] getLocation] start_x start_y
+    }
     for {set step 0} {$step < $steps} {incr step} {
         set cell [odb::dbInst_create [block] $sram_step_buffer clkbuf_sram_${index}_step$step]
-        $cell setLocation $x $y
+        set share [expr {($step + 1.0) / ($steps + 1)}]
+        $cell setLocation [expr {round($start_x + ($x - $start_x) * $share)}] \
+            [expr {round($start_y + ($y - $start_y) * $share)}]
         $cell setPlacementStatus PLACED
         set out [odb::dbNet_create [block] clknet_sram_${index}_step$step]
         $out setSigType CLOCK
