@@ -29,6 +29,8 @@ TIE = re.compile(r"^TIE(HI|LO)")
 FLAVOR = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 HOLD = re.compile(r"^hold\d+$")
 CLOCK_CELL = re.compile(r"^(clkbuf_|clkload\d)")
+# A repair's buffer on a clock net passes the clock on to the tree's cells below it.
+REPEATER = re.compile(r"^(BUF|INV|HB)")
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 INSTANCE = re.compile(r"^([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign"}
@@ -227,8 +229,9 @@ class Graph:
             for inst, pin in self.sinks[net]:
                 if CLOCK_GATE.match(self.masters.get(inst, "")) and pin == "CLK":
                     stack += [(out, "below gates") for out in self.out_nets[inst] if out not in seen]
-                elif CLOCK_CELL.match(inst):
-                    sides[inst] = side
+                elif CLOCK_CELL.match(inst) or REPEATER.match(self.masters.get(inst, "")):
+                    if CLOCK_CELL.match(inst):
+                        sides[inst] = side
                     stack += [(out, side) for out in self.out_nets[inst] if out not in seen]
         return sides
 
