@@ -105,3 +105,29 @@ foreach kind {synthesis rtl} {
     puts [format "gates %s %d widest %d %s farthest %.1f %s" $kind $gates($kind) \
               {*}$widest($kind) [microns [lindex $farthest($kind) 0]] [lindex $farthest($kind) 1]]
 }
+
+# =============================================================================
+# SRAM clock pins
+# =============================================================================
+
+# Each SRAM clock pin's arrival at TT against the mean arrival at the register
+# clock pins of its unit, through the same gate or none.
+set unit_sum [dict create]
+set unit_count [dict create]
+foreach pin [all_registers -clock_pins] {
+    set unit [lindex [split [get_full_name $pin] .] 0]
+    dict incr unit_count $unit
+    set arrival [get_property $pin arrival_max_rise]
+    if {![dict exists $unit_sum $unit]} { dict set unit_sum $unit 0.0 }
+    dict set unit_sum $unit [expr {[dict get $unit_sum $unit] + $arrival}]
+}
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set pin [get_pins $name/clk]
+    set unit [lindex [split $name .] 0]
+    set mean [expr {[dict get $unit_sum $unit] / [dict get $unit_count $unit]}]
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "sram %s arrival %.1f unit registers %.1f lead %.1f slew %.1f" $name $arrival $mean \
+              [expr {$mean - $arrival}] [get_property $pin slew_max_rise]]
+}
