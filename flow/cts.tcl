@@ -273,6 +273,8 @@ free_scan_enable
 
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+repair_design
+repair_hold
 detailed_placement
 global_connect
 

@@ -27,6 +27,14 @@ read_sdc $::env(SDC_FUNC)
 free_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+
+# The hold cells are weak drivers. In trial R11F an HB1xp67 that drove a
+# heap SRAM pin 60 um away reached 420 ps of slew at SS, against the kit's
+# 320 ps, so the design rules are repaired once more after the hold cells,
+# and hold after that repair.
+pull_into_reach
+repair_design
+repair_hold
 pull_into_reach
 buffer_bare_ports
 detailed_placement
