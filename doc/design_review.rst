@@ -524,6 +524,100 @@ them (``runs/r10_release13.rst``).
        failed as expected. The models' clock-to-output arcs carry no derate,
        which the integration notes, section 12, state.
 
+1.8 Review of release 1.3
+-------------------------
+
+Release 1.3 signed the three configurations off as open on the rate goal
+alone. The scan swap and the layout stages added 42% of its instances and
+36% of its cell area to the synthesized netlist, which no record accounted
+for. The points raised against it are listed below, with the runs of
+release 1.4 that cover them (``runs/r11_release14.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - No record accounts by class for the 31,418 instances and 4,093.6 um2
+       that the layout adds to the 72,092 synthesized cells of R10.
+     - Medium
+     - ``scripts/layout_account.py`` (``make account``, run by ``make
+       signoff``) counts them by class, with masters, threshold voltages and
+       the SLVT share by unit, and reconciles the count and the area with the
+       layout. An added cell of no class and a count that does not reconcile
+       fail it (``tests/cases/layout_account_bad``).
+     - The account of R10, its ECO, R11 and its ECO in the record, section 2,
+       reconciled exactly (R11: 72,092 synthesized cells plus 14,926 give the
+       layout's 87,018). ``layout_account_class`` and
+       ``layout_account_balance`` failed as expected in ``make check-bad``.
+   * - P2
+     - The fakeram's 50 ps input hold was met by padding: 5,969 hold cells at
+       SRAM inputs in R10, whose SRAM clocks arrived after their leaves.
+     - Medium
+     - Each SRAM clock is planned to lead the registers of its leaf, heap
+       SRAMs -15 ps and the others 50 ps at SS, from the setup slack into and
+       out of each SRAM, through as many buffers as the registers pass. Fed
+       through fewer, the reset tests on the routed netlist failed (trials T3
+       to T7).
+     - Account of R11: 1,144 hold cells at SRAM inputs against 5,969 (heap
+       905, others 239). Reached leads in the floorplan notes, section 6.
+       Reset tests of the top-level bench on the routed netlist pass
+       (``make check-gate``). Setup into and out of each SRAM in sign-off:
+       heap inputs 57 to 68 ps, others 162 to 474 ps, outputs 408 ps or more
+       (record, section 7.3). Run W13: SIGNOFF OPEN ``gse``, 27 passed,
+       goals only; gatesim passes.
+   * - P3
+     - The stock don't-use list kept the kit's hold cells out, hold repair
+       padded with BUFx2 at a 20 ps margin from run R1, and scan chains stitched
+       before the tree crossed leaves at 12,158 of 17,599 shifts: 19,339 hold
+       cells, 8,687 of them on scan inputs.
+     - Medium
+     - RVT hold cells and buffers alone in hold repair, a don't-use list with
+       a reason for every entry, a 15 ps margin from the flow-to-sign-off
+       correlation of R10 and its ECO, chains ordered by clock leaf after the
+       tree, and the scan enable and port budgets timed from the mean clock
+       arrival on the repairs' own wires.
+     - Account of R11: 5,063 hold cells (335.8 um2) against 19,339
+       (1,547.7 um2), 1,325 on scan inputs against 8,687. Margin table in the
+       floorplan notes, section 6, from the correlation in the record,
+       section 3. Sign-off hold at FF: +12.5 ps in W13 and +13.3 ps in W13S (release
+       1.3: +12.8 and +13.6), goals only open in both.
+   * - P4
+     - The placer's own buffering kept 7,855 buffers in R10, and the SLVT
+       share rose from 10.6% to 15.2% without an analysis.
+     - Medium
+     - The placer changes no cell, the repairs after placement buffer and
+       size on the finished placement, and the xp and x1p cells are free in
+       the layout. The SLVT share is analysed by class and unit. Power
+       recovery (trials T8, T9) changed no cell, and setup repair held to the
+       cells of failing paths (T10) left the placement 302 ps short, so no
+       SLVT was recovered.
+     - Account of R11: setup and design-rule repair 548.0 um2 against 753.5,
+       and the SLVT share by class and unit in the record, section 6
+       (17.2%, 14,999 cells against 15,784). Trials T1 to T10 in the
+       record, section 5.
+   * - P5
+     - The hand-off models' clock-to-output arcs carried no derate, so the top
+       had to apply the block's 5% derates (run H1).
+     - Medium
+     - The view step measures each arc's derated and plain delays and each
+       path's clock uncertainty in its own session, and a post-step
+       (``scripts/model_derates.py``) puts them into every arc. The test top
+       applies no derate or uncertainty of the block. A model without them,
+       and three faulty post-step inputs, fail the check.
+     - Run H2 on release 1.3's views: TOP MODEL PASS, every port group as in
+       H1 to 0.1 ps, with the block's derates in the models and none at the
+       top; ``top_model_writer``, ``model_derates_plain``, ``model_derates_through``
+       and ``model_derates_unused``
+       failed as expected. Run H3 on release 1.4's views:
+       TOP MODEL PASS, every port group within 4.9 ps of W13S, the six bad
+       cases failing as expected.
+
 2. Status
 =========
 

@@ -105,24 +105,30 @@ nets from the south pins to the fetch unit and the list unit.
 3. Halos and channels
 =====================
 
-Rows are cut 1 um around every SRAM. The fakeram inputs need about 50 ps of
-hold at every corner, which is about five buffers an input, and these
-buffers must stand next to the pin edge. The channel widths follow from that
-count, with BUFx2 (0.073 um2) as the hold buffer.
+Rows are cut 1 um around every SRAM. The fakeram inputs need 50 ps of hold
+at every corner. Until release 1.3 that hold was met by padding, about five
+buffers an input next to the pin edge, and the channels and a partial
+blockage along each pin edge were sized for BUFx2 padding of that count.
+Since release 1.4 each SRAM clock pin is planned to lead the registers of its
+leaf (section 6), so that its hold is met by clock arrival where the setup
+slack into the SRAM allows. The hold cells that the layout adds at SRAM
+inputs, directly or through logic, fell as the following table gives, from
+the layout account of each release.
 
-=================  ======  ===============  ==============  ===============================
-Master             Inputs  Buffers (x5)     Buffer area     Room on the pin edge
-=================  ======  ===============  ==============  ===============================
-fakeram7_64x256    264     1,320            96 um2          10 um channel shared by a pair
-fakeram_256x128    138     690              50 um2          10 um channel, or open core
-fakeram_256x64     74      370              27 um2          8 um channel shared by a pair
-=================  ======  ===============  ==============  ===============================
+=================  ======  ======================  ======================
+Master             Inputs  Hold cells, R10 (1.3)   Hold cells, R11 (1.4)
+=================  ======  ======================  ======================
+fakeram7_64x256    264     2,484 (four SRAMs)      905 (four SRAMs)
+fakeram_256x128    138     3,485 (ten SRAMs,       239 (ten SRAMs,
+fakeram_256x64     74      both masters)           both masters)
+=================  ======  ======================  ======================
 
-A strip 4 um wide along each pin edge, starting 2 um from the SRAM, is a
-partial placement blockage at 50% density, so that placement leaves half of
-it for the hold buffers. Two heap SRAMs facing one channel need 192 um2 of
-buffers, and their two strips hold 187 um2 at that density, with the rest of
-the channel for routing.
+The strips of 4 um along each pin edge at 50% density are removed, since
+the heap pair that faces one channel now takes about 28 um2 of hold cells
+(mostly HB1xp67 and HB2xp67, 0.058 and 0.073 um2) in place of 192 um2. The channel
+widths stay, because the pin escape of 264 inputs and 256 outputs an SRAM
+needs them for routing, and the room the strips held goes to the placement
+of the logic that reads and writes the SRAMs.
 
 4. Pins
 =======
@@ -208,6 +214,37 @@ sinks within 30 um, each driven by a BUFx12f, with a slew aim of 30 ps at
 SS. The constraints are read again once the tree stands, so that the port
 budgets count from the mean arrival at the registers.
 
+Since release 1.4 each SRAM buffer is then fed from a net further up its
+leaf's branch, never past the clock gate that the SRAM shares with its unit,
+through a chain of BUFx4f of its own with one buffer for each stage it moves
+up, spread evenly between the upper net's driver and the SRAM buffer. The
+clock stage tries up to six stages and keeps the number that brings
+the SRAM clock pin nearest a planned lead over the registers of its leaf at
+SS. The chain keeps the SRAM clock behind as many cells as the registers of
+its leaf. Fed from the upper net directly, the SRAM was clocked ahead of the
+registers that read it in the gate-level simulation without delays, whose
+reset tests then failed (trials T3 to T7), although the timing was met.
+
+An SRAM clock that leads its registers meets the fakeram's 50 ps input hold
+by arrival, costs the same time on the setup paths into the SRAM, and gives
+it to the paths out of it, whose 218 ps clock-to-output carries the 10% SRAM
+derate. In R10 the setup slack into the heap SRAMs was 52 to 75 ps at SS and
+into the others 166 to 468 ps, while the paths out of every SRAM had 430 ps
+or more. The heap SRAMs therefore lag their leaves by 15 ps, where R10's
+stood about 35 ps behind, and the others lead by 50 ps, which at FF is about
+the 39 ps that a register's clock-to-output leaves short of the hold and the
+15 ps hold margin. A stage with its chain buffer gains 10 to 25 ps, so the
+lead that is reached differs from the plan, as the table of layout R11 gives.
+
+=================================  =======  ===============
+SRAM                               Planned  Reached
+=================================  =======  ===============
+Heap levels 4 to 7                 -15 ps   -10 to -20 ps
+Neighbor list, query buffer        50 ps    43, 41 ps
+Vector staging (four)              50 ps    48 to 56 ps
+Visited table (four)               50 ps    4 to 33 ps
+=================================  =======  ===============
+
 Every clock net gets a root cell from a list that the tree builder sizes by
 load, from BUFx24 down to BUFx4f. The clock ports keep a BUFx24, and the net
 of a synthesis gate, at most six registers within a few tens of um, takes a
@@ -219,8 +256,11 @@ builder's own report, against 26 ps with BUFx4f, so BUFx4f is the smallest
 root of the list.
 
 The repairs after the tree and after global routing aim at the margins of
-the following table, which come from the gaps between the flow's estimates
-and sign-off in run R1.
+the following table. The setup margin comes from run R1. The hold margin
+comes from the hold slack of every endpoint under 40 ps at FF, read by the
+flow on global routes and by sign-off on the routed layout of R10 and of its
+ECO (records of release 1.4, section 3). Until release 1.3 the hold margin
+was 20 ps, from run R1.
 
 =========  ======  ==============================================================
 Check      Margin  Derivation
@@ -228,9 +268,23 @@ Check      Margin  Derivation
 Setup, SS  10 ps   sign-off read 17 ps more than the global-route estimate (+27 ps
                    against +10 ps), so 10 ps holds the 25 ps reserve that the kit
                    update needs
-Hold, FF   20 ps   sign-off read 12 ps less than the estimate, and hold inside a
-                   block reads up to 6 ps worse in flat timing at the top
+Hold, FF   15 ps   at the endpoints that the repair left within 6 ps of its
+                   margin, sign-off read at most 7.9 ps less than the estimate in
+                   R10 and 8.4 ps less in its ECO, and hold inside a block reads
+                   up to 6 ps worse in flat timing at the top
 =========  ======  ==============================================================
+
+Hold repair pads with RVT cells alone: the hold cells HB1xp67 to HB4xp67,
+which give the most delay for their area, and BUFx2 and BUFx4 where a load
+needs drive. LVT and SLVT buffers are kept out of it. The scan enable is left
+free during the repairs and arrives, as in the shift constraints, at the mean
+clock arrival. Until release 1.3 it arrived at the clock's edge on the port,
+180 ps before the registers, and its hold paths took padding that sign-off
+never sees. The constraints are read again on the wires of each repair, so
+that the register pin from which the port budgets count stands at the mean
+arrival of those wires. Read before the wires were estimated, that pin stood
+37 ps after the mean on the global routes of the first trial of R11, whose
+extracted hold then missed by 0.3 ps at ``scan_in[4]``.
 
 7. Scan
 =======
@@ -243,6 +297,17 @@ is cut into 24 chains whose lengths differ by one flop at most. The
 ``clk_cfg`` flops come last in that order, so that only one chain passes
 from one clock tree to the other. Run R1 has
 17,095 scan flops in 24 chains of 712 and 713.
+
+Since release 1.4 the chains are ordered again once the clock tree stands.
+Each keeps its flops and its first and last flop, beside which the
+placement put the port buffers, and between them the flops of one clock leaf
+follow each other, the leaves in the chain's direction along its band. A
+shift from flop to flop then crosses the skew of the tree only between
+leaves, 4,016 times in layout R11 against 12,189 in the order by location,
+and the hold cells on scan inputs fell from 8,687 (R10) to 1,325. With the
+first flop moved as well, a chain's input buffer drove a far flop, and that
+path missed hold by 9 ps at SS in the extracted view (trial R11B). The chain
+report is written again with the new ends.
 
 The timing repairs after placement, the clock tree and global routing leave
 ``scan_en`` free, so that they build its buffer tree. In layout R4 the enable
@@ -372,7 +437,42 @@ cluster instead and join it to the nearest chain in metal, at the cost of
 one more flop on that chain. The flow described in the integration notes
 does not do this.
 
-10. Picture
+10. Repair Cells
+================
+
+The layout's repairs choose from every cell of the kit but those of the
+following table. Synthesis keeps the kit platform's own list, which also
+bars the xp and x1p cells, so that the synthesized netlist and the outline
+of release 1.3 stay. In the layout those cells are free since release 1.4:
+with them, trial T1 routed with 0 violations, the repairs sized 4,522
+inverters down to INVxp33 in R11, and the kit's hold cells became usable.
+The families that the kit update bans stay out, and the two-input AOI21,
+AOI22, OAI21 and OAI22 in xp sizes are free.
+
+=====================  ================================================================
+Cells kept out         Reason
+=====================  ================================================================
+HB cells in LVT, SLVT  hold cells serve in RVT, with the most delay for their area and
+                       the least leakage (the kit update also bans HB1xp67 in SLVT)
+xp AOI, OAI, A2O1A1    the kit update bans these families in every threshold voltage and
+and O2A1O1 gates with  the xp inverters in SLVT, so that the repairs add none of them for
+three or more inputs,  the ECO to replace. Free in trial R11C, they left 779 banned cells
+SLVT xp inverters      that the ECO has no template for
+ICG                    clock gates keep the size that synthesis gave them, so that the
+                       tree's balance of the gated branches holds through the repairs
+DFFHQx4, DFFLQx4       no scan flop of that kind, so the scan swap could not take them
+DFFASRHQN              no scan flop has a set or reset
+=====================  ================================================================
+
+The placer weights nets by timing but changes no cell. Until release 1.3 its
+own buffering and sizing at the overflow of a rough placement kept 7,855
+buffers in R10. The repairs after placement, on the finished placement, do
+that work in R11 with 2,765 slew buffers and 1,790 setup buffers (trials T5
+and T6 in the records of release 1.4). Port buffers are BUFx3 in SLVT at
+placement, as the repairs of release 1.3 chose them, and the repairs size
+them from there.
+
+11. Picture
 ===========
 
 ``doc/gse_placed.png`` shows the placed layout of the latest run with its

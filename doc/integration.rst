@@ -557,7 +557,46 @@ setup and +13.57 ps of hold in the block session, against +36.9 and +13.6 ps
 in the views session. Apart from the models, every view of H2 equals that of
 the release (the SPEF up to its date line).
 
-12.3 Bad Inputs
+12.3 Release 1.4
+----------------
+
+Run H3 timed the hand-off views of release 1.4 (the ECO of R11) at the test
+top against sign-off's W13S, in W13's clone. Every port group agrees within
+4.9 ps, and every bad case failed as expected. The table gives each group's
+worst slack in ps, with the block session on the hand-off netlist beside it.
+
+========  =====  ============  ======  =========  ======  ======  ======
+Check            Group         Dir     Sign-off   Block   Top     Top-SO
+========  =====  ============  ======  =========  ======  ======  ======
+SS        setup  ``mem_req_``  input   311.7      311.9   313.8   +2.1
+SS        setup  ``mem_req_``  output  255.0      -       254.1   -0.9
+SS        setup  ``mem_rsp_``  input   133.3      133.5   135.6   +2.3
+SS        setup  ``mem_rsp_``  output  291.6      -       291.1   -0.5
+SS        setup  ``qry_``      input   199.0      199.1   200.5   +1.5
+SS        setup  ``qry_``      output  191.7      -       191.3   -0.4
+SS        setup  ``res_``      input   83.3       83.5    84.9    +1.6
+SS        setup  ``res_``      output  172.2      -       171.4   -0.8
+SS        setup  resets        input   1187.8     1187.8  1187.5  -0.3
+SS        setup  ``s_axil_``   input   967.1      967.0   968.4   +1.3
+SS        setup  ``s_axil_``   output  878.3      -       878.3   +0.0
+SS        setup  ``scan_``     input   142.5      142.7   143.7   +1.1
+SS        setup  ``scan_``     output  223.3      -       222.7   -0.6
+FF        hold   ``mem_req_``  input   40.5       37.1    38.4    -2.2
+FF        hold   ``mem_req_``  output  75.9       -       79.4    +3.5
+FF        hold   ``mem_rsp_``  input   18.0       14.6    15.6    -2.4
+FF        hold   ``mem_rsp_``  output  127.7      -       131.1   +3.4
+FF        hold   ``qry_``      input   15.8       12.3    13.4    -2.4
+FF        hold   ``qry_``      output  162.1      -       165.6   +3.5
+FF        hold   ``res_``      input   32.3       28.8    30.9    -1.4
+FF        hold   ``res_``      output  74.5       -       78.0    +3.5
+FF        hold   resets        input   none       none    none    -
+FF        hold   ``s_axil_``   input   14.5       14.5    15.3    +0.8
+FF        hold   ``s_axil_``   output  53.5       -       53.4    -0.1
+FF        hold   ``scan_``     input   18.4       14.9    16.3    -2.1
+FF        hold   ``scan_``     output  71.5       -       76.4    +4.9
+========  =====  ============  ======  =========  ======  ======  ======
+
+12.4 Bad Inputs
 ---------------
 
 ``make top-model-bad`` shows the check failing on a clock-to-output arc of

@@ -318,6 +318,23 @@ take 16,910 um2. At 52% starting utilization with the first estimate of
 7,500 um2 of cells, the core was about 306 um by 153 um, a 2:1 rectangle. The
 floorplan document derives the final outline from the first synthesis.
 
+9.1 Layout Margins
+------------------
+
+The repairs of the layout aim at the margins of the following table, over
+the uncertainty and derates of the constraints. The floorplan document
+derives each one. Release 1.4 changed the hold margin and added the SRAM
+clock leads.
+
+==========================  ============  ============  ==========================================
+Margin                      Release 1.3   Release 1.4   Basis
+==========================  ============  ============  ==========================================
+Setup at SS                 10 ps         10 ps         flow against sign-off, run R1
+Hold at FF                  20 ps         15 ps         flow against sign-off at each endpoint, R10 and its ECO
+SRAM clock lead, heap       none          -15 ps        setup slack into the heap SRAMs
+SRAM clock lead, others     none          50 ps         fakeram input hold, 50 ps
+==========================  ============  ============  ==========================================
+
 10. Power Feed
 ==============
 

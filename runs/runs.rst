@@ -16,6 +16,8 @@ and at sign-off for runs that reach the final views. Area is the cell and SRAM a
 record of its own names it. Y1 and Y2 took the arrival check on its own
 branch. Y1 stopped after synthesis, whose slack before repair is not listed,
 and Y2 gives the flow's own final report, since sign-off was not run on it.
+The trials T1 to T10 and R11A to R11E of release 1.4 are listed in its
+record, ``r11_release14.rst``, section 5.
 
 ====  =======  ==============  ========  ========  =======  ========  ====  ==========  ======================
 Run   RTL      Stage reached   WNS       TNS       Hold     Overflow  DRC   Area (um2)  Record
@@ -38,6 +40,7 @@ R8    442c67f  final views     +40.2     0         +12.7    0         1     33,2
 R9    442c67f  final views     +32.0     0         +12.1    0         0     33,106      ``r9_release121.rst``
 R8E   442c67f  kit-update ECO  +38.3     0         +13.6    0         1     n/a         ``r8_clock_gates.rst``
 R10   442c67f  final views     +38.0     0         +12.8    0         0     32,346      ``r10_release13.rst``
+R11   442c67f  final views     +34.5     0         +12.5    3         0     30,925      ``r11_release14.rst``
 ====  =======  ==============  ========  ========  =======  ========  ====  ==========  ======================
 
 2. Proofs, Early Sign-off and CI
@@ -136,6 +139,16 @@ V9    442c67f  ``signoff run --release``, R10, alone             FAIL, goals    
 V10   442c67f  ``signoff run --release``, ECO of R10, alone      FAIL, goals             ``r10_release13.rst``
 V11   442c67f  ``signoff run --release``, patch B, alone         FAIL, goals             ``r10_release13.rst``
 C14   442c67f  ``.ci/run``, fresh clone of 36a039a, empty HOME   passes in 14m38s        this table
+W13   442c67f  ``make signoff``, fresh clone of 0b84a9f          exit 0, OPEN, goals     ``r11_release14.rst``
+W13S  442c67f  ECO's sign-off in W13's ``make signoff``          OPEN gse_eco, goals     ``r11_release14.rst``
+D20   442c67f  drc, draw 2, R11; draws 2 to 5, its ECO (to D24)  PASS in all five        ``r11_release14.rst``
+M9    442c67f  ``make meco-patches``, W13's clone                exit 0, A, B proved     ``r11_release14.rst``
+W13M  442c67f  patch B's whole sign-off, W13's clone             OPEN gse_meco, goals    ``r11_release14.rst``
+PW5   442c67f  power breakdown of W13S                           14.88 mW, by unit       ``pw5_power_breakdown.rst``
+H2    442c67f  ``make top-model``, release 1.3's derated models  PASS, as H1 to 0.1 ps   ``r11_release14.rst``
+H3    442c67f  ``make top-model``, W13's derated models          PASS, within 4.9 ps     ``r11_release14.rst``
+C15   442c67f  ``.ci/run``, fresh clone of b70bd3d, empty HOME   passes in 13m51s        this table
+C16   442c67f  ``.ci/run``, fresh clone of 0b84a9f, empty HOME   passes in 14m31s        this table
 ====  =======  ================================================  ======================  ==========================
 
 3. Releases
@@ -152,6 +165,7 @@ Release  Commit          Hand-off layout                         Runs
 1.2      959898a         ECO of R8, clock gates (SIGNOFF FAIL)   W10, W10S, M6, D8, D9
 1.2.1    a42ab89         ECO of R9, routed from M2               W11, W11S, M7, W11M, D10-D14
 1.3      5fbe8e2         ECO of R10, outline at 52%              W12, W12S, M8, W12M, D15-D19
+1.4      0b84a9f         ECO of R11, area recovery               W13, W13S, M9, W13M, D20-D24
 =======  ==============  ======================================  ========================
 
 Commit d0f41cb was a candidate for release 1.1 with layout R6, whose own

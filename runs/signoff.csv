@@ -4,39 +4,39 @@ gse,bench_mcand_per_s,383.2
 gse,bench_mean_new_neighbors,15.19
 gse,bench_port_bound_mcand_per_s,353.5
 gse,bench_port_mcand_per_s,228.5
-gse,cell_area_um2,15436.5
-gse,cell_power_mw,15.0785
+gse,cell_area_um2,14015.5
+gse,cell_power_mw,14.6622
 gse,core_area_um2,54332.2
 gse,die_area_um2,56487.5
 gse,excepted_endpoints,8
 gse,exceptions,5
-gse,hold_slack_ns,0.012801
+gse,hold_slack_ns,0.012537
 gse,max_delays_ns,1.25
 gse,period_ns,1.25
-gse,power_mw,52.4593
-gse,setup_slack_ns,0.03798
+gse,power_mw,52.009
+gse,setup_slack_ns,0.034509
 gse,synth_cells,72092
 gse,timed_endpoints,98475
-gse,wire_length_um,999728
+gse,wire_length_um,979054
 gse_eco,bench_cycles,41081
 gse_eco,bench_mcand_per_s,383.2
 gse_eco,bench_mean_new_neighbors,15.19
 gse_eco,bench_port_bound_mcand_per_s,353.5
 gse_eco,bench_port_mcand_per_s,228.5
-gse_eco,cell_area_um2,15469.6
-gse_eco,cell_power_mw,15.3407
+gse_eco,cell_area_um2,14033.7
+gse_eco,cell_power_mw,14.8774
 gse_eco,core_area_um2,54332.2
 gse_eco,die_area_um2,56487.5
 gse_eco,excepted_endpoints,8
 gse_eco,exceptions,5
-gse_eco,hold_slack_ns,0.013564
+gse_eco,hold_slack_ns,0.013334
 gse_eco,max_delays_ns,1.25
 gse_eco,period_ns,1.25
-gse_eco,power_mw,52.7549
-gse_eco,setup_slack_ns,0.036889
+gse_eco,power_mw,52.2538
+gse_eco,setup_slack_ns,0.033311
 gse_eco,synth_cells,72049
 gse_eco,timed_endpoints,98475
-gse_eco,wire_length_um,1.00253e+06
+gse_eco,wire_length_um,979314
 gse_meco,bench_cycles,41081
 gse_meco,bench_mcand_per_s,383.2
 gse_meco,bench_mean_new_neighbors,15.19

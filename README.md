@@ -9,62 +9,94 @@ and a tagged out-of-order fetch port. The block `gse` is flat on ASAP7 at
 update by ECO, and the ECO's layout is the one handed off, with 1,152 spare
 cells and a metal-only fix flow.
 
-Release 1.3 is the derivative of release 1.2.1 in a smaller outline. The same
-RTL and netlist fill a 2:1 core of 329.886 by 164.700 um at 52.00%, against
-50.92% in the freeze outline, and the die shrinks from 57,664 to 56,487 um2.
-The floorplan script places the SRAMs, pins, grid and spares again from the
-new core, and the clock stage now sizes the root below each clock gate by its
-load, which takes 2.25 mW off the frozen block's standard-cell power. The new
-frozen layout is R10, and its kit-update ECO is the hand-off layout. The
-review points of release 1.2.1 are N1 to N5 in `doc/design_review.rst`,
-section 1.7, and the run record is `runs/r10_release13.rst`.
+Release 1.4 recovers the area that the layout stages add to the same
+synthesized netlist in the same outline. The SRAM clock pins are planned to
+lead their leaves, so that the fakeram's input hold is met by clock arrival,
+the scan chains are ordered by clock leaf once the tree stands, hold repair
+uses the kit's RVT hold cells at a margin set from the flow-to-sign-off
+correlation, and the placer leaves buffering to the repairs after it. Beyond
+the scan swap, the layout adds 47.5% of release 1.3's instances and
+49.4% of its cell area. The hand-off timing models carry the block's
+derates and clock uncertainty in every arc. The new frozen layout is R11, and
+its kit-update ECO is the hand-off layout. The review points of release 1.3
+are P1 to P5 in `doc/design_review.rst`, section 1.8, and the run record is
+`runs/r11_release14.rst`.
 
 ![Placed hand-off layout of gse, cells colored by unit, SRAMs named, spare clusters framed](doc/images/gse_eco_placed.png)
 
 The routed picture of the hand-off layout is `doc/images/gse_eco_layout.png`,
 the congestion map of the first global route is
 `doc/images/gse_congestion.png`, and the registers by unit and clock gating
-are drawn in `doc/images/gse_gated_release13.png` (run W12S's activity, drawn
+are drawn in `doc/images/gse_gated_release14.png` (run W13S's activity, drawn
 by `make power-image`).
 
 ## Targets and results
 
-The figures of release 1.3 come from runs W12 and W12S:
+The figures of release 1.4 come from runs W13 and W13S:
 `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit
-5fbe8e2 with an empty build folder, which built the frozen layout R10 and its
-ECO, ran the own checks on both and the whole sign-off of `gse` (W12) and
-`gse_eco` (W12S). The figures of release 1.2.1 come from runs W11 and W11S on
-commit a42ab89 (`runs/r9_release121.rst`). Every run is listed in
+0b84a9f with an empty build folder, which built the frozen layout R11 and its
+ECO, ran the own checks on both and the whole sign-off of `gse` (W13) and
+`gse_eco` (W13S). The figures of release 1.3 come from runs W12 and W12S on
+commit 5fbe8e2 (`runs/r10_release13.rst`). Every run is listed in
 `runs/runs.rst`.
 
-| Target | Specification | 1.2.1 hand-off, W11S (a42ab89) | 1.3 frozen R10, W12 (5fbe8e2) | 1.3 hand-off, W12S (5fbe8e2) | State |
+| Target | Specification | 1.3 hand-off, W12S (5fbe8e2) | 1.4 frozen R11, W13 (0b84a9f) | 1.4 hand-off, W13S (0b84a9f) | State |
 |---|---|---|---|---|---|
-| Standard-cell power (`power_mw` less `macro_power_mw`) | at most 21.4 mW in the workload run | 17.57 mW | 15.08 mW | 15.34 mW | met |
-| Clock `clk_core` | 800 MHz at SS, 0.63 V, 100 C | setup +37.8 ps at SS, hold +12.5 ps at FF | +38.0 ps, +12.8 ps | +36.9 ps, +13.6 ps | met |
+| Standard-cell power (`power_mw` less `macro_power_mw`) | at most 21.4 mW in the workload run | 15.34 mW | 14.66 mW | 14.88 mW | met |
+| Clock `clk_core` | 800 MHz at SS, 0.63 V, 100 C | setup +36.9 ps at SS, hold +13.6 ps at FF | +34.5 ps, +12.5 ps | +33.3 ps, +13.3 ps | met |
 | Clock `clk_cfg` | 400 MHz, synchronous to `clk_core` | timed with `clk_core` | timed with `clk_core` | timed with `clk_core` | met |
-| Clock pins | slew at most 60 ps at TT | 18.9 ps, 0 of 17,627 pins over | 25.8 ps, 0 pins over | 27.6 ps, 0 pins over | met |
-| Scan shift | 100 MHz, 24 chains within 5% | +1,158.4 ps | +1,193.5 ps; 24 chains of 734 and 735 flops, shifted on the routed netlist | +1,192.4 ps; the same chains, shifted on the ECO netlist | met |
-| Port budgets | 500 ps router, 625 ps host queue, 1.25 ns AXI4-Lite | every port at its budget | every port at its budget | every port at its budget; the timing models agree with sign-off within 3.4 ps by port group at a test top (H1) | met |
-| Outline | 2:1 rectangle at 52% starting utilization | core 333.1 by 166.6 um, 50.92% (open) | core 329.9 by 164.7 um (2.003 to 1), 52.00% at the floorplan | outline, pins, SRAMs and grid of R10 kept | met |
-| Die area | at most 57,664 um2 | 57,664 um2 | 56,487 um2 (334.206 by 169.020 um) | 56,487 um2 | met |
+| Clock pins | slew at most 60 ps at TT | 27.6 ps, 0 of 17,627 pins over | 20.5 ps, 0 pins over | 21.6 ps, 0 pins over | met |
+| Scan shift | 100 MHz, 24 chains within 5% | +1,192.4 ps | +1,189.0 ps; 24 chains of 734 and 735 flops, ordered by clock leaf, shifted on the routed netlist | +1,187.8 ps; the same chains, shifted on the ECO netlist | met |
+| Port budgets | 500 ps router, 625 ps host queue, 1.25 ns AXI4-Lite | every port at its budget; models within 3.4 ps at a test top (H1) | every port at its budget | every port at its budget; the timing models carry the block's derates and agree with sign-off within 4.9 ps by port group at a test top that applies none (H3) | met |
+| Outline | 2:1 rectangle at 52% starting utilization | core 329.9 by 164.7 um, 52.00% | the same outline, netlist and starting utilization | outline, pins, SRAMs and grid of R11 kept | met |
+| Die area | at most 57,664 um2 | 56,487 um2 | 56,487 um2 (334.206 by 169.020 um) | 56,487 um2 | met |
 | Pins | wide ports south in the router's order, AXI4-Lite north | 645 south, 165 north | 645 south, 165 north, on M5 and M7 | unchanged | met |
 | Layers | signals on M1 to M7, supply on M8 and M9 | 0 um on M1, 0 router violations | signal wires on M2 to M7, 0 um on M1, 0 router violations | 0 um on M1, 0 router violations | met |
-| SLVT share | at most 28% of cells | 9.2% of 105,346 cells | 15.2% of 103,510 cells | 13.6% of 103,793 cells | met |
-| Static IR drop | at most 2.5% per rail | 1.77% (12.4 mV) | 1.86% (13.0 mV) | 1.88% (13.2 mV) | met |
+| SLVT share | at most 28% of cells | 13.6% of 103,793 cells | 17.2% of 87,018 cells | 15.4% of 87,288 cells | met |
+| Static IR drop | at most 2.5% per rail | 1.88% (13.2 mV) | 1.34% (9.4 mV) | 1.34% (9.4 mV) | met |
 | Throughput | 400 M candidates/s sustained | 383.2 M/s, 41,081 cycles | 383.2 M/s, 41,081 cycles in the workload run | same RTL and bench | open |
-| Banned cells | none after the kit update | 0 | 1,893 replaced by the ECO | 0 | met |
-| Changed cells | under 5% beyond the replacements | 1.02% | n/a | 1.01% (1,037 of R10's 102,310 logic cells), spares unchanged | met |
-| Spare cells | about 1% of the cells, clustered, within reach | all 1,200 spare and tie cells as in R9 | 1,152 in 48 clusters (1.11%), every cell within 41.4 um | all 1,200 spare and tie cells as in R10 | met |
-| DRC and LVS | none | 0 markers in draws 1 to 5, LVS clean | 0 markers in draws 1 and 2 (189 of 578 windows), LVS clean | 0 markers in draws 1 to 5 (295 of 578 windows), LVS clean | met |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | same RTL; mutants pass | same RTL | met |
-| Metal-only fix | a late fix in the metal masks alone | patch A 2 spares, patch B 24; W11M OPEN | n/a | patch A: 2 spares, 7 nets; patch B: 24 spares with 1 flop, 55 nets; no other net rerouted, M1 mask unchanged, both proved against synthesis and RTL (M8); patch B's whole sign-off OPEN on the rate goal alone (W12M) | met |
+| Banned cells | none after the kit update | 0 | 1,799 replaced by the ECO | 0 | met |
+| Changed cells | under 5% beyond the replacements | 1.01% | n/a | 0.61% (526 of R11's frozen logic cells), spares unchanged | met |
+| Spare cells | about 1% of the cells, clustered, within reach | all 1,200 spare and tie cells as in R10 | 1,152 in 48 clusters (1.34% of R11's fewer cells), every cell within 42.7 um | all 1,200 spare and tie cells as in R11 | met |
+| DRC and LVS | none | 0 markers in draws 1 to 5 (295 of 578 windows), LVS clean | 0 markers in draws 1 and 2 (187 of 578 windows), LVS clean | 0 markers in draws 1 to 5 (280 of 578 windows), LVS clean | met |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | same RTL; mutants pass (96.7%) | same RTL | met |
+| Metal-only fix | a late fix in the metal masks alone | patch A 2 spares, patch B 24; W12M OPEN | n/a | patch A: 2 spares, 7 nets; patch B: 24 spares with 1 flop, 55 nets; no other net rerouted, M1 mask unchanged, all four proofs EQUIVALENT (M9); patch B's whole sign-off OPEN on the rate goal alone (W13M) | met |
+
+
+## Layout account
+
+`make account` counts what the layout adds to the 72,092 synthesized cells
+(11,342.98 um2), by class (`runs/r11_release14.rst`, section 2). Cells are new
+instances, and a scan swap, a size change or a Vt swap keeps its instance.
+
+| Class | 1.3, R10 cells | 1.3, R10 um2 | 1.4, R11 cells | 1.4, R11 um2 |
+|---|---|---|---|---|
+| Scan swap (flops swapped, area over the flops they replace) | 17,623 | +1,284.72 | 17,623 | +1,284.72 |
+| Hold cells, SRAM inputs | 5,969 | +497.72 | 1,144 | +71.34 |
+| Hold cells, scan inputs | 8,687 | +656.32 | 1,325 | +78.60 |
+| Hold cells, register D pins | 4,613 | +386.94 | 2,593 | +185.83 |
+| Hold cells, scan enables, ports, gate enables | 70 | +6.73 | 1 | +0.06 |
+| Design-rule repair buffers (slew, fanout) | 305 | +27.79 | 2,889 | +294.75 |
+| Setup repair buffers | 7,855 | +539.49 | 1,790 | +119.57 |
+| Setup repair, rebuilt logic | 1,346 | +137.78 | 2,144 | +182.75 |
+| Setup repair, size changes | (3,130 cells) | +48.48 | (14,085 cells) | -49.06 |
+| Setup repair, Vt swaps | (16,002 cells) | 0 | (14,228 cells) | 0 |
+| Clock tree, above and below the synthesis gates | 3,070 | +509.60 | 3,084 | +515.52 |
+| Spares, ties, port buffers | 2,140 | +201.67 | 2,140 | +192.14 |
+| Synthesized cells removed | -2,637 | -203.67 | -2,184 | -203.68 |
+| Total | +31,418 | +4,093.55 | +14,926 | +2,672.51 |
+| Beyond the scan swap | +31,418 | +2,808.83 | +14,926 (47.5%) | +1,387.79 (49.4%) |
+
+The kit-update ECO adds 270 cells and 18.25 um2 to R11 (283 and 33.05 um2 to
+R10), with 1,664 banned cells replaced in place and 47 split in two.
+
 
 ## State
 
-The frozen layout R10 (run W12), its hand-off ECO (run W12S) and patch B of
-the metal fix (run W12M) each end in SIGNOFF OPEN, with every check passed
-and only the rate goal open, which the pending list carries. The block is
-not signed off, since only SIGNOFF PASS is.
+The frozen layout R11 (run W13) and its hand-off ECO (run W13S) end in
+SIGNOFF OPEN, with every check passed and only the rate goal open, which the
+pending list carries. Patch B of the metal fix (run W13M) ends in SIGNOFF OPEN on the rate goal alone too. The block is not signed off, since only
+SIGNOFF PASS is.
 
 ```
 SIGNOFF OPEN gse (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -72,76 +104,87 @@ SIGNOFF OPEN gse_eco (not signed off): 28 passed; open: goals; not applicable: a
 SIGNOFF OPEN gse_meco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
 ```
 
-At the release bar, where an open item fails, each configuration ran
-`signoff run --release -j 8` alone on the release clone's build, one after
-the other (runs V9 to V11). Each ends in SIGNOFF FAIL on the open rate goal
-alone, with every other check and the record check passed.
-
-```
-SIGNOFF FAIL gse (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF FAIL gse_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF FAIL gse_meco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
-```
+The release-bar runs of release 1.4 (`signoff run --release`, alone, one
+configuration at a time) have not been run; those of release 1.3 (V9 to
+V11) ended in SIGNOFF FAIL on the open rate goal alone.
 
 The power of the hand-off layout in the workload run is given below by kind
-for releases 1.2.1 (run PW3) and 1.3 (PW4), in mW at TT. The units are in
-`runs/r10_release13.rst`, section 3.4.
+for releases 1.3 (run PW4) and 1.4 (PW5), in mW at TT
+(`runs/pw5_power_breakdown.rst`, generated).
 
-| Kind (mW) | 1.2.1, PW3 | 1.3, PW4 |
+| Kind (mW) | 1.3, PW4 | 1.4, PW5 |
 |---|---|---|
-| Clock tree above the gates | 3.68 | 3.52 |
-| Clock tree below the gates | 3.81 | 2.04 |
-| Clock gates | 0.83 | 0.73 |
+| Clock tree above the gates | 3.52 | 3.76 |
+| Clock tree below the gates | 2.04 | 2.17 |
+| Clock gates | 0.73 | 0.73 |
 | Register clock pins | 2.80 | 2.80 |
-| Register data | 1.20 | 1.21 |
-| Combinational logic | 4.80 | 4.75 |
-| Leakage | 0.45 | 0.29 |
-| Standard cells | 17.57 | 15.34 |
+| Register data | 1.21 | 1.22 |
+| Combinational logic | 4.75 | 3.92 |
+| Leakage | 0.29 | 0.28 |
+| Standard cells | 15.34 | 14.88 |
 
-Closed in release 1.3:
+The combinational logic takes 0.82 mW less, since the layout adds about
+16,000 fewer hold and repair cells that switch with the data. The tree above
+the gates takes 0.24 mW more and the tree below 0.13 mW more: the SRAM
+clocks' chains add 53 buffers, and the SRAM clock pins now hang from nets
+higher in the tree, whose drivers carry longer wires.
 
-* N1, the outline. The 2:1 core of 6,109 sites by 610 rows holds the
-  netlist at 52.00% (layout check of R10), and `own:layout:starting_utilization`
-  has left the pending list. Placement and global route were judged before
-  routing: no overflow after the router's extra rounds, 0 router violations,
-  the congestion picture in `doc/images/gse_congestion.png`.
-* N2, the clock roots below the gates. The tree builder sizes each root from
-  a list down to BUFx4f, so 1,799 of the 1,805 synthesis gates drive a
-  BUFx4f where 1,778 drove a BUFx24. The tree below the gates takes 2.04 mW
-  against 3.81, leakage falls from 0.45 to 0.29 mW, and the worst clock pin
-  is 27.6 ps at TT on the hand-off layout.
-* N4, the drc draws. Draws 1 to 5 of the hand-off layout and 1 and 2 of the
-  frozen layout found no marker (runs W12, W12S, D15 to D19). They judged 295
-  and 189 of the smaller die's 578 windows.
-* N5, the timing models. `make top-model` times the models below a test top
-  with the port budgets carried to its ports, and every port group agrees
-  with sign-off within 3.4 ps (run H1). A changed arc and a missing pin each
-  fail it.
-* Release runs: in a fresh clone of 5fbe8e2 with an empty build folder, `make
+Closed in release 1.4:
+
+* P1, the account. `make account` counts what the layout adds by class,
+  reconciles it with the layout and fails on a cell of no class
+  (`tests/cases/layout_account_bad`); its tables for R10, R11 and both ECOs are
+  in `runs/r11_release14.rst`, section 2.
+* P2, the SRAM inputs. Each SRAM clock is planned to lead its leaf's
+  registers (heap -15 ps, others 50 ps at SS) through as many buffers as the
+  registers pass; hold cells at SRAM inputs fell from 5,969 to 1,144, and the
+  gate-level reset tests pass.
+* P3, the hold cells. RVT hold cells at a 15 ps margin set from the
+  flow-to-sign-off correlation, scan chains ordered by clock leaf, the scan
+  enable and port budgets timed from the mean clock arrival on the repairs'
+  own wires: hold cells fell from 19,339 to 5,063, with +12.5 ps of hold at FF
+  in W13 and +13.3 ps in W13S.
+* P4, the other repairs. The placer leaves buffering to the repairs after it,
+  the xp cells are free but for the families that the kit update bans, and
+  the SLVT share is analysed by class and unit (17.2% frozen, 15.4% hand-off).
+* P5, the models. The hand-off models carry the block's derates and
+  uncertainty in every arc, and agree with sign-off within 4.9 ps by port
+  group at a test top that applies none (H3); a model without them fails.
+* Release runs: in a fresh clone of 0b84a9f with an empty build folder, `make
   signoff THREADS=8 SIGNOFF_FLAGS=--record` ran as one command to exit 0 in
-  2 h 31 min (runs W12 and W12S), and `make meco-patches THREADS=8` as one
-  command to exit 0 in 47 min (run M8), started once the clone's own checks
-  and ECO were done, beside the frozen block's sign-off. Patch B's whole
-  sign-off ran beside the ECO's sign-off (run W12M).
-* N3, the release-bar runs. V9 to V11 ran alone, one after the other, and
-  their verdicts are stated above: SIGNOFF FAIL on the open rate goal alone.
-* CI: `.ci/run` on a fresh clone of 36a039a with an empty HOME passed in
-  14 min 38 s (run C14); the later commits change documents only.
+  2 h 27 min (runs W13 and W13S), and `make meco-patches THREADS=8` as one
+  command to exit 0 in 45 min (run M9), started once the clone's own checks
+  and ECO were done, beside the frozen block's sign-off. `signoff lock` passes.
+* CI: `.ci/run` on a fresh clone of 0b84a9f with an empty HOME passed in
+  14 min 31 s (run C16).
 
 Open:
 
-* The sustained rate, 383.2 M/s against 400 after three attempts
-  (`runs/rate.rst`, `runs/rate_attempt2.rst`, `runs/rate_attempt3.rst`), kept
-  as it was.
-* 283 of the hand-off layout's 578 windows and 389 of the frozen layout's
-  were judged by no drc draw. The M1 wire check over the whole die covers the
-  shape that broke V0.M1.AUX.3 in release 1.2 there, and no other rule.
-* The hand-off models' clock-to-output arcs carry no derate, so a top must
-  apply the block constraints' 5% derates itself (integration notes,
-  section 12).
-* M8 and W12M ran beside the sign-offs of `make signoff`, not after it.
+* The sustained rate, 383.2 M/s against 400, kept as it was.
+* `signoff run --release` on the three configurations of release 1.4.
+* 298 of the hand-off layout's 578 drc windows and 391 of the frozen
+  layout's were judged by no draw (draws 1 to 5 and 1 and 2, runs W13, W13S,
+  D20 to D24).
+* No SLVT was recovered: power recovery changed no cell and setup repair
+  held to failing paths missed by 302 ps (trials T8 to T10).
+* Visited banks 2 and 3 reached 10 and 4 ps of the planned 50 ps SRAM clock
+  lead, and the heap SRAMs keep 905 hold cells at their inputs.
+* The final global route left 3 tracks of overflow on 3 gcell edges, which
+  detailed routing cleared (0 violations); R10 had none.
 
 ## Releases
+
+Release 1.4 is commit 0b84a9f, with the frozen layout R11 and its ECO (runs
+W13, W13S, M9, W13M, D20 to D24, PW5, H3); the commits after it hold
+records, documents and a report script only. It keeps the RTL, synthesis,
+constraints and outline of release 1.3 and changes the layout's repairs, the
+clock stage's SRAM clocks and scan order, the don't-use list
+(`flow/settings.tcl`, `flow/cts.tcl`, `flow/scan_order.tcl`, `flow/place.tcl`,
+`flow/route.tcl`), the view steps (`scripts/model_derates.*`) and adds the
+layout account (`make account`). `git checkout 0b84a9f` and `make signoff`
+build it; `make meco-patches` then runs the qualification patches and the bad
+patch, `signoff run signoff/gse_meco.toml -D patch=B` signs patch B off, and
+`make top-model top-model-bad` times the hand-off models at a test top.
 
 Release 1.3 is commit 5fbe8e2, with the frozen layout R10 in the derivative
 outline and its ECO (runs W12, W12S, M8, W12M, D15 to D19, PW4, H1); the
@@ -171,10 +214,11 @@ frozen layout R7 and its ECO (runs W8, W8S, M4, M4S, V4 to V6,
 `runs/w8_r7.rst`). Release 1.0 is commit 88e065b, whose design, constraints
 and layout scripts are those of commit 7dde52c (run W6,
 `runs/w6_make_signoff.rst`). Each stays buildable from its own commit, in
-its own outline: clone the repository, `git checkout a42ab89` (or `959898a`,
-`148f806`, `88e065b`) with an empty build folder, then `make signoff`, and
-for 1.1, 1.2 and 1.2.1 `make meco-patches`. Releases 1.0 to 1.2.1 use the
-freeze outline (57,664 um2), release 1.3 the derivative one (56,487 um2).
+its own outline: clone the repository, `git checkout 5fbe8e2` (or
+`a42ab89`, `959898a`, `148f806`, `88e065b`) with an empty build folder, then
+`make signoff`, and for 1.1 to 1.3 `make meco-patches`. Releases 1.0 to 1.2.1
+use the freeze outline (57,664 um2), releases 1.3 and 1.4 the derivative one
+(56,487 um2).
 Their figures are kept in `runs/runs.rst` and in the run records.
 
 ## Hand-off
