@@ -176,7 +176,7 @@ Open:
 
 Release 1.4 is commit 0b84a9f, with the frozen layout R11 and its ECO (runs
 W13, W13S, M9, W13M, D20 to D24, PW5, H3); the commits after it hold
-records, documents and a report script only. It keeps the RTL, synthesis,
+records and documents only. It keeps the RTL, synthesis,
 constraints and outline of release 1.3 and changes the layout's repairs, the
 clock stage's SRAM clocks and scan order, the don't-use list
 (`flow/settings.tcl`, `flow/cts.tcl`, `flow/scan_order.tcl`, `flow/place.tcl`,
