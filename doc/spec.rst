@@ -268,13 +268,19 @@ on both the list and the vectors, ``L`` is about 260 cycles, which asks for
 
 The engine counts its own rate in the registers ``WINDOW_CAND`` and
 ``WINDOW_CYCLES``. In each search the rate window opens at the first offer of
-expansion ``2D`` and closes at the last non-void extraction, so that the
-pipeline's fill and drain are left out. Expansions ``D`` to ``2D - 1`` are all
+expansion ``2D`` and closes at the last non-void extraction, in the cycle in
+which the controller issues that extraction to the heap, its place in the
+command order of section 2.3, so that the pipeline's fill and drain are left
+out. The window's candidate and cycle counts both close there: the running
+counts of each extraction's issue cycle are kept while it is in flight and
+taken when the heap's answer is non-void, and an offer taken before that answer
+stands after the extraction and is not counted. Expansions ``D`` to ``2D - 1`` are all
 extracted from the offers of expansion 0, and their vectors are requested only
 as the visited table reaches their lists, so the pipeline still fills while they
 are evaluated. By the first offer of expansion ``2D``, every expansion in
 flight was extracted on the END of one earlier expansion, as in steady state. A
-search that makes no offer after expansion ``2D - 1`` has no window. A cycle in
+search whose last non-void extraction comes before the first offer of
+expansion ``2D`` has no window. A cycle in
 the window is counted unless no candidate beat enters the arrays in it while a
 response beat is transferred on the response port. Latency that the depth does not hide, list and visited
 stalls and heap stalls are therefore all counted. ``WINDOW_CAND`` counts the

@@ -240,6 +240,25 @@ Memory latency (cycles)         53     9      13
 The workload run printed the same figures at seeds 1 to 3 before and after
 these runs were added.
 
+2.2 Rate window bench
+---------------------
+
+The top-level bench ``tb/window_tb.sv`` (``make -C tb window``, also in CI)
+runs the three runs of graph ``window`` (test cases, section 4.1) from a reset,
+once with each response's beats returned in request order 1 cycle after the
+request and once 30 cycles after it, with no stall on any port. It sends one
+query at a time, reads ``WINDOW_CAND`` and ``WINDOW_CYCLES`` before the query
+and after ``QUERIES_DONE`` counts it, and fails when the change of
+``WINDOW_CAND`` differs from the model's count of the offers of expansions
+``2D`` to ``jlast - D`` (specification, section 8), or when a query without a
+window changes ``WINDOW_CYCLES``. The result beats are compared with the run's
+expected results. With full lists and responses this close, the first distance
+after the last non-void extraction is taken before the heap answers that
+extraction. The controller before its snapshot was taken at the extraction's
+issue counted that offer: the bench failed all six runs on it (one offer too
+many a search in ``limit80`` and ``ef64``, and one offer and two cycles in
+``limit49``, whose searches have no window), and passes them since.
+
 3. Checks
 =========
 
@@ -483,8 +502,10 @@ Port timing after a core reset                   The reset leaves one state and 
 
 The points below are not checked, or are checked only in part.
 
-* ``WINDOW_CAND`` and ``WINDOW_CYCLES`` are bounded only, and the rate figures
-  are printed, not judged.
+* In the runs of the locked bench, ``WINDOW_CAND`` and ``WINDOW_CYCLES`` are
+  bounded only, and the rate figures are printed, not judged. ``WINDOW_CAND``
+  is compared exactly with the model only in the rate window bench (section
+  2.2), and ``WINDOW_CYCLES`` there only where a query has no window.
 * A search that starts while the configuration domain is in reset may use
   either register value, so no run lets one start there.
 * The random start state needs simulator options, which the sign-off run list

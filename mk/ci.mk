@@ -27,6 +27,7 @@ ci-units:
 	$(MAKE) -f tb/units/Makefile two-state
 	$(MAKE) -f tb/units/Makefile.c1 two-state
 	$(MAKE) -C tb arrival
+	$(MAKE) -C tb window
 
 # =============================================================================
 # Layout: flow through global placement, equivalence and layout checks

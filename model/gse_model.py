@@ -253,6 +253,7 @@ class SearchOutcome:
         self.offered = collections.Counter()
         self.first_offer = {}
         self.evictions = 0
+        self.window_candidates = 0
 
     @property
     def new_per_expansion(self):
@@ -367,10 +368,13 @@ class Engine:
         else:
             key = self.heap.extract()
 
+        index = self.extractions
+        self.extractions += 1
         if key is None:
             self.void_run += 1
             return None
 
+        self.last_nonvoid = index
         self.void_run = 0
         self.nonvoid += 1
         self.outcome.expansions += 1
@@ -383,6 +387,8 @@ class Engine:
         self.result_list = ResultList(settings.k)
         self.nonvoid = 0
         self.void_run = 0
+        self.extractions = 0
+        self.last_nonvoid = -1
 
         # Start node as expansion -1
         if not self.visited.lookup_insert(start):
@@ -406,6 +412,15 @@ class Engine:
 
         assert all(node is None for node in ring)
         self.outcome.results = list(self.result_list.keys)
+
+        # Rate window (specification, section 8): extraction j stands directly
+        # after the last offer of expansion j - DEPTH, so the window from the
+        # first offer of expansion 2 * DEPTH to the last non-void extraction
+        # holds the offers of expansions 2 * DEPTH to that extraction - DEPTH.
+        last = self.last_nonvoid - DEPTH
+        self.outcome.window_candidates = sum(
+            entry[1] for j, entry in enumerate(self.outcome.expansion_log)
+            if entry is not None and 2 * DEPTH <= j <= last)
 
 
 def run_case(memory, registers, queries):
@@ -473,6 +488,12 @@ def expected_files(engine, outcomes):
     }
 
 
+def window_file(outcomes):
+    """Contents of a run's expected_window.hex: per query, the offers in its
+    rate window."""
+    return [outcome.window_candidates for outcome in outcomes]
+
+
 def check_run(run_dir):
     """Recompute a run from its inputs and compare with its expected files."""
     graph_dir = os.path.dirname(os.path.normpath(run_dir))
@@ -490,6 +511,12 @@ def check_run(run_dir):
         if recorded != values:
             errors.append(f"{name}: {len(recorded)} lines recorded, "
                           f"{len(values)} computed, contents differ")
+    # Only the runs of the rate window's own bench carry this file.
+    path = os.path.join(run_dir, "expected_window.hex")
+    if os.path.exists(path):
+        recorded = [int(text, 16) for text in read_hex_lines(path)]
+        if recorded != window_file(outcomes):
+            errors.append("expected_window.hex: contents differ")
     return errors
 
 

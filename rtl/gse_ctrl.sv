@@ -505,9 +505,21 @@ module gse_ctrl #(
   logic [31:0] window_cycles_snap;
   logic [15:0] window_cand_snap;
 
+  // The running counts as they stand in the cycle that issues each
+  // extraction, kept in issue order until the heap answers it. The heap
+  // answers in issue order, and at most SNAP_DEPTH extractions are in flight.
+  localparam int SNAP_DEPTH = 4;
+  logic        issue_valid [SNAP_DEPTH];
+  logic [31:0] issue_cycles [SNAP_DEPTH];
+  logic [15:0] issue_cand [SNAP_DEPTH];
+  logic [1:0]  issue_wr;
+  logic [1:0]  issue_rd;
+
   // The window opens at the first offer of expansion 2 * DEPTH, the first
-  // expansion extracted once the ring runs in steady state. A cycle in it is
-  // left out only when the arrays idle while the response port moves a beat.
+  // expansion extracted once the ring runs in steady state, and closes in the
+  // cycle that issues the last non-void extraction to the heap, the
+  // extraction's place in the command order. A cycle in it is left out only
+  // when the arrays idle while the response port moves a beat.
   assign window_opening     = offer && !window_open && (expansions_done == 6'(2 * DEPTH));
   assign in_window          = window_open || window_opening;
   assign count_cycle        = in_window && !(rsp_beat_moved && !array_busy);
@@ -523,6 +535,8 @@ module gse_ctrl #(
       window_cand_run    <= '0;
       window_cycles_snap <= '0;
       window_cand_snap   <= '0;
+      issue_wr           <= '0;
+      issue_rd           <= '0;
     end else begin
       if (state == LAYER0 && exp_transfer && !start_end_seen)
         layer0_active <= 1'b1;
@@ -535,12 +549,33 @@ module gse_ctrl #(
       window_cycles_run <= window_cycles_next;
       window_cand_run   <= window_cand_next;
 
-      if (answer && !answer_void && in_window) begin
-        window_cycles_snap <= window_cycles_next;
-        window_cand_snap   <= window_cand_next;
+      if (issue_extract)
+        issue_wr <= issue_wr + 2'd1;
+      if (answer)
+        issue_rd <= issue_rd + 2'd1;
+
+      // An extraction issued before the window opened closes no window.
+      if (answer && !answer_void && issue_valid[issue_rd]) begin
+        window_cycles_snap <= issue_cycles[issue_rd];
+        window_cand_snap   <= issue_cand[issue_rd];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (issue_extract) begin
+      issue_valid[issue_wr]  <= in_window;
+      issue_cycles[issue_wr] <= window_cycles_next;
+      issue_cand[issue_wr]   <= window_cand_next;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && !start && issue_extract && !answer)
+      assert (pending < 3'(SNAP_DEPTH))
+        else $error("gse_ctrl: more than %0d extractions in flight", SNAP_DEPTH);
+`endif
 
   // ==========================================================================
   // Counters

@@ -24,7 +24,7 @@ LOG_SUFFIX ?=
 SIMULATOR_MK ?= $(ROOT)/tools/simulator.mk
 -include $(SIMULATOR_MK)
 
-.PHONY: all build run arrival random-start four-state clean
+.PHONY: all build run arrival random-start four-state window clean
 
 all: run
 
@@ -69,6 +69,35 @@ arrival: $(BINARY)
 random-start:
 	$(MAKE) -f $(MAKEFILE) run-core_reset run-cfg_reset run-both_reset \
 	    PLUSARGS="+verilator+rand+reset+2 +verilator+seed+$(SEED)"
+
+# ----------------------------------------------------------------------------
+# Rate window bench: WINDOW_CAND against the model's count, responses at a
+# fixed latency of 1 and of 30 cycles (tests/gen_window_cases.py)
+# ----------------------------------------------------------------------------
+
+WINDOW_BINARY := $(BUILD)/window/Vwindow_tb
+WINDOW_LIST   := $(BUILD)/window_tb.f
+WINDOW_CASES  := window/limit80 window/limit49 window/ef64
+WINDOW_LATENCIES := 1 30
+
+$(WINDOW_LIST): $(ROOT)/design.json $(MAKEFILE)
+	@mkdir -p $(BUILD)
+	@printf '%s\n' $(RTL_FILES) $(patsubst $(ROOT)/%,%,$(wildcard $(ROOT)/tb/models/*.v)) tb/window_tb.sv > $@
+
+$(WINDOW_BINARY): $(WINDOW_LIST) $(addprefix $(ROOT)/,$(RTL_FILES)) $(ROOT)/tb/window_tb.sv
+	@echo "building $@"
+	@cd $(ROOT) && verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
+	    --top-module window_tb -Mdir $(BUILD)/window -j $(THREADS) -f $(WINDOW_LIST) > $(BUILD)/window_build.log 2>&1 \
+	    || { grep -E "%Error" $(BUILD)/window_build.log | head -n 20; exit 1; }
+
+window: $(WINDOW_BINARY)
+	@status=0; for latency in $(WINDOW_LATENCIES); do for case in $(WINDOW_CASES); do \
+	    log=$(BUILD)/window_$$(echo $$case | tr / _)_lat$$latency.log; \
+	    ( cd $(ROOT) && $(WINDOW_BINARY) +case=$$case +latency=$$latency ) > $$log 2>&1; \
+	    grep -E "^ERROR" $$log | head -n 5; \
+	    echo "window $$case latency $$latency: $$(grep -E '^BENCH' $$log | tail -n 1)"; \
+	    grep -q "^BENCH PASS" $$log || status=1; \
+	done; done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Four-state runs

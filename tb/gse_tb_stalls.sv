@@ -9,6 +9,7 @@ module gse_tb_stalls (
   input  logic       search_start,
   input  logic       count_cycle,
   input  logic       in_window,
+  input  logic       issue_extract,
   input  logic       answer,
   input  logic       answer_void,
   input  logic       layer0_end,
@@ -139,13 +140,23 @@ module gse_tb_stalls (
   // ==========================================================================
 
   // The counts follow the controller's window: a search's running counts are
-  // taken at its last non-void extraction and added up when it finishes.
+  // taken in the cycle that issues its last non-void extraction, kept until
+  // the heap answers it, and added up when the search finishes.
   longint run_stall [CAUSES];
   longint snap_stall [CAUSES];
   longint total_stall [CAUSES];
   longint run_busy, snap_busy, total_busy;
   longint run_ends, snap_ends, total_ends;
   longint run_offers, snap_offers, total_offers;
+
+  typedef struct {
+    bit     valid;
+    longint stall [CAUSES];
+    longint busy;
+    longint ends;
+    longint offers;
+  } issue_snap_t;
+  issue_snap_t issued [$];
 
   initial begin
     foreach (total_stall[c]) total_stall[c] = 0;
@@ -166,6 +177,7 @@ module gse_tb_stalls (
       snap_ends = 0;
       run_offers = 0;
       snap_offers = 0;
+      issued.delete();
     end else begin
       if (count_cycle && array_busy)
         run_busy++;
@@ -176,11 +188,25 @@ module gse_tb_stalls (
       if (in_window && offer)
         run_offers++;
 
-      if (answer && !answer_void && in_window) begin
-        snap_stall = run_stall;
-        snap_busy = run_busy;
-        snap_ends = run_ends;
-        snap_offers = run_offers;
+      if (issue_extract) begin
+        issue_snap_t entry;
+        entry.valid = in_window;
+        entry.stall = run_stall;
+        entry.busy = run_busy;
+        entry.ends = run_ends;
+        entry.offers = run_offers;
+        issued.push_back(entry);
+      end
+
+      if (answer) begin
+        issue_snap_t entry;
+        entry = issued.pop_front();
+        if (!answer_void && entry.valid) begin
+          snap_stall = entry.stall;
+          snap_busy = entry.busy;
+          snap_ends = entry.ends;
+          snap_offers = entry.offers;
+        end
       end
 
       if (finish) begin
@@ -220,6 +246,7 @@ bind gse gse_tb_stalls u_stalls (
   .search_start       (u_ctrl.start),
   .count_cycle        (u_ctrl.count_cycle),
   .in_window          (u_ctrl.in_window),
+  .issue_extract      (u_ctrl.issue_extract),
   .answer             (u_ctrl.answer),
   .answer_void        (u_ctrl.answer_void),
   .layer0_end         (u_ctrl.layer0_end),
