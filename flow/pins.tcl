@@ -2,8 +2,10 @@
 # pins.tcl : south and north edge pin placement
 # -----------------------------------------------------------------------------
 
-# The south edge follows the router's pin order, west to east. Every other
-# port goes north, AXI4-Lite in the middle over the controller.
+# The south edge follows the pin table of the interface specification,
+# section 7, west to east; that order awaits the router's interface
+# definition. Every other port goes north, AXI4-Lite in the middle over the
+# controller.
 source $::env(SOUTH_PINS)
 
 set all_ports {}

@@ -5,7 +5,10 @@
 """Usage: cell_count.py --netlist NETLIST [--slvt NETLIST ...] [--table FILE]
 
 Exit status 1 when a netlist is missing or cannot be parsed, or when its
-SLVT share exceeds 28%. The cell count itself is only reported.
+SLVT share exceeds 28%. The cell count is compared with the requirements'
+"about 50,000 standard cells" before scan and buffering, taken as met within
+10%; a miss is printed and listed in signoff/pending (own:cells:count), and
+does not change the exit status.
 """
 
 import argparse
@@ -17,7 +20,8 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 CELL_MODELS = "/opt/orfs/flow/platforms/asap7/verilog/stdcell"
-PLANNED_CELLS = 65000
+TARGET_CELLS = 50000
+TARGET_TOLERANCE = 0.10
 SLVT_LIMIT = 0.28
 
 MACRO = re.compile(r"^fakeram")
@@ -191,7 +195,9 @@ def table(logic, registers, skipped):
     lines.append(f"{'Total':<{width}} {total:>8,} {sum(registers.values()):>9,} {'':>6}")
     lines.append(rule)
     lines.append("")
-    lines.append(f"Planned estimate {PLANNED_CELLS:,} cells, counted {total:,} ({total / PLANNED_CELLS:.2f} times). "
+    met = total <= TARGET_CELLS * (1 + TARGET_TOLERANCE)
+    lines.append(f"Target about {TARGET_CELLS:,} cells (requirements), counted {total:,} "
+                 f"({total / TARGET_CELLS:.2f} times): {'met' if met else 'MISSED, listed as own:cells:count'}. "
                  + "Left out: " + ", ".join(f"{count:,} {what}" for what, count in sorted(skipped.items())) + ".")
     return lines
 

@@ -224,7 +224,7 @@ def check_pins(report, design, settings, south_pins):
     report.check(not other, f"{len(other)} pins off the north and south edges {other[:4]}")
     order = [name for _, name in sorted(south)]
     mismatch = next((index for index, (a, b) in enumerate(zip(order, south_pins)) if a != b), None)
-    report.check(order == south_pins, f"{len(order)} south pins in the router's order ({len(south_pins)} listed"
+    report.check(order == south_pins, f"{len(order)} south pins in the pin table's order ({len(south_pins)} listed"
                  + (f", first difference at {mismatch}: {order[mismatch]} for {south_pins[mismatch]})" if mismatch is not None else ")"))
     report.check(all(pin["layer"] in pin_layers for pin in design["pins"].values() if pin),
                  f"all pins on {' and '.join(pin_layers)}")
