@@ -34,13 +34,25 @@ meco: meco-finish meco-checks
 
 meco-synth: $(METAL_DIR)/syn/gse.v
 
-$(METAL_DIR)/syn/synth.sha: patch-tree $(BANNED_LIST) FORCE
-	@$(HASH) $@ $(METAL_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_SS_LIBS) \
-	    THREADS=$(THREADS) "SYNTH_VTS=$(SYNTH_VTS)"
+# The patched synthesis keeps the frozen synthesis's clock gating: the
+# registers that the frozen netlist holds without a synthesis gate get none
+# (tools/synth_meco.tcl). Gating follows enable timing, which the updated
+# views move, and a metal fix adds no clock gates.
+METAL_SYNTH_SCRIPT := tools/synth_meco.tcl
+METAL_GATE_EXCEPT  := $(METAL_DIR)/syn/gate_except.txt
+
+$(METAL_GATE_EXCEPT): $(SYNTH_NETLIST) scripts/gate_exceptions.py
+	@mkdir -p $(dir $@)
+	python3 scripts/gate_exceptions.py --netlist $(SYNTH_NETLIST) --out $@
+
+$(METAL_DIR)/syn/synth.sha: patch-tree $(BANNED_LIST) $(METAL_GATE_EXCEPT) FORCE
+	@$(HASH) $@ $(METAL_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) $(METAL_SYNTH_SCRIPT) $(METAL_GATE_EXCEPT) \
+	    tools/tools.mk $(KIT_SS_LIBS) THREADS=$(THREADS) "SYNTH_VTS=$(SYNTH_VTS)"
 
 $(METAL_DIR)/syn/gse.v: $(METAL_DIR)/syn/synth.sha
 	$(call run_logged,env SYNTH_DIR=$(METAL_DIR)/syn SYNTH_LIB_DIR=$(ECO_KIT_DIR)/lib \
-	    RTL_FILES="$(METAL_RTL)" $(SYNTH_RUN),$(METAL_DIR)/syn/synth.log)
+	    SYNTH_GATE_EXCEPT=$(METAL_GATE_EXCEPT) RTL_FILES="$(METAL_RTL)" \
+	    $(SYNTH_RUN:$(SYNTH_SCRIPT)=$(METAL_SYNTH_SCRIPT)),$(METAL_DIR)/syn/synth.log)
 
 # =============================================================================
 # Difference and spare assignment
