@@ -134,8 +134,11 @@ of the logic that reads and writes the SRAMs.
 =======
 
 The 645 pins of the fetch, query and result ports stand on the south edge in
-the router's order, which ``scripts/south_pin_order.py`` reads from the
-interface specification at every run. They are spread evenly over the edge,
+the order of the interface specification's pin table (section 7), which
+``scripts/south_pin_order.py`` reads at every run. The requirements ask for
+the adjacent router's order from its interface definition, which is not
+available to the project, so the table is the project's own and the pin-order
+target is open. They are spread evenly over the edge,
 4 um in from each corner, at a mean pitch of 0.506 um in R10 (0.511 um
 in R9), and alternate between
 M5 and M7. Each pin sits on the first free track at its share of the edge

@@ -14,8 +14,11 @@ It contains 103,793 placed cells (run W12S), 1,152 spare cells among them, and 1
 SRAM macros, runs on two
 related clocks and is fed from the bumps of the chip above it. Every signal
 port meets a register inside the block, the wide ports stand on the south edge in
-the adjacent router's pin order, and the configuration slave stands on the
-north edge. The ports and their transfers are defined in the Anahuac-GSE
+the order of the pin table of the interface specification, section 7, and the
+configuration slave stands on the north edge. The requirements ask for the
+adjacent router's pin order from its interface definition, which is not
+available to the project: the table is the project's own, and a router whose
+order differs cannot abut these pins until they are placed again. The ports and their transfers are defined in the Anahuac-GSE
 Interface Specification.
 
 The views below are those of release 1.3, the layout after the kit-update
@@ -402,7 +405,8 @@ The SRAM macros have typical Liberty views only, and the same view serves
 every corner. The following rest on them and are estimates.
 
 * Every slack of a path that starts or ends at an SRAM, at SS and at FF.
-  Those paths carry a derate of 10% in place of the missing corners.
+  The SRAMs' delays carry a derate of 10% in place of the missing corners,
+  and their setup and hold checks carry none.
 * The load of the SRAM pins on their drivers and on the clock leaves that
   reach them.
 

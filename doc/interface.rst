@@ -207,7 +207,8 @@ The neighbor list of node ``id`` at layer ``l`` is one request of four beats at
 address ``LIST_BASE_l * 32 + 4 * id``. It holds 32 IDs of 32 bits. Beat ``b``
 holds IDs ``8b`` to ``8b+7``, and ID ``i`` of a beat is in bits
 ``32*i+31`` down to ``32*i``. The ID ``0xFFFFFFFF`` marks an empty entry and is
-skipped wherever it stands.
+skipped wherever it stands in a list. ``ENTRY_ID`` is not a list entry: any
+value of it, 0xFFFFFFFF included, is searched as a node (section 4).
 
 4. Registers
 ============
@@ -225,20 +226,20 @@ Offset    Name             Type Reset        Description
 0x008     EF               RW   32           Bits 7:0: heap capacity, 0 is taken as 1
 0x00C     K                RW   10           Bits 4:0: results per query, 0 is taken as 1 and more than 16 as 16
 0x010     MAX_EXPANSIONS   RW   128          Bits 9:0: layer-0 expansion limit, 0 is taken as 1
-0x014     ENTRY_ID         RW   0            Graph entry node
+0x014     ENTRY_ID         RW   0            Graph entry node; any value, 0xFFFFFFFF included, is searched as a node
 0x018     MAX_LAYER        RW   0            Bits 2:0: top layer of the graph
 0x01C     VECTOR_BASE      RW   0            Address bits 36:5 of the vector table
 0x020     LIST_BASE_0      RW   0            Address bits 36:5 of the layer 0 lists
-0x024+4l  LIST_BASE_l      RW   0            Layers 1 to 7, likewise
-0x040     STATUS           RO   0            Bit 0: search running. Bits 13:8: queries buffered
-0x044     QUERIES_DONE     RO   0            Queries answered
+0x020+4l  LIST_BASE_l      RW   0            Layers 1 to 7, likewise
+0x040     STATUS           RO   0            Bit 0: search running, from a search's start until its last result beat has left (the next search starts only then). Bits 13:8: queries buffered, the queries taken whose search has not started
+0x044     QUERIES_DONE     RO   0            Queries answered, counted in the cycle after the query's last result beat is transferred
 0x048     EXPANSIONS       RO   0            Layer-0 expansions (non-void extractions)
 0x04C     CANDIDATES       RO   0            Layer-0 offers, the layer-0 start node included
-0x050     VECTOR_FETCHES   RO   0            Vector requests issued, upper layers included
-0x054     LIST_FETCHES     RO   0            List requests issued
+0x050     VECTOR_FETCHES   RO   0            Vector requests issued, upper layers included; counted when the request is queued, at most two ahead of the port
+0x054     LIST_FETCHES     RO   0            List requests issued; counted when the request is queued, at most two ahead of the port
 0x058     WINDOW_CAND      RO   0            Candidates in the rate window
 0x05C     WINDOW_CYCLES    RO   0            Counted cycles in the rate window
-0x060     LAYER0_CYCLES    RO   0            Cycles of all layer-0 searches
+0x060     LAYER0_CYCLES    RO   0            Cycles from each search's layer-0 start to its last void extraction, without the upper walk or the result output
 ========= ================ ==== ============ ==================================
 
 Register bits outside the fields above read as 0 and ignore writes. The
@@ -280,7 +281,9 @@ cfg_rst_n  8 clk_cfg       Returns the registers to their reset values and ends 
 
 While a domain's synchronized reset is asserted, every ready and valid output of
 that domain is 0, so no transfer completes. After a core reset the engine clears
-its visited table for 256 cycles before ``qry_ready`` rises. A search that
+its visited table for 256 cycles before ``qry_ready`` rises, and
+``qry_ready`` rises within 261 ``clk_core`` cycles of the release of
+``core_rst_n``. A search that
 starts while the configuration domain is in reset uses, for each register,
 either its value before that reset or its reset value.
 
@@ -291,9 +294,13 @@ includes this skew as extra uncertainty on the paths between the two clocks.
 7. South Edge Pin Order
 =======================
 
-The wide ports stand on the south edge in the adjacent router's pin order,
-west to east, with bit 0 of each bus first. Everything else stands on the north
-edge.
+The requirements place the wide ports on the south edge in the adjacent
+router's pin order, taken from the router's interface definition. That
+definition is not available to the project, so the order below is the
+project's own and awaits it: the target is open until the definition is cited
+here by title and section, and a different order there means new pins. The
+ports stand west to east in the order below, with bit 0 of each bus first.
+Everything else stands on the north edge.
 
 ==== ==================
 Rank Port
