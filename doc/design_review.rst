@@ -95,8 +95,9 @@ The findings of the first review are listed below.
      - The cell limit allows 150,000 cells.
      - Medium
      - The limit stays a ceiling. The project counts cells before scan and
-       buffering against the plan, which is corrected unit by unit to about
-       65,000 in the specification (section 9).
+       buffering against the requirements' about 50,000 (``make
+       check-cells``); the synthesized netlist's 59,052 miss it, by unit in
+       the specification (section 9), listed as ``own:cells:count``.
      - Cell count at every synthesis in the runs table and the README.
 
 1.2 Second set of cases

@@ -14,8 +14,10 @@ queries over 64-dimension INT8 vectors held in HBM3. It searches a layered
 proximity graph (HNSW): a greedy walk with one candidate over the sparse upper
 layers, then a beam search over the dense bottom layer. The block ``gse`` is
 flat on ASAP7 and runs at 800 MHz on the memory controller's clock, so the
-fetch port needs no clock crossing. It contains about 65,000 cells before scan
-and buffering (section 9) and 14 SRAM macros.
+fetch port needs no clock crossing. The requirements' target is about 50,000
+standard cells before scan and buffering; the synthesized netlist holds
+59,052 such cells, 1.18 times the target, so the target is missed (section 9).
+The block has 14 SRAM macros.
 
 Queries are taken in order and answered in order, one search at a time. The
 ports, memory formats and registers are given in the interface specification.
@@ -297,29 +299,31 @@ The workload run of the testbench prints two figures over all its searches:
 9. Sizes and Margins
 ====================
 
-The first plan put the block at about 50,000 cells before scan and buffering,
-of which the two distance arrays took 20,000 at ``LANES`` = 16. ``LANES`` may
-lie between 8 and 16, and the first synthesis fixed it at 16 (runs table).
-The estimate is a planning figure, not a limit, so it is corrected to the
-cells of each unit in the synthesized netlist of the frozen RTL (commit
-24ee5f6), as ``make check-cells`` counts them without buffers, inverters, ties
-and macros. The table below gives both figures.
+The requirements' target is about 50,000 standard cells before scan and
+buffering, divided by unit as in the table below, of which the two distance
+arrays take 20,000 at ``LANES`` = 16. ``LANES`` may lie between 8 and 16, and
+the first synthesis fixed it at 16 (runs table). The measured column gives the
+cells of each unit in the synthesized netlist of the current RTL, as ``make
+check-cells`` counts them without buffers, inverters, ties and macros (run
+W14's synthesis). The total, 59,052 cells, is 1.18 times the target: the
+target is missed, for the reasons in the last column, chiefly the heap, and
+the miss stands in the pending list as ``own:cells:count``. The synthesized
+netlist holds 72,967 standard cells in all.
 
 =================== ============================================ ======== ======== =====================================================================
 Plan item           Units                                        Planned  Measured Reason for the difference
 =================== ============================================ ======== ======== =====================================================================
-Distance arrays     gse_distance                                 20,000   10,549   Each lane serves one dimension of each beat, so the two arrays hold 32 products of 9 by 9 bits. The figure includes the result buffer
-Heap                gse_heap                                     7,000    23,508   The stages hold the SRAM words that they read (1,568 bits) and forward results between operations in flight (section 4.1.10)
-Visited table       gse_visited                                  5,000    2,388    The tags and epochs are in the four SRAMs, so the logic is the fold, two tag compares a bank and the epoch
-Fetch and staging   gse_fetch, gse_staging, gse_nbr_list         5,000    9,532    The staging write buffers and arrival bits take 1,536 flip-flops, and the list unit buffers a beat and its words
-ID FIFO             gse_id_fifo                                  none     6,763    Not in the first plan. 128 tokens of 34 bits are held in flip-flops (section 5.3 of the unit interfaces)
-Controller          gse_ctrl                                     4,000    4,820    The expansion ring of 24 entries and the eight counters
-Ports and registers gse_query_buf, gse_results, gse_csr, top     5,000    7,144    The result list keeps 16 keys of 56 bits in order, in flip-flops
-Total                                                            50,000   64,704
+Distance arrays     gse_distance                                 20,000   9,706    Each lane serves one dimension of each beat, so the two arrays hold 32 products of 9 by 9 bits. The figure includes the result buffer
+Heap                gse_heap                                     7,000    22,437   The stages hold the SRAM words that they read (1,568 bits) and forward results between operations in flight (section 4.1.10)
+Visited table       gse_visited                                  5,000    1,846    The tags and epochs are in the four SRAMs, so the logic is the fold, two tag compares a bank and the epoch
+Fetch and staging   gse_fetch, gse_staging, gse_nbr_list         5,000    8,555    The staging write buffers and arrival bits take 1,536 flip-flops, and the list unit buffers a beat and its words
+ID FIFO             gse_id_fifo                                  none     6,629    Not in the first plan. 128 tokens of 34 bits are held in flip-flops (section 5.3 of the unit interfaces)
+Controller          gse_ctrl                                     4,000    4,083    The expansion ring of 24 entries, the eight counters and the rate window's counts at the issue of each extraction in flight
+Ports and registers gse_query_buf, gse_results, gse_csr, top     5,000    5,796    The result list keeps 16 keys of 56 bits in order, in flip-flops
+Total                                                            50,000   59,052   Missed, 1.18 times the target
 =================== ============================================ ======== ======== =====================================================================
 
-The corrected plan is therefore about 65,000 cells before scan and buffering.
-The ceiling of the limits is a separate figure and is unchanged. The 14 macros
+The ceiling of 100,000 cells in the limits is a separate figure, and is met. The 14 macros
 take 16,910 um2. At 52% starting utilization with the first estimate of
 7,500 um2 of cells, the core was about 306 um by 153 um, a 2:1 rectangle. The
 floorplan document derives the final outline from the first synthesis.
