@@ -463,7 +463,10 @@ the stages below, each of which saves its result in ``build/meco/NAME/``.
 Target                  Stage
 ======================  ==================================================================
 ``patch-tree``          copy of the RTL, bench and design description with both patches
-``meco-synth``          synthesis of the patched RTL with the kit update's cell views
+``meco-synth``          synthesis of the patched RTL with the kit update's cell views,
+                        with every register that the frozen synthesis holds without a
+                        synthesis clock gate kept without one, so that the patched
+                        netlist keeps the frozen clock gating
 ``meco-diff``           endpoints (register inputs, output ports, SRAM inputs) whose logic
                         differs by register and port names, and the patch that makes them
                         from layout nets, each match checked on fresh random values
