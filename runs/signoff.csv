@@ -1,23 +1,23 @@
 name,figure,value
 gse,bench_cycles,41081
-gse,bench_mcand_per_s,383.2
+gse,bench_mcand_per_s,383.1
 gse,bench_mean_new_neighbors,15.19
 gse,bench_port_bound_mcand_per_s,353.5
 gse,bench_port_mcand_per_s,228.5
-gse,cell_area_um2,14015.5
-gse,cell_power_mw,14.6622
+gse,cell_area_um2,14156.7
+gse,cell_power_mw,15.1299
 gse,core_area_um2,54332.2
 gse,die_area_um2,56487.5
 gse,excepted_endpoints,8
 gse,exceptions,5
-gse,hold_slack_ns,0.012537
+gse,hold_slack_ns,0.013008
 gse,max_delays_ns,1.25
 gse,period_ns,1.25
-gse,power_mw,52.009
-gse,setup_slack_ns,0.034509
-gse,synth_cells,72092
-gse,timed_endpoints,98475
-gse,wire_length_um,979054
+gse,power_mw,52.5662
+gse,setup_slack_ns,0.039583
+gse,synth_cells,72967
+gse,timed_endpoints,99205
+gse,wire_length_um,1.00261e+06
 gse_eco,bench_cycles,41081
 gse_eco,bench_mcand_per_s,383.2
 gse_eco,bench_mean_new_neighbors,15.19
