@@ -619,6 +619,74 @@ release 1.4 that cover them (``runs/r11_release14.rst``).
        TOP MODEL PASS, every port group within 4.9 ps of W13S, the six bad
        cases failing as expected.
 
+1.9 Review of release 1.4
+-------------------------
+
+Release 1.4 signed the three configurations off as open on the rate goal
+alone. The points raised against it are listed below, with the runs of
+main's layout R12 that cover them (``runs/r12_window_count.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - Q1
+     - ``WINDOW_CAND`` counted the first offer after a search's last
+       non-void extraction when that offer was taken before the heap
+       answered the extraction: with full lists and responses 1 cycle after
+       each request, one offer too many a search, and a search with no
+       window could count one offer and two cycles. The count depended on
+       memory timing.
+     - Medium
+     - The controller keeps the running candidate and cycle counts of each
+       extraction's issue cycle while the extraction is in flight (up to four,
+       asserted in simulation) and takes them when its answer is non-void,
+       so the window closes at the extraction's place in the command order
+       (specification, section 8). Layout R12 is laid out again from the
+       mended RTL.
+     - ``make -C tb window`` (``tb/window_tb.sv``, in CI): six runs, graph
+       ``window`` at response latencies 1 and 30, against the model's count
+       of the offers of expansions ``2D`` to ``jlast - D``. All six failed
+       before the change and pass after it. The locked bench's twelve runs
+       and the twelve crowded-table runs pass. Run W14: R12's whole sign-off
+       SIGNOFF OPEN on the rate goal alone; the whole sign-offs of its ECO
+       and of patch B did not end in that run (record, sections 3 and 7).
+   * - Q2
+     - The README and specification gave the rate window's 383.2 M/s as the
+       sustained rate, called the south pin order the router's without a
+       cited definition, and gave a corrected plan of about 65,000 cells in
+       place of the requirements' about 50,000.
+     - Medium
+     - The rate target lists the window figure, the sustained figure over
+       the layer-0 time and the response port bound, and says that 400 M/s
+       sustained exceeds what the response port carries at any N. The pin
+       order is listed open (``own:pins:south_order``) until the router's
+       interface definition is cited. The cell count is compared with 50,000
+       (``make check-cells``) and its miss is listed (``own:cells:count``).
+     - README targets table and State; specification sections 1, 8 and 9;
+       interface specification section 7; ``signoff/pending``; ``signoff
+       lock`` passes.
+   * - Q3
+     - The interface specification gave LIST_BASE_1 to 7 at ``0x024+4l``, and
+       left open when the fetch counters count, how ENTRY_ID 0xFFFFFFFF is
+       taken, when QUERIES_DONE and STATUS change while results leave, when
+       ``qry_ready`` rises after a core reset and what LAYER0_CYCLES spans;
+       the integration notes said that paths ending at an SRAM carry its
+       10% derate.
+     - Low
+     - Each row or sentence states the block's behaviour, read from the RTL
+       and the functional constraints: ``0x020+4l``; counted when queued,
+       at most two ahead of the port; searched as a node; the points in
+       time of QUERIES_DONE and STATUS; within 261 cycles; from the layer-0
+       start to the last void extraction; the SRAMs' checks carry no derate.
+     - Documents only; the register offsets agree with the locked bench's
+       register runs, which pass.
+
 2. Status
 =========
 

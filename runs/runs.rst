@@ -41,6 +41,7 @@ R9    442c67f  final views     +32.0     0         +12.1    0         0     33,1
 R8E   442c67f  kit-update ECO  +38.3     0         +13.6    0         1     n/a         ``r8_clock_gates.rst``
 R10   442c67f  final views     +38.0     0         +12.8    0         0     32,346      ``r10_release13.rst``
 R11   442c67f  final views     +34.5     0         +12.5    3         0     30,925      ``r11_release14.rst``
+R12   61b8501  final views     +39.6     0         +13.0    3         0     31,066      ``r12_window_count.rst``
 ====  =======  ==============  ========  ========  =======  ========  ====  ==========  ======================
 
 2. Proofs, Early Sign-off and CI
@@ -149,6 +150,14 @@ H2    442c67f  ``make top-model``, release 1.3's derated models  PASS, as H1 to 
 H3    442c67f  ``make top-model``, W13's derated models          PASS, within 4.9 ps     ``r11_release14.rst``
 C15   442c67f  ``.ci/run``, fresh clone of b70bd3d, empty HOME   passes in 13m51s        this table
 C16   442c67f  ``.ci/run``, fresh clone of 0b84a9f, empty HOME   passes in 14m31s        this table
+B1    61b8501  ``make -C tb window``, before and after the fix    6 FAIL, then 6 PASS     ``r12_window_count.rst``
+Z1    442c67f  synthesis of d6723f0's RTL, cell count            58,296 of 72,092 cells  ``r12_window_count.rst``
+W14   61b8501  ``make signoff``, fresh clone of 9c0174e          OPEN gse, goals         ``r12_window_count.rst``
+W14S  61b8501  ECO's sign-off in W14's ``make signoff``          not ended               ``r12_window_count.rst``
+M10   61b8501  ``make meco-patches``, W14's clone, 9c0174e       exit 2, A inconclusive  ``r12_window_count.rst``
+M10b  61b8501  ``make meco-patches``, W14's clone, abde13e       see the record          ``r12_window_count.rst``
+Q4    61b8501  ECO's slack, electrical, frozen, clocks only      see the record          ``r12_window_count.rst``
+C17   61b8501  ``.ci/run``, fresh clone of f70a97a, loaded       passes in 31m32s        this table
 ====  =======  ================================================  ======================  ==========================
 
 3. Releases

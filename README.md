@@ -9,26 +9,31 @@ and a tagged out-of-order fetch port. The block `gse` is flat on ASAP7 at
 update by ECO, and the ECO's layout is the one handed off, with 1,152 spare
 cells and a metal-only fix flow.
 
-Release 1.4 recovers the area that the layout stages add to the same
-synthesized netlist in the same outline. The SRAM clock pins are planned to
-lead their leaves, so that the fakeram's input hold is met by clock arrival,
-the scan chains are ordered by clock leaf once the tree stands, hold repair
-uses the kit's RVT hold cells at a margin set from the flow-to-sign-off
-correlation, and the placer leaves buffering to the repairs after it. Beyond
-the scan swap, the layout adds 47.5% of release 1.3's instances and
-49.4% of its cell area. The hand-off timing models carry the block's
-derates and clock uncertainty in every arc. The new frozen layout is R11, and
-its kit-update ECO is the hand-off layout. The review points of release 1.3
-are P1 to P5 in `doc/design_review.rst`, section 1.8, and the run record is
-`runs/r11_release14.rst`.
+Release 1.4 (commit 0b84a9f) recovered the area that the layout stages add
+to the synthesized netlist: the SRAM clock pins lead their leaves, the scan
+chains are ordered by clock leaf, hold repair uses the kit's RVT hold cells at
+a margin set from the flow-to-sign-off correlation, and the hand-off timing
+models carry the block's derates. Its frozen layout R11 and hand-off ECO are
+signed off as open on the rate goal alone (`runs/r11_release14.rst`).
 
-![Placed hand-off layout of gse, cells colored by unit, SRAMs named, spare clusters framed](doc/images/gse_eco_placed.png)
+Main has since mended the rate window's count: the window now closes in the
+cycle that issues a search's last non-void extraction, so `WINDOW_CAND`
+no longer counts an offer taken before the heap answers it (specification,
+section 8; bench `make -C tb window`). The block was laid out again from
+that RTL as layout R12 (run W14 on commit 9c0174e, `runs/r12_window_count.rst`):
+R12's whole sign-off ends in SIGNOFF OPEN on the rate goal alone, while the
+whole sign-offs of its ECO and of patch B's metal fix have not been run to
+their end. Release 1.4 therefore stays the signed hand-off, and main's RTL is
+not yet handed off.
 
-The routed picture of the hand-off layout is `doc/images/gse_eco_layout.png`,
-the congestion map of the first global route is
-`doc/images/gse_congestion.png`, and the registers by unit and clock gating
-are drawn in `doc/images/gse_gated_release14.png` (run W13S's activity, drawn
-by `make power-image`).
+![Placed layout of the kit-update ECO of R12, cells colored by unit, SRAMs named, spare clusters framed](doc/images/gse_eco_placed.png)
+
+The picture above, the routed picture `doc/images/gse_eco_layout.png` and
+the congestion map of the first global route `doc/images/gse_congestion.png`
+are drawn from run W14's layouts (R12 and its ECO) by the commands of `make
+image-placed`, `make image-eco` and `make image-congestion`. The registers by
+unit and clock gating are drawn in `doc/images/gse_gated_release14.png` (run
+W13S's activity, release 1.4, drawn by `make power-image`).
 
 ## Targets and results
 
@@ -37,30 +42,42 @@ The figures of release 1.4 come from runs W13 and W13S:
 0b84a9f with an empty build folder, which built the frozen layout R11 and its
 ECO, ran the own checks on both and the whole sign-off of `gse` (W13) and
 `gse_eco` (W13S). The figures of release 1.3 come from runs W12 and W12S on
-commit 5fbe8e2 (`runs/r10_release13.rst`). Every run is listed in
-`runs/runs.rst`.
+commit 5fbe8e2 (`runs/r10_release13.rst`). The figures of main's layout R12
+come from run W14, the same command in a fresh clone of commit 9c0174e, whose
+whole sign-off of `gse` ended; the ECO's sign-off did not end, so R12's column
+gives the frozen layout, and ECO figures from the flow's own checks are marked
+as such (`runs/r12_window_count.rst`). Every run is listed in `runs/runs.rst`.
 
-| Target | Specification | 1.3 hand-off, W12S (5fbe8e2) | 1.4 frozen R11, W13 (0b84a9f) | 1.4 hand-off, W13S (0b84a9f) | State |
-|---|---|---|---|---|---|
-| Standard-cell power (`power_mw` less `macro_power_mw`) | at most 21.4 mW in the workload run | 15.34 mW | 14.66 mW | 14.88 mW | met |
-| Clock `clk_core` | 800 MHz at SS, 0.63 V, 100 C | setup +36.9 ps at SS, hold +13.6 ps at FF | +34.5 ps, +12.5 ps | +33.3 ps, +13.3 ps | met |
-| Clock `clk_cfg` | 400 MHz, synchronous to `clk_core` | timed with `clk_core` | timed with `clk_core` | timed with `clk_core` | met |
-| Clock pins | slew at most 60 ps at TT | 27.6 ps, 0 of 17,627 pins over | 20.5 ps, 0 pins over | 21.6 ps, 0 pins over | met |
-| Scan shift | 100 MHz, 24 chains within 5% | +1,192.4 ps | +1,189.0 ps; 24 chains of 734 and 735 flops, ordered by clock leaf, shifted on the routed netlist | +1,187.8 ps; the same chains, shifted on the ECO netlist | met |
-| Port budgets | 500 ps router, 625 ps host queue, 1.25 ns AXI4-Lite | every port at its budget; models within 3.4 ps at a test top (H1) | every port at its budget | every port at its budget; the timing models carry the block's derates and agree with sign-off within 4.9 ps by port group at a test top that applies none (H3) | met |
-| Outline | 2:1 rectangle at 52% starting utilization | core 329.9 by 164.7 um, 52.00% | the same outline, netlist and starting utilization | outline, pins, SRAMs and grid of R11 kept | met |
-| Die area | at most 57,664 um2 | 56,487 um2 | 56,487 um2 (334.206 by 169.020 um) | 56,487 um2 | met |
-| Pins | wide ports south in the router's order, AXI4-Lite north | 645 south, 165 north | 645 south, 165 north, on M5 and M7 | unchanged | met |
-| Layers | signals on M1 to M7, supply on M8 and M9 | 0 um on M1, 0 router violations | signal wires on M2 to M7, 0 um on M1, 0 router violations | 0 um on M1, 0 router violations | met |
-| SLVT share | at most 28% of cells | 13.6% of 103,793 cells | 17.2% of 87,018 cells | 15.4% of 87,288 cells | met |
-| Static IR drop | at most 2.5% per rail | 1.88% (13.2 mV) | 1.34% (9.4 mV) | 1.34% (9.4 mV) | met |
-| Throughput | 400 M candidates/s sustained | 383.2 M/s, 41,081 cycles | 383.2 M/s, 41,081 cycles in the workload run | same RTL and bench | open |
-| Banned cells | none after the kit update | 0 | 1,799 replaced by the ECO | 0 | met |
-| Changed cells | under 5% beyond the replacements | 1.01% | n/a | 0.61% (526 of R11's frozen logic cells), spares unchanged | met |
-| Spare cells | about 1% of the cells, clustered, within reach | all 1,200 spare and tie cells as in R10 | 1,152 in 48 clusters (1.34% of R11's fewer cells), every cell within 42.7 um | all 1,200 spare and tie cells as in R11 | met |
-| DRC and LVS | none | 0 markers in draws 1 to 5 (295 of 578 windows), LVS clean | 0 markers in draws 1 and 2 (187 of 578 windows), LVS clean | 0 markers in draws 1 to 5 (280 of 578 windows), LVS clean | met |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | same RTL; mutants pass (96.7%) | same RTL | met |
-| Metal-only fix | a late fix in the metal masks alone | patch A 2 spares, patch B 24; W12M OPEN | n/a | patch A: 2 spares, 7 nets; patch B: 24 spares with 1 flop, 55 nets; no other net rerouted, M1 mask unchanged, all four proofs EQUIVALENT (M9); patch B's whole sign-off OPEN on the rate goal alone (W13M) | met |
+| Target | Specification | 1.3 hand-off, W12S (5fbe8e2) | 1.4 frozen R11, W13 (0b84a9f) | 1.4 hand-off, W13S (0b84a9f) | Main: frozen R12, W14 (9c0174e) | State |
+|---|---|---|---|---|---|---|
+| Standard-cell power (`power_mw` less `macro_power_mw`) | at most 21.4 mW in the workload run | 15.34 mW | 14.66 mW | 14.88 mW | 15.13 mW | met |
+| Clock `clk_core` | 800 MHz at SS, 0.63 V, 100 C | setup +36.9 ps at SS, hold +13.6 ps at FF | +34.5 ps, +12.5 ps | +33.3 ps, +13.3 ps | +39.6 ps, +13.0 ps | met |
+| Clock `clk_cfg` | 400 MHz, synchronous to `clk_core` | timed with `clk_core` | timed with `clk_core` | timed with `clk_core` | timed with `clk_core` | met |
+| Clock pins | slew at most 60 ps at TT | 27.6 ps, 0 of 17,627 pins over | 20.5 ps, 0 pins over | 21.6 ps, 0 pins over | 19.9 ps, 0 pins over | met |
+| Scan shift | 100 MHz, 24 chains within 5% | +1,192.4 ps | +1,189.0 ps; 24 chains of 734 and 735 flops, ordered by clock leaf, shifted on the routed netlist | +1,187.8 ps; the same chains, shifted on the ECO netlist | +1,180.9 ps; 24 chains of 742 and 743 flops, shifted on the routed netlist | met |
+| Port budgets | 500 ps router, 625 ps host queue, 1.25 ns AXI4-Lite | every port at its budget; models within 3.4 ps at a test top (H1) | every port at its budget | every port at its budget; the timing models carry the block's derates and agree with sign-off within 4.9 ps by port group at a test top that applies none (H3) | every port at its budget | met |
+| Outline | 2:1 rectangle at 52% starting utilization | core 329.9 by 164.7 um, 52.00% | the same outline, netlist and starting utilization | outline, pins, SRAMs and grid of R11 kept | the same outline; 52.26% with the window snapshot's cells | met |
+| Die area | at most 57,664 um2 | 56,487 um2 | 56,487 um2 (334.206 by 169.020 um) | 56,487 um2 | 56,487 um2 | met |
+| Cells | about 50,000 standard cells before scan and buffering | 58,296 of 72,092 synthesized cells (run Z1) | the same netlist | the same netlist | 59,052 of 72,967 synthesized cells | missed: 1.18 times, chiefly the heap (specification, section 9) |
+| Pins | wide ports south in the neighboring router's pin order, AXI4-Lite north | 645 south, 165 north | 645 south, 165 north, on M5 and M7 | unchanged | unchanged | open: the south pins follow the project's own table, since the router's interface definition is not available |
+| Layers | signals on M1 to M7, supply on M8 and M9 | 0 um on M1, 0 router violations | signal wires on M2 to M7, 0 um on M1, 0 router violations | 0 um on M1, 0 router violations | 0 um on M1, 0 router violations | met |
+| SLVT share | at most 28% of cells | 13.6% of 103,793 cells | 17.2% of 87,018 cells | 15.4% of 87,288 cells | 18.9% of 87,578 cells (ECO: 16.8% of 87,830, flow check) | met |
+| Static IR drop | at most 2.5% per rail | 1.88% (13.2 mV) | 1.34% (9.4 mV) | 1.34% (9.4 mV) | 1.54% (10.8 mV) | met |
+| Throughput | 400 M candidates/s sustained | window figure 383.2 M/s | window figure 383.2 M/s; sustained 228.5 M/s over the layer-0 time; response port bound 353.5 M/s at the workload's 15.19 new neighbors an expansion | same RTL and bench | window figure 383.1 M/s; sustained 228.5 M/s over the layer-0 time; port bound 353.5 M/s | missed |
+| Banned cells | none after the kit update | 0 | 1,799 replaced by the ECO | 0 | 2,129 replaced by the ECO (flow check; ECO sign-off not ended) | met in 1.4 |
+| Changed cells | under 5% beyond the replacements | 1.01% | n/a | 0.61% (526 of R11's frozen logic cells), spares unchanged | 0.63% (546), spares unchanged (flow check) | met in 1.4 |
+| Spare cells | about 1% of the cells, clustered, within reach | all 1,200 spare and tie cells as in R10 | 1,152 in 48 clusters (1.34% of R11's fewer cells), every cell within 42.7 um | all 1,200 spare and tie cells as in R11 | 1,152 in 48 clusters, every cell within 43.6 um | met |
+| DRC and LVS | none | 0 markers in draws 1 to 5 (295 of 578 windows), LVS clean | 0 markers in draws 1 and 2 (187 of 578 windows), LVS clean | 0 markers in draws 1 to 5 (280 of 578 windows), LVS clean | 0 markers in sign-off's draw 1, LVS clean | met |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | same RTL; mutants pass (96.7%) | same RTL | 99.8%, 98.7%; mutants 96.7% | met |
+| Metal-only fix | a late fix in the metal masks alone | patch A 2 spares, patch B 24; W12M OPEN | n/a | patch A: 2 spares, 7 nets; patch B: 24 spares with 1 flop, 55 nets; no other net rerouted, M1 mask unchanged, all four proofs EQUIVALENT (M9); patch B's whole sign-off OPEN on the rate goal alone (W13M) | see the record (run M10b); patch B's whole sign-off not run | met in 1.4 |
+
+The throughput target is missed on every figure. The window figure leaves
+out each search's fill and drain and the cycles in which the arrays idle
+while a response beat moves (specification, section 8); over the layer-0
+time the block sustains 228.5 M candidates/s. 400 M/s sustained exceeds
+what the 256-bit response port carries at any number of new neighbors an
+expansion: the port carries fewer than 0.5 candidates a cycle at every N
+(specification, section 7), and 353.5 M/s at the workload's N.
 
 
 ## Layout account
@@ -93,16 +110,38 @@ R10), with 1,664 banned cells replaced in place and 47 split in two.
 
 ## State
 
-The frozen layout R11 (run W13) and its hand-off ECO (run W13S) end in
-SIGNOFF OPEN, with every check passed and only the rate goal open, which the
-pending list carries. Patch B of the metal fix (run W13M) ends in SIGNOFF OPEN on the rate goal alone too. The block is not signed off, since only
-SIGNOFF PASS is.
+Release 1.4's frozen layout R11 (run W13) and its hand-off ECO (run W13S)
+end in SIGNOFF OPEN, with every check passed and only the rate goal open,
+which the pending list carries. Patch B of the metal fix (run W13M) ends in
+SIGNOFF OPEN on the rate goal alone too. The block is not signed off, since
+only SIGNOFF PASS is.
 
 ```
 SIGNOFF OPEN gse (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF OPEN gse_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
 SIGNOFF OPEN gse_meco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
 ```
+
+Main's RTL mends the rate window's count (commit 61b8501). Its layout R12
+(run W14, commit 9c0174e) passes the project's own checks, and its whole
+sign-off ends as below. The whole sign-offs of R12's ECO and of patch B on
+it were started and did not end within the session that ran them: each takes
+about two and a half hours here, most of it in the timing checks' exception
+audit.
+
+```
+SIGNOFF OPEN gse (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
+
+The sustained rate is missed. The workload run gives 383.1 M candidates/s
+in the rate window of the specification, section 8 (383.2 in release 1.4),
+228.5 M/s sustained over the layer-0 time, and a response port bound of
+353.5 M/s at the workload's N; 400 M/s sustained exceeds what the 256-bit
+response port carries at any N. The requirements' about 50,000 cells before
+scan and buffering is missed (59,052, 1.18 times), and the south pin order
+is open until the router's interface definition is cited. The pending list
+carries all three (`signoff/pending`, keys `goals:bench_mcand_per_s`,
+`own:cells:count`, `own:pins:south_order`).
 
 The release-bar runs of release 1.4 (`signoff run --release`, alone, one
 configuration at a time) have not been run; those of release 1.3 (V9 to
@@ -160,7 +199,14 @@ Closed in release 1.4:
 
 Open:
 
-* The sustained rate, 383.2 M/s against 400, kept as it was.
+* The sustained rate is missed: window figure 383.1 M/s (383.2 in 1.4),
+  228.5 M/s over the layer-0 time, port bound 353.5 M/s, against 400.
+* The cell count before scan and buffering, 59,052 against about 50,000.
+* The south pin order, which awaits the router's interface definition.
+* Main's layout R12: the whole sign-offs of its ECO and of patch B, the
+  metal fix's qualification record, `signoff run --release`, drc draws
+  beyond sign-off's own, the test top of its models and its power breakdown
+  by kind (`runs/r12_window_count.rst`, section 7).
 * `signoff run --release` on the three configurations of release 1.4.
 * 298 of the hand-off layout's 578 drc windows and 391 of the frozen
   layout's were judged by no draw (draws 1 to 5 and 1 and 2, runs W13, W13S,
@@ -173,6 +219,14 @@ Open:
   detailed routing cleared (0 violations); R10 had none.
 
 ## Releases
+
+Main after release 1.4 changes the RTL (commits 61b8501 to abde13e: the rate
+window's count, its bench and model count, the cell-count comparison, and the
+metal fix's synthesis, which keeps the frozen clock gating). `make signoff`
+on main builds layout R12 and its ECO (run W14 on 9c0174e, whose design,
+constraints and layout scripts main keeps). It is not a release: the ECO's
+whole sign-off has not ended. No ECO or metal-fix script or patch was made
+for the RTL change, since the block was laid out again.
 
 Release 1.4 is commit 0b84a9f, with the frozen layout R11 and its ECO (runs
 W13, W13S, M9, W13M, D20 to D24, PW5, H3); the commits after it hold
@@ -264,8 +318,9 @@ KLayout merges the GDS. Verilator runs the testbench as sign-off does.
 make ci
 ```
 
-It runs the model self-test, the unit benches and the testbench's runs on a
-crowded visited table (`make -C tb arrival`), `signoff run` with `lock`,
+It runs the model self-test, the unit benches, the testbench's runs on a
+crowded visited table (`make -C tb arrival`), the rate window bench against
+the model's window count (`make -C tb window`), `signoff run` with `lock`,
 `design`, `bench`, `mutants` and `coverage`, the flow through global placement
 with its equivalence proof and layout checks, `signoff run --early` on the
 placed DEF, and the bad inputs of the project's own checks.
