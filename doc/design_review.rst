@@ -654,8 +654,9 @@ main's layout R12 that cover them (``runs/r12_window_count.rst``).
        of the offers of expansions ``2D`` to ``jlast - D``. All six failed
        before the change and pass after it. The locked bench's twelve runs
        and the twelve crowded-table runs pass. Run W14: R12's whole sign-off
-       SIGNOFF OPEN on the rate goal alone; the whole sign-offs of its ECO
-       and of patch B did not end in that run (record, sections 3 and 7).
+       SIGNOFF OPEN on the rate goal alone; the whole sign-off of its ECO
+       did not end in that run and patch B's was not run (record, sections
+       3 and 7).
    * - Q2
      - The README and specification gave the rate window's 383.2 M/s as the
        sustained rate, called the south pin order the router's without a

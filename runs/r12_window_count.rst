@@ -164,8 +164,9 @@ It now includes the rate window bench.
 7. Not Run or Not Met
 =====================
 
-* The hand-off sign-off W14S and patch B's whole sign-off were not finished:
-  each whole sign-off of this layout takes about two and a half hours, most
+* The hand-off sign-off W14S did not end, and patch B's whole sign-off was
+  not started: each whole sign-off of this layout takes about two and a
+  half hours, most
   of it in the timing checks' exception audit, which runs on one thread for
   each mode and took about 1 h 40 min on the frozen layout.
 * The power breakdown of the hand-off layout was not reached.

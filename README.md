@@ -22,8 +22,8 @@ no longer counts an offer taken before the heap answers it (specification,
 section 8; bench `make -C tb window`). The block was laid out again from
 that RTL as layout R12 (run W14 on commit 9c0174e, `runs/r12_window_count.rst`):
 R12's whole sign-off ends in SIGNOFF OPEN on the rate goal alone, while the
-whole sign-offs of its ECO and of patch B's metal fix have not been run to
-their end. Release 1.4 therefore stays the signed hand-off, and main's RTL is
+whole sign-off of its ECO has not been run to its end and patch B's has
+not been run. Release 1.4 therefore stays the signed hand-off, and main's RTL is
 not yet handed off.
 
 ![Placed layout of the kit-update ECO of R12, cells colored by unit, SRAMs named, spare clusters framed](doc/images/gse_eco_placed.png)
@@ -124,10 +124,10 @@ SIGNOFF OPEN gse_meco (not signed off): 28 passed; open: goals; not applicable: 
 
 Main's RTL mends the rate window's count (commit 61b8501). Its layout R12
 (run W14, commit 9c0174e) passes the project's own checks, and its whole
-sign-off ends as below. The whole sign-offs of R12's ECO and of patch B on
-it were started and did not end within the session that ran them: each takes
-about two and a half hours here, most of it in the timing checks' exception
-audit.
+sign-off ends as below. The whole sign-off of R12's ECO was started and did
+not end within the session that ran it, and patch B's whole sign-off on it
+was not started: each whole sign-off of this layout takes about two and a
+half hours here, most of it in the timing checks' exception audit.
 
 ```
 SIGNOFF OPEN gse (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
