@@ -152,7 +152,25 @@ a synthesis gate (8,187 of 17,827) as one that gets none
 or gates and on a missing file). The patched synthesis of patch A then had
 the frozen netlist's 1,715 gates for 9,640 bits, and took 16 minutes instead
 of one. Run M10b, ``make meco-patches THREADS=8`` on abde13e in the same
-clone, started at 02:30 UTC; its result is in section 7.
+clone, ran from 02:30 to 05:07 UTC (2 h 36 min, beside W14's sign-offs) and
+ended with no error line; its exit code was not captured, since the script
+that waited on it was stopped before it ended, so that patch B's whole
+sign-off would not start beside the ECO's.
+
+=======  ==================================================  =====================  ======================
+Patch    Spares used                                         Nets changed           Mask layers changed
+=======  ==================================================  =====================  ======================
+A        2 XOR2x1                                            7, 0 others rerouted   M2 to M7, V1 to V6
+B        9 NAND2x1, 5 NOR2x1, 4 INVx1, 3 AO22x1, 1 AOI22x1,  55, 0 others rerouted  M2 to M7, V1 to V6
+         1 DFFHQNx1
+=======  ==================================================  =====================  ======================
+
+All four proofs ended EQUIVALENT (patch A's netlist and RTL, patch B's
+netlist and RTL), sign-off's slack check passed on both (+34.6 ps of setup
+at SS and +13.3 ps of hold at FF), the spare, layout, M1 wire, report and
+gate-level checks passed, and the bad cases ``meco_masks_unreadable``,
+``meco_bad``, ``meco_report_moved`` and ``meco_equivalence_released``
+failed as expected. Patch B uses 23 spares here (24 on R11's hand-off).
 
 6. CI
 =====
@@ -164,8 +182,12 @@ It now includes the rate window bench.
 7. Not Run or Not Met
 =====================
 
-* The hand-off sign-off W14S did not end, and patch B's whole sign-off was
-  not started: each whole sign-off of this layout takes about two and a
+* The hand-off sign-off W14S did not end. By 05:10 UTC it had passed lock,
+  design, size, placement, structure, grid, frozen, crossings, equiv, lvs,
+  bench, coverage, parasitics, electrical, slack, corners, power and macros
+  (18 checks, the last after 3,325 s); its figures are written into its
+  report only at its end, so none are quoted from it. Patch B's whole
+  sign-off was not started: each whole sign-off of this layout takes about two and a
   half hours, most
   of it in the timing checks' exception audit, which runs on one thread for
   each mode and took about 1 h 40 min on the frozen layout.

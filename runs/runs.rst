@@ -155,8 +155,8 @@ Z1    442c67f  synthesis of d6723f0's RTL, cell count            58,296 of 72,09
 W14   61b8501  ``make signoff``, fresh clone of 9c0174e          OPEN gse, goals         ``r12_window_count.rst``
 W14S  61b8501  ECO's sign-off in W14's ``make signoff``          not ended               ``r12_window_count.rst``
 M10   61b8501  ``make meco-patches``, W14's clone, 9c0174e       exit 2, A inconclusive  ``r12_window_count.rst``
-M10b  61b8501  ``make meco-patches``, W14's clone, abde13e       see the record          ``r12_window_count.rst``
-Q4    61b8501  ECO's slack, electrical, frozen, clocks only      see the record          ``r12_window_count.rst``
+M10b  61b8501  ``make meco-patches``, W14's clone, abde13e       A, B proved, timed      ``r12_window_count.rst``
+Q4    61b8501  ECO's slack, electrical, frozen, clocks only      3 PASS, clocks not end  ``r12_window_count.rst``
 C17   61b8501  ``.ci/run``, fresh clone of f70a97a, loaded       passes in 31m32s        this table
 ====  =======  ================================================  ======================  ==========================
 

@@ -69,7 +69,7 @@ as such (`runs/r12_window_count.rst`). Every run is listed in `runs/runs.rst`.
 | Spare cells | about 1% of the cells, clustered, within reach | all 1,200 spare and tie cells as in R10 | 1,152 in 48 clusters (1.34% of R11's fewer cells), every cell within 42.7 um | all 1,200 spare and tie cells as in R11 | 1,152 in 48 clusters, every cell within 43.6 um | met |
 | DRC and LVS | none | 0 markers in draws 1 to 5 (295 of 578 windows), LVS clean | 0 markers in draws 1 and 2 (187 of 578 windows), LVS clean | 0 markers in draws 1 to 5 (280 of 578 windows), LVS clean | 0 markers in sign-off's draw 1, LVS clean | met |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | same RTL; mutants pass (96.7%) | same RTL | 99.8%, 98.7%; mutants 96.7% | met |
-| Metal-only fix | a late fix in the metal masks alone | patch A 2 spares, patch B 24; W12M OPEN | n/a | patch A: 2 spares, 7 nets; patch B: 24 spares with 1 flop, 55 nets; no other net rerouted, M1 mask unchanged, all four proofs EQUIVALENT (M9); patch B's whole sign-off OPEN on the rate goal alone (W13M) | see the record (run M10b); patch B's whole sign-off not run | met in 1.4 |
+| Metal-only fix | a late fix in the metal masks alone | patch A 2 spares, patch B 24; W12M OPEN | n/a | patch A: 2 spares, 7 nets; patch B: 24 spares with 1 flop, 55 nets; no other net rerouted, M1 mask unchanged, all four proofs EQUIVALENT (M9); patch B's whole sign-off OPEN on the rate goal alone (W13M) | patch A: 2 spares, 7 nets; patch B: 23 spares with 1 flop, 55 nets; no other net rerouted, all four proofs EQUIVALENT (M10b); patch B's whole sign-off not run | met in 1.4 |
 
 The throughput target is missed on every figure. The window figure leaves
 out each search's fill and drain and the cycles in which the arrays idle
@@ -203,8 +203,8 @@ Open:
   228.5 M/s over the layer-0 time, port bound 353.5 M/s, against 400.
 * The cell count before scan and buffering, 59,052 against about 50,000.
 * The south pin order, which awaits the router's interface definition.
-* Main's layout R12: the whole sign-offs of its ECO and of patch B, the
-  metal fix's qualification record, `signoff run --release`, drc draws
+* Main's layout R12: the whole sign-offs of its ECO and of patch B,
+  `signoff run --release`, drc draws
   beyond sign-off's own, the test top of its models and its power breakdown
   by kind (`runs/r12_window_count.rst`, section 7).
 * `signoff run --release` on the three configurations of release 1.4.
