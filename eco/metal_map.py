@@ -14,6 +14,14 @@ registers.txt (each new register's spare flop, its synthesized twin and,
 where the spare holds the twin's complement, the word 'inverted'). When a
 master has too few free spares within reach, the missing spares are named
 and the exit status is 1; no cell is ever added or moved.
+
+A spare pin that would tap a layout net driven by a buffer or inverter of
+less than x1 drive (an xp master) from more than --weak-reach um away taps
+that cell's input net instead, through a free spare INVx1 near the spare
+where the cell inverts, and so on up a chain of such cells. A sub-x1 repair
+inverter driving a tap 36 um away gave 392 ps of slew at SS against the
+limit of 320 ps; the cell that drives the input net is stronger, and the new
+wire joins that net's existing wiring wherever it passes nearest.
 """
 
 import argparse
@@ -29,6 +37,8 @@ import scan_shift  # noqa: E402
 
 SPARE = re.compile(r"^spare_c(\d+)_")
 TIE = re.compile(r"^spare_c(\d+)_tie$")
+WEAK = re.compile(r"xp\d+_ASAP7")
+REPEATERS = ("BUF", "INV", "HB")
 OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "CON", "SN"}
 CLOCK_PORTS = ("clk_core", "clk_cfg")
 
@@ -49,6 +59,8 @@ def main():
     parser.add_argument("--name", required=True, help="patch name, for the new nets")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--reach", type=float, default=45.0, help="greatest distance to a spare, um")
+    parser.add_argument("--weak-reach", type=float, default=10.0,
+                        help="greatest distance from a sub-x1 buffer or inverter to a pin that taps its net, um")
     arguments = parser.parse_args()
     try:
         run(arguments)
@@ -207,6 +219,58 @@ def run(arguments):
             new_nets[net] = f"metal_{arguments.name}_{len(new_nets)}"
         return new_nets[net]
 
+    # Taps of nets that a sub-x1 buffer or inverter drives from far away
+    inverters = {}
+    extra = []
+
+    def repeater_chain(net, spare):
+        """The net to tap instead of net, and whether it carries the complement."""
+        x, y = centre(spare)
+        inverted = False
+        for _ in range(8):
+            source = driver.get(net)
+            if source is None:
+                break
+            master, pins = base.cells[source]
+            sx, sy = centre(source)
+            if not WEAK.search(master) or abs(sx - x) + abs(sy - y) <= arguments.weak_reach:
+                break
+            inputs = [pin for pin, value in pins.items() if pin not in OUTPUT_PINS and value is not None]
+            if not master.startswith(REPEATERS) or inputs != ["A"]:
+                break
+            report.append(f"tap    {spare}: {net} is driven by {source} ({master}), "
+                          f"{abs(sx - x) + abs(sy - y):.1f} um away; its input net is taken")
+            net = base.net(pins["A"])
+            inverted ^= master.startswith("INV")
+        return net, inverted
+
+    def tap(net, spare, cluster):
+        if net not in driver:
+            return net
+        source, inverted = repeater_chain(net, spare)
+        if source == net or not inverted:
+            return source
+        if (source, cluster) in inverters:
+            return inverters[(source, cluster)]
+        x, y = centre(spare)
+        options = sorted((abs(ix - x) + abs(iy - y), name, master)
+                         for master, cells in free.items() if master.startswith("INVx1_")
+                         for name, (ix, iy), _ in cells if name not in taken)
+        if not options or options[0][0] > arguments.reach:
+            raise Miss(f"no free INVx1 spare within {arguments.reach:.0f} um of {spare} "
+                       f"to take the complement of {source}")
+        distance, inverter, master = options[0]
+        taken.add(inverter)
+        output = f"metal_{arguments.name}_{len(new_nets) + len(inverters)}_inv"
+        inverters[(source, cluster)] = output
+        commands.append(f"metal_take {tcl_word(inverter)}")
+        commands.append(f"metal_connect {tcl_word(inverter)} A {tcl_word(source)}")
+        commands.append(f"metal_connect {tcl_word(inverter)} Y {tcl_word(output)}")
+        extra.append((inverter, master))
+        report.append(f"spare  {inverter:<32} {master:<24} for the complement of {source}, "
+                      f"{distance:.1f} um from {spare}")
+        return output
+
     report = []
     for name, (spare, cluster, distance, master, pins) in sorted(chosen.items(), key=lambda item: item[1][0]):
         commands.append(f"metal_take {tcl_word(spare)}")
@@ -222,6 +286,8 @@ def run(arguments):
                     raise Miss(f"no register of {target} in the layout")
                 target = leaf[1]
                 report.append(f"clock  {spare}/{pin} joins {target}, the clock net of {leaf[0]}")
+            elif target in layout_nets.values():
+                target = tap(target, spare, cluster)
             commands.append(f"metal_connect {tcl_word(spare)} {pin} {tcl_word(target)}")
         report.append(f"spare  {spare:<32} {master:<24} for {name}, {distance:.1f} um from its pins")
 
@@ -247,6 +313,8 @@ def run(arguments):
     with open(os.path.join(arguments.patch, "used_spares.txt"), "w") as handle:
         for name, (spare, cluster, distance, master, pins) in sorted(chosen.items(), key=lambda item: item[1][0]):
             handle.write(f"{spare} {master}\n")
+        for spare, master in extra:
+            handle.write(f"{spare} {master}\n")
     # Spare flops that stand for new registers, for the equivalence proofs. A
     # patch register holds the value of its twin's output pin, so where that
     # pin is QN the spare holds the complement of the twin's state.
@@ -262,6 +330,8 @@ def run(arguments):
         handle.write("\n".join(report) + "\n")
     counts = {}
     for spare, cluster, distance, master, pins in chosen.values():
+        counts[master] = counts.get(master, 0) + 1
+    for spare, master in extra:
         counts[master] = counts.get(master, 0) + 1
     print("\n".join(report))
     print("spares used " + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))

@@ -159,9 +159,10 @@ meco-equivalence-rtl: $(METAL_FINAL)/gse.def
 meco-bench: $(METAL_FINAL)/gse.def
 	$(MAKE) patch-bench-gate PATCH=$(PATCH) NETLIST=$(METAL_FINAL)/gse.v
 
-# Setup and hold of both modes at SS and FF, by sign-off's slack check
+# Setup and hold of both modes at SS and FF, and the slew, capacitance and
+# fanout limits, by sign-off's slack and electrical checks
 meco-timing: kit-views $(METAL_FINAL)/gse.gds
-	signoff run signoff/gse_meco.toml --only slack -j $(METAL_JOBS) -D patch=$(PATCH) --out $(METAL_DIR)/signoff_slack
+	signoff run signoff/gse_meco.toml --only slack,electrical -j $(METAL_JOBS) -D patch=$(PATCH) --out $(METAL_DIR)/signoff_slack
 
 # =============================================================================
 # Bad patch and the qualification runs
