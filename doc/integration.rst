@@ -472,13 +472,17 @@ Target                  Stage
                         from layout nets, each match checked on fresh random values
 ``meco-map``            synthesis of the patch onto the spare masters alone, and the nearest
                         free spare of each master within 45 um; a patch that needs more or
-                        other spares stops here and names them
+                        other spares stops here and names them. A spare input that would
+                        tap a net of a sub-x1 buffer or inverter more than 10 um away taps
+                        that cell's input net instead, through a free INVx1 spare near it
+                        where the cell inverts
 ``meco-connect``        connections in the hand-off database, with every cell, its place
                         and orientation, and the fill left as they are
 ``meco-route``          routing of the touched nets on M1 to M7
 ``meco-finish``         DEF, netlist, merged GDS, SPEF and timing views
 ``meco-checks``         spare and layout checks, equivalence to the patched RTL, the patch's
-                        bench test on the netlist, and sign-off's slack check in both modes
+                        bench test on the netlist, and sign-off's slack and electrical
+                        checks in both modes
 ======================  ==================================================================
 
 ``signoff run signoff/gse_meco.toml -D patch=NAME`` then signs the fix off
