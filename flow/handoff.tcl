@@ -86,11 +86,14 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
 
 # A mode's constraints are written with every port budget worked out on the
 # built tree, so that the top level reads numbers and needs no helper script.
+# Each corner writes its own: a budget refers to the register nearest the
+# mean clock arrival, which differs between the corners, as in sign-off's
+# session of each corner (gse_MODE.sdc slow, gse_MODE_ff.sdc fast).
 if {[info exists ::env(SDC_MODE)]} {
     read_spef $views_dir/gse_$corner.spef
     set ::clock_tree_built 1
     read_sdc $::env(SDC_SOURCE)
-    write_sdc -digits 3 $views_dir/gse_$::env(SDC_MODE).sdc
+    write_sdc -digits 3 $views_dir/gse_$::env(SDC_MODE)[expr {$corner eq "ss" ? "" : "_$corner"}].sdc
     exit
 }
 

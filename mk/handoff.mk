@@ -18,7 +18,8 @@ HANDOFF_HOOKS     ?= $(ECO_HOOKS)
 
 HANDOFF_WORK  := $(HANDOFF_DIR)/work
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,gse.gds gse.v gse.lef gse_ss.lib gse_ff.lib \
-                     gse_ss.spef gse_ff.spef gse_func.sdc gse_shift.sdc changed_instances.txt)
+                     gse_ss.spef gse_ff.spef gse_func.sdc gse_shift.sdc gse_func_ff.sdc \
+                     gse_shift_ff.sdc changed_instances.txt)
 
 .PHONY: handoff
 .PRECIOUS: $(HANDOFF_WORK)/views_%.sha
@@ -67,10 +68,11 @@ $(HANDOFF_DIR)/gse_%.lib: $(HANDOFF_WORK)/views_%.sha
 $(HANDOFF_DIR)/gse_%.spef: $(HANDOFF_DIR)/gse_%.lib ;
 $(HANDOFF_DIR)/gse.v $(HANDOFF_DIR)/gse.lef: $(HANDOFF_DIR)/gse_ss.lib ;
 
+# $(1) mode, $(2) source constraints, $(3) corner
 define handoff_sdc
-$(call run_logged,env CORNER=ss SDC_MODE=$(1) SDC_SOURCE=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
+$(call run_logged,env CORNER=$(3) SDC_MODE=$(1) SDC_SOURCE=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
     HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LIBS=$(HANDOFF_LIBS) HANDOFF_LAYER_RC=$(HANDOFF_LAYER_RC) \
-    FLOW_HOOKS=$(HANDOFF_HOOKS) $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_WORK)/sdc_$(1).log)
+    FLOW_HOOKS=$(HANDOFF_HOOKS) $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_WORK)/sdc_$(1)_$(3).log)
 endef
 
 # =============================================================================
@@ -85,13 +87,22 @@ $(HANDOFF_DIR)/changed_instances.txt: $(HANDOFF_CHANGES)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-# The constraints of each mode are written from the slow corner's session,
-# after the slow view, which leaves its parasitics in the folder.
+# The constraints of each mode are written from each corner's session,
+# after that corner's view, which leaves its parasitics in the folder. Their
+# port budgets refer to the register nearest the mean clock arrival at that
+# corner; the slow corner's register read 4.7 ps late at the fast corner
+# and hid as much input hold (run H4).
 $(HANDOFF_DIR)/gse_func.sdc: $(HANDOFF_SDC_FUNC) $(HANDOFF_DIR)/gse_ss.lib
-	$(call handoff_sdc,func,$<)
+	$(call handoff_sdc,func,$<,ss)
 
 $(HANDOFF_DIR)/gse_shift.sdc: $(HANDOFF_SDC_SHIFT) $(HANDOFF_DIR)/gse_ss.lib
-	$(call handoff_sdc,shift,$<)
+	$(call handoff_sdc,shift,$<,ss)
+
+$(HANDOFF_DIR)/gse_func_ff.sdc: $(HANDOFF_SDC_FUNC) $(HANDOFF_DIR)/gse_ff.lib
+	$(call handoff_sdc,func,$<,ff)
+
+$(HANDOFF_DIR)/gse_shift_ff.sdc: $(HANDOFF_SDC_SHIFT) $(HANDOFF_DIR)/gse_ff.lib
+	$(call handoff_sdc,shift,$<,ff)
 
 # =============================================================================
 # Bad input

@@ -17,7 +17,9 @@ set_thread_count $thread_count
 # =============================================================================
 
 # One command a line, continuations joined and comments dropped
-set handle [open $views_dir/gse_func.sdc]
+# Each corner's constraints come from that corner's session of the views.
+set views_sdc $views_dir/gse_func[expr {$corner eq "ss" ? "" : "_$corner"}].sdc
+set handle [open $views_sdc]
 set text [string map [list "\\\n" " "] [read $handle]]
 close $handle
 set commands {}
@@ -164,7 +166,7 @@ foreach command $commands {
 # Top SDC, with the arrivals it rests on
 set top_sdc $out_dir/gse_top_$corner.sdc
 set handle [open $top_sdc w]
-puts $handle "# gse_top at $corner, from $views_dir/gse_func.sdc"
+puts $handle "# gse_top at $corner, from $views_sdc"
 dict for {pin value} $arrivals {
     lassign $value clock early late
     puts $handle [format "# %s at %s: early %.3f late %.3f" $clock $pin $early $late]
