@@ -623,8 +623,9 @@ release 1.4 that cover them (``runs/r11_release14.rst``).
 -------------------------
 
 Release 1.4 signed the three configurations off as open on the rate goal
-alone. The points raised against it are listed below, with the runs of
-main's layout R12 that cover them (``runs/r12_window_count.rst``).
+alone. The points raised against it, and those that the runs of release
+1.5's layout R12 found, are listed below, with the runs that cover them
+(``runs/r12_window_count.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -653,10 +654,9 @@ main's layout R12 that cover them (``runs/r12_window_count.rst``).
        ``window`` at response latencies 1 and 30, against the model's count
        of the offers of expansions ``2D`` to ``jlast - D``. All six failed
        before the change and pass after it. The locked bench's twelve runs
-       and the twelve crowded-table runs pass. Run W14: R12's whole sign-off
-       SIGNOFF OPEN on the rate goal alone; the whole sign-off of its ECO
-       did not end in that run and patch B's was not run (record, sections
-       3 and 7).
+       and the twelve crowded-table runs pass. Runs W14, W15S and W16M: the
+       whole sign-offs of R12, its ECO and patch B on it end SIGNOFF OPEN
+       on the rate goal alone (record, sections 3 to 5).
    * - Q2
      - The README and specification gave the rate window's 383.2 M/s as the
        sustained rate, called the south pin order the router's without a
@@ -687,6 +687,33 @@ main's layout R12 that cover them (``runs/r12_window_count.rst``).
        start to the last void extraction; the SRAMs' checks carry no derate.
      - Documents only; the register offsets agree with the locked bench's
        register runs, which pass.
+   * - Q4
+     - Patch B of the metal fix on R12's hand-off tapped a net of a sub-x1
+       repair inverter (INVxp33) 35.9 um from the spare NAND2 that it fed;
+       the net's slew rose to 392 ps at SS against 320 ps, and the fix's own
+       timing run, sign-off's slack check alone, did not see it.
+     - Medium
+     - The map stage takes a tap farther than 10 um from a sub-x1 buffer or
+       inverter to that cell's input net, through a spare INVx1 where it
+       inverts; the fix's own timing run adds sign-off's electrical check
+       (commit 15d3cf9).
+     - Run W15M: the electrical check fails on the old map. Runs M11 and
+       M12: five taps moved, patch B uses 28 spares on 61 nets, 0 other nets
+       rerouted, proofs EQUIVALENT. Run W16M: patch B's whole sign-off, with
+       the worst slew 286.5 ps (record, section 5).
+   * - Q5
+     - The hand-off SDC of both corners was written in the SS session, so
+       its port budgets referred to the register nearest the mean clock
+       arrival at SS, which arrives 4.7 ps later at FF than sign-off's FF
+       register: the test top read 5.7 to 6.0 ps more input hold than
+       sign-off (run H4).
+     - Medium
+     - Each corner's session writes its own SDC of each mode
+       (``gse_func_ff.sdc``, ``gse_shift_ff.sdc``), and the test top takes
+       each corner's (commit 9b91fe7).
+     - Run H5: every hold row within 1.2 ps of sign-off; one setup row, the
+       ``scan_`` inputs at SS, stays 5.1 ps below the block session, on the
+       pessimistic side, and fails the check (record, section 7).
 
 2. Status
 =========

@@ -50,8 +50,10 @@ File                       Contents                                             
 ``gse_ff.lib``             Timing model at FF                                     the ECO database, extracted wires
 ``gse_ss.spef``            Parasitics for the SS model                            OpenROAD's extraction of the ECO DEF
 ``gse_ff.spef``            Parasitics for the FF model                            the same extraction
-``gse_func.sdc``           Functional constraints, budgets as numbers             ``constraints/gse_func.sdc`` at SS
-``gse_shift.sdc``          Scan shift constraints, budgets as numbers             ``constraints/gse_shift.sdc`` at SS
+``gse_func.sdc``           Functional constraints, budgets as numbers, for SS     ``constraints/gse_func.sdc`` at SS
+``gse_shift.sdc``          Scan shift constraints, budgets as numbers, for SS     ``constraints/gse_shift.sdc`` at SS
+``gse_func_ff.sdc``        Functional constraints, budgets as numbers, for FF     ``constraints/gse_func.sdc`` at FF
+``gse_shift_ff.sdc``       Scan shift constraints, budgets as numbers, for FF     ``constraints/gse_shift.sdc`` at FF
 ``changed_instances.txt``  Changed instances: instance, master before and after,  the ECO's list of changes
                            reason
 =========================  =====================================================  =========================================
@@ -133,11 +135,16 @@ without CRPR only the period arcs moved (by 7.6 and 33.2 ps).
 The models cover the functional mode only, with ``scan_en`` at 0. Shift mode
 is timed at the top from the netlist, the SPEF and ``gse_shift.sdc``. The
 source constraints count each port budget from the mean clock arrival at the
-block's registers, through a helper of the sign-off installation. The two SDC
-views are therefore written by the SS session of the ECO layout, after its SPEF
-is read back, with every budget worked out as a number against the register
-clock pin at the mean arrival (``-reference_pin``). They need no helper script
-at the top, and they hold the SS arrivals.
+block's registers, through a helper of the sign-off installation. The SDC
+views are therefore written by each corner's session of the ECO layout, after
+its SPEF is read back, with every budget worked out as a number against the
+register clock pin at the mean arrival of that corner (``-reference_pin``), as
+sign-off picks it in its session of that corner. They need no helper script
+at the top. A top times setup with ``gse_func.sdc`` or ``gse_shift.sdc`` and
+hold with the ``_ff`` files. The two registers differ: on R12's hand-off the
+SS session's register arrived 4.7 ps later at FF than the FF session's, so
+budgets taken from the SS file at FF read that much more input hold than
+sign-off (run H4; record of R12, section 7).
 
 The views of R4, written by ``make handoff`` from its routed database, were
 opened as follows. The scratch scripts of these steps ran in the build
@@ -497,8 +504,9 @@ state leaves that state outside scan test.
 
 ``make top-model`` times a top that holds one ``gse`` as a library cell,
 wired straight to its ports, with the SS model for setup and the FF model for
-hold, a session each. The hand-off ``gse_func.sdc`` counts every budget from
-the clock pin of a register inside the block, so its constraints are carried
+hold, a session each. The hand-off ``gse_func.sdc`` (SS) and
+``gse_func_ff.sdc`` (FF) count every budget from
+the clock pin of a register inside the block, so their constraints are carried
 to the top on the hand-off netlist and SPEF. Each budget moves by that
 register's late clock arrival for ``-max`` and early one for ``-min``, as
 sign-off counts it, and each reset bound by the early arrival at its first
@@ -623,3 +631,21 @@ its inputs under ``tests/cases/top_model_bad``.
 A model without the hold uncertainty alone would move the FF input groups by
 the 8 ps of that uncertainty, which the 5 ps tolerance finds by a small
 margin (5.8 to 8.8 ps above sign-off in the case of the writer's models).
+
+12.5 Release 1.5
+----------------
+
+Run H4 timed release 1.5's hand-off models (the ECO of R12) against
+sign-off's W15S with both modes' SDC written in the SS session, as in earlier
+releases. The hold of the five ``clk_core`` input groups read 5.7 to 6.0 ps
+above sign-off, so those constraints hid that much input hold at FF: their
+port budgets referred to the register nearest the mean clock arrival at SS,
+whose early arrival at FF is 4.7 ps later than that of the register that
+sign-off's FF session takes. Since commit 9b91fe7 each corner's session writes
+its own SDC (section 2), and run H5 reads every hold row within 1.2 ps of
+sign-off and every other row within 2.6 ps, but one: the SS setup of the
+``scan_`` inputs reads 183.4 ps at the top against 188.5 ps in the block
+session (-5.1 ps, so the check fails) and 188.0 ps in sign-off. The model is
+the pessimistic side there, and the cause was not found. The six bad cases
+failed as expected in H5. The full tables are in the record of R12
+(``runs/r12_window_count.rst``, section 7).

@@ -158,6 +158,15 @@ M10   61b8501  ``make meco-patches``, W14's clone, 9c0174e       exit 2, A incon
 M10b  61b8501  ``make meco-patches``, W14's clone, abde13e       A, B proved, timed      ``r12_window_count.rst``
 Q4    61b8501  ECO's slack, electrical, frozen, clocks only      3 PASS, clocks not end  ``r12_window_count.rst``
 C17   61b8501  ``.ci/run``, fresh clone of f70a97a, loaded       passes in 31m32s        this table
+W15S  61b8501  ECO's sign-off, W14's build, edb6047, --record    OPEN gse_eco, goals     ``r12_window_count.rst``
+W15M  61b8501  patch B's sign-off on M10b's layout               electrical FAIL, slew   ``r12_window_count.rst``
+M11   61b8501  patches B and A from the map, 15d3cf9             B 28 spares, proved     ``r12_window_count.rst``
+PW6   61b8501  power breakdown of W15S, 1.5's hand-off layout    15.33 mW, cells         ``pw6_power_breakdown.rst``
+H4    61b8501  ``make top-model``, W14's hand-off views          FAIL, 6 input rows      ``r12_window_count.rst``
+H5    61b8501  ``make handoff top-model``, 9b91fe7               FAIL, 1 row; bad pass   ``r12_window_count.rst``
+C18   61b8501  ``.ci/run``, fresh clone of d4baf6e, loaded       passes in 31m44s        this table
+W16M  61b8501  patch B's sign-off on M11's layout, 15d3cf9       OPEN gse_meco, goals    ``r12_window_count.rst``
+M12   61b8501  ``make meco-patches``, W14's clone, 15d3cf9       exit 0, 4 proofs EQUIV  ``r12_window_count.rst``
 ====  =======  ================================================  ======================  ==========================
 
 3. Releases
@@ -175,6 +184,7 @@ Release  Commit          Hand-off layout                         Runs
 1.2.1    a42ab89         ECO of R9, routed from M2               W11, W11S, M7, W11M, D10-D14
 1.3      5fbe8e2         ECO of R10, outline at 52%              W12, W12S, M8, W12M, D15-D19
 1.4      0b84a9f         ECO of R11, area recovery               W13, W13S, M9, W13M, D20-D24
+1.5      9b91fe7         ECO of R12, rate window count           W14, W15S, M12, W16M, D25, D26
 =======  ==============  ======================================  ========================
 
 Commit d0f41cb was a candidate for release 1.1 with layout R6, whose own
