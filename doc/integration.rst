@@ -646,6 +646,8 @@ its own SDC (section 2), and run H5 reads every hold row within 1.2 ps of
 sign-off and every other row within 2.6 ps, but one: the SS setup of the
 ``scan_`` inputs reads 183.4 ps at the top against 188.5 ps in the block
 session (-5.1 ps, so the check fails) and 188.0 ps in sign-off. The model is
-the pessimistic side there, and the cause was not found. The six bad cases
+the pessimistic side there. That port's buffer stands 94 um from its pin, so
+the port net's 18.1 fF enters the model as a lumped pin capacitance; that
+this accounts for the gap is likely but was not shown. The six bad cases
 failed as expected in H5. The full tables are in the record of R12
 (``runs/r12_window_count.rst``, section 7).

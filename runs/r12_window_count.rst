@@ -362,7 +362,12 @@ The row left is the setup of the ``scan_`` inputs at SS: the top reads
 4.6 ps below sign-off's 188.0 ps. The model is the more pessimistic side. The
 port is on the north edge at (36.1, 168.8) um and its chain's first register,
 ``u_results.entry_key[13][31]``, at (113.6, 44.0) um; in H3 the same group read
-1.0 ps above the block session. Its cause was not found.
+1.0 ps above the block session. Its port buffer ``input30849`` (HB1xp67)
+stands at (116.1, 154.4) um, 94 um of Manhattan distance from the pin, so the
+port's net carries 18.1 fF, which the model gives as the pin's lumped
+capacitance (scan_in[15] carries 20.6 fF, scan_in[3] 16.8 fF). The block
+session times the driver into that net's distributed wiring. That this
+accounts for the 5.1 ps is likely but was not shown.
 
 8. CI
 =====

@@ -224,7 +224,9 @@ Open:
 * The south pin order, which awaits the router's interface definition.
 * The test top's model check fails on one row of release 1.5's models: the
   SS setup of the `scan_` inputs reads 5.1 ps below the block session, on the
-  pessimistic side, against the check's 5 ps (run H5).
+  pessimistic side, against the check's 5 ps (run H5). The worst port,
+  `scan_in[4]`, has its port buffer 94 um from its pin, and its 18.1 fF net
+  enters the model as a lumped pin capacitance.
 * `signoff run --release` on the configurations of releases 1.4 and 1.5.
 * Of the 578 drc windows, release 1.5's layouts have only sign-off's draw 1
   (116 windows each) judged; 298 of release 1.4's hand-off windows and 391
