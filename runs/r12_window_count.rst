@@ -369,17 +369,36 @@ capacitance (scan_in[15] carries 20.6 fF, scan_in[3] 16.8 fF). The block
 session times the driver into that net's distributed wiring. That this
 accounts for the 5.1 ps is likely but was not shown.
 
-8. CI
+8. DRC Draws (runs D25 and D26)
+===============================
+
+Sign-off's drc check judges 116 of the die's 578 windows a draw, and
+``--seed`` draws others. Draw 1 is part of each whole sign-off (W14, W15S,
+W16M). Draw 2 of the hand-off layout (D25) and of the frozen layout (D26) ran
+with ``signoff run signoff/NAME.toml --only drc --seed 2 -j 2``, each with its
+own ``--out``, in W14's clone beside W16M and C19; both passed with no
+marker (D25 below, D26 alike)::
+
+    PASS  drc          3 of 3 items passed, 4305 s
+            note: the deck ran on 116 of the die's 578 windows; --seed draws others
+            note: 60545 markers lie in 15 rules that stock blocks break too, and are not judged
+
+``scripts/drc_windows.py`` counts 73 new windows in each, so 189 of the 578
+windows of each layout are judged and 389 are not.
+
+9. CI
 =====
 
 Run C17: ``.ci/run`` in a fresh clone of f70a97a with an empty HOME passed
 in 1,892 s, beside W14's sign-off and M10b, so its time is an upper bound.
 It includes the rate window bench. Run C18: ``.ci/run`` in a fresh clone of
 d4baf6e (the metal fix's tap rule and the pending row's count) with an empty
-HOME passed in 1,904 s, beside W15S, W16M and M12.
+HOME passed in 1,904 s, beside W15S, W16M and M12. Run C19: the same on a
+fresh clone of 2f1001e (release 1.5 with its records) passed in 1,435 s,
+beside D25 to D28; the later commits change documents only.
 
-9. Not Run or Not Met
-=====================
+10. Not Run or Not Met
+======================
 
 * The sustained rate goal, 383.1 M/s in the window against 400, stays open in
   every configuration, and the cell count and south pin order stay open
@@ -388,8 +407,8 @@ HOME passed in 1,904 s, beside W15S, W16M and M12.
   ``scan_`` inputs reads 5.1 ps below the block session, against the check's
   5 ps (run H5, section 7).
 * ``signoff run --release`` was not run on R12, its ECO or patch B.
-* The drc draws beyond sign-off's own were not run on R12 or its ECO; each
-  of them judges 116 of the 578 windows.
+* 389 of the frozen layout's 578 drc windows and 389 of the hand-off
+  layout's are judged by no draw (section 8).
 * The 616 heap bits without clock gates of their own are a synthesis outcome
   of this RTL at this clock; no change was made to gate them again.
 * W15S and W16M ran beside each other and beside M12 and C18, not alone.

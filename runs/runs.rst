@@ -167,6 +167,8 @@ H5    61b8501  ``make handoff top-model``, 9b91fe7               FAIL, 1 row; ba
 C18   61b8501  ``.ci/run``, fresh clone of d4baf6e, loaded       passes in 31m44s        this table
 W16M  61b8501  patch B's sign-off on M11's layout, 15d3cf9       OPEN gse_meco, goals    ``r12_window_count.rst``
 M12   61b8501  ``make meco-patches``, W14's clone, 15d3cf9       exit 0, 4 proofs EQUIV  ``r12_window_count.rst``
+C19   61b8501  ``.ci/run``, fresh clone of 2f1001e, loaded       passes in 23m55s        this table
+D25   61b8501  drc, draw 2, R12's ECO; draw 2, R12 (D26)         PASS, PASS              ``r12_window_count.rst``
 ====  =======  ================================================  ======================  ==========================
 
 3. Releases

@@ -63,7 +63,7 @@ The figures of release 1.4 come from run W13S on commit 0b84a9f
 | Banned cells | none after the kit update | 0 | 2,129, replaced by the ECO | 0 | met |
 | Changed cells | under 5% beyond the replacements | 0.61% (526 of R11's frozen logic cells) | n/a | 0.63% (546 of R12's frozen logic cells), spares unchanged | met |
 | Spare cells | about 1% of the cells, clustered, within reach | all 1,200 spare and tie cells as in R11 | 1,152 in 48 clusters (1.32% of 87,578 cells), every cell within 43.6 um | all 1,200 spare and tie cells as in R12 | met |
-| DRC and LVS | none | 0 markers in draws 1 to 5 (280 of 578 windows), LVS clean | 0 markers in sign-off's draw 1 (116 of 578 windows), LVS clean | 0 markers in sign-off's draw 1, LVS clean | met in the windows judged |
+| DRC and LVS | none | 0 markers in draws 1 to 5 (280 of 578 windows), LVS clean | 0 markers in draws 1 and 2 (189 of 578 windows), LVS clean | 0 markers in draws 1 and 2 (189 of 578 windows), LVS clean | met in the windows judged |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches; mutants 96.7% | 99.8%, 98.7%; mutants 96.7% | same RTL | met |
 | Metal-only fix | a late fix in the metal masks alone | patch A: 2 spares, 7 nets; patch B: 24 spares with 1 flop, 55 nets; no other net rerouted, M1 mask unchanged, all four proofs EQUIVALENT (M9); patch B's whole sign-off OPEN on the rate goal alone (W13M) | n/a | patch A: 2 spares, 7 nets; patch B: 28 spares with 1 flop and 9 INVx1, 61 nets; no other net rerouted, M1 mask unchanged, all four proofs EQUIVALENT (M12); patch B's whole sign-off OPEN on the rate goal alone (W16M) | met |
 
@@ -184,8 +184,9 @@ Closed in release 1.5:
   (commit 9b91fe7): the test top's hold rows agree with sign-off within
   1.2 ps (run H5), where the slow session's constraints read 5.7 to 6.0 ps
   above it (H4).
-* CI: `.ci/run` on a fresh clone of d4baf6e with an empty HOME passed in
-  31 min 44 s beside two sign-offs (run C18).
+* CI: `.ci/run` on a fresh clone of 2f1001e with an empty HOME passed in
+  23 min 55 s beside two drc runs (run C19); the later commits change
+  documents only.
 
 Closed in release 1.4:
 
@@ -228,9 +229,10 @@ Open:
   `scan_in[4]`, has its port buffer 94 um from its pin, and its 18.1 fF net
   enters the model as a lumped pin capacitance.
 * `signoff run --release` on the configurations of releases 1.4 and 1.5.
-* Of the 578 drc windows, release 1.5's layouts have only sign-off's draw 1
-  (116 windows each) judged; 298 of release 1.4's hand-off windows and 391
-  of its frozen layout's were judged by no draw (runs W13, W13S, D20 to D24).
+* Of the 578 drc windows, 389 of release 1.5's frozen layout and 389 of its
+  hand-off layout are judged by no draw (draws 1 and 2, runs W14, W15S, D25,
+  D26); 298 of release 1.4's hand-off windows and 391 of its frozen layout's
+  were judged by no draw (runs W13, W13S, D20 to D24).
 * The 616 heap bits without a synthesis gate of their own (0.23 mW of clock
   pin power, run PW6).
 * No SLVT was recovered in release 1.4 (trials T8 to T10); release 1.5's
