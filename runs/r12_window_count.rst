@@ -141,7 +141,7 @@ Setup, SS                  +33.3 ps              +34.6 ps
 Hold, FF                   +13.3 ps              +13.3 ps
 Shift setup, SS            +1,187.8 ps           +1,179.0 ps
 Clock pin slew, TT         21.6 ps               20.9 ps
-Clock skew                 30.5 ps               31.5 ps
+Clock skew                 31.5 ps               31.5 ps
 Static IR drop             1.34% (9.4 mV)        1.55% (10.9 mV)
 Standard-cell power        14.88 mW              15.33 mW
 Logic cells                87,288                87,830
