@@ -369,8 +369,8 @@ capacitance (scan_in[15] carries 20.6 fF, scan_in[3] 16.8 fF). The block
 session times the driver into that net's distributed wiring. That this
 accounts for the 5.1 ps is likely but was not shown.
 
-8. DRC Draws (runs D25 and D26)
-===============================
+8. DRC Draws (runs D25 to D28)
+==============================
 
 Sign-off's drc check judges 116 of the die's 578 windows a draw, and
 ``--seed`` draws others. Draw 1 is part of each whole sign-off (W14, W15S,
@@ -383,8 +383,23 @@ marker (D25 below, D26 alike)::
             note: the deck ran on 116 of the die's 578 windows; --seed draws others
             note: 60545 markers lie in 15 rules that stock blocks break too, and are not judged
 
-``scripts/drc_windows.py`` counts 73 new windows in each, so 189 of the 578
-windows of each layout are judged and 389 are not.
+Draws 3 and 4 of the hand-off layout (D27, D28) ran the same way from 09:43 UTC,
+side by side, and passed with no marker (4,312 and 4,378 s).
+``scripts/drc_windows.py`` counts the windows that each draw adds:
+
+=================  ======  =====  =========================  ===================
+Layout             Draw    Run    Windows, new of 116        Judged of 578
+=================  ======  =====  =========================  ===================
+Frozen R12         1       W14    116                        116
+Frozen R12         2       D26    73                         189
+Hand-off (ECO)     1       W15S   116                        116
+Hand-off (ECO)     2       D25    73                         189
+Hand-off (ECO)     3       D27    48                         237
+Hand-off (ECO)     4       D28    30                         267
+=================  ======  =====  =========================  ===================
+
+389 of the frozen layout's windows and 311 of the hand-off layout's are
+judged by no draw.
 
 9. CI
 =====
@@ -395,7 +410,7 @@ It includes the rate window bench. Run C18: ``.ci/run`` in a fresh clone of
 d4baf6e (the metal fix's tap rule and the pending row's count) with an empty
 HOME passed in 1,904 s, beside W15S, W16M and M12. Run C19: the same on a
 fresh clone of 2f1001e (release 1.5 with its records) passed in 1,435 s,
-beside D25 to D28; the later commits change documents only.
+beside the drc draws D25 to D28; the later commits change documents only.
 
 10. Not Run or Not Met
 ======================
@@ -407,7 +422,7 @@ beside D25 to D28; the later commits change documents only.
   ``scan_`` inputs reads 5.1 ps below the block session, against the check's
   5 ps (run H5, section 7).
 * ``signoff run --release`` was not run on R12, its ECO or patch B.
-* 389 of the frozen layout's 578 drc windows and 389 of the hand-off
+* 389 of the frozen layout's 578 drc windows and 311 of the hand-off
   layout's are judged by no draw (section 8).
 * The 616 heap bits without clock gates of their own are a synthesis outcome
   of this RTL at this clock; no change was made to gate them again.

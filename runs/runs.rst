@@ -169,6 +169,7 @@ W16M  61b8501  patch B's sign-off on M11's layout, 15d3cf9       OPEN gse_meco, 
 M12   61b8501  ``make meco-patches``, W14's clone, 15d3cf9       exit 0, 4 proofs EQUIV  ``r12_window_count.rst``
 C19   61b8501  ``.ci/run``, fresh clone of 2f1001e, loaded       passes in 23m55s        this table
 D25   61b8501  drc, draw 2, R12's ECO; draw 2, R12 (D26)         PASS, PASS              ``r12_window_count.rst``
+D27   61b8501  drc, draws 3 and 4, R12's ECO (D27, D28)          PASS, PASS              ``r12_window_count.rst``
 ====  =======  ================================================  ======================  ==========================
 
 3. Releases
@@ -186,7 +187,7 @@ Release  Commit          Hand-off layout                         Runs
 1.2.1    a42ab89         ECO of R9, routed from M2               W11, W11S, M7, W11M, D10-D14
 1.3      5fbe8e2         ECO of R10, outline at 52%              W12, W12S, M8, W12M, D15-D19
 1.4      0b84a9f         ECO of R11, area recovery               W13, W13S, M9, W13M, D20-D24
-1.5      9b91fe7         ECO of R12, rate window count           W14, W15S, M12, W16M, D25, D26
+1.5      9b91fe7         ECO of R12, rate window count           W14, W15S, M12, W16M, D25-D28
 =======  ==============  ======================================  ========================
 
 Commit d0f41cb was a candidate for release 1.1 with layout R6, whose own

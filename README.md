@@ -63,7 +63,7 @@ The figures of release 1.4 come from run W13S on commit 0b84a9f
 | Banned cells | none after the kit update | 0 | 2,129, replaced by the ECO | 0 | met |
 | Changed cells | under 5% beyond the replacements | 0.61% (526 of R11's frozen logic cells) | n/a | 0.63% (546 of R12's frozen logic cells), spares unchanged | met |
 | Spare cells | about 1% of the cells, clustered, within reach | all 1,200 spare and tie cells as in R11 | 1,152 in 48 clusters (1.32% of 87,578 cells), every cell within 43.6 um | all 1,200 spare and tie cells as in R12 | met |
-| DRC and LVS | none | 0 markers in draws 1 to 5 (280 of 578 windows), LVS clean | 0 markers in draws 1 and 2 (189 of 578 windows), LVS clean | 0 markers in draws 1 and 2 (189 of 578 windows), LVS clean | met in the windows judged |
+| DRC and LVS | none | 0 markers in draws 1 to 5 (280 of 578 windows), LVS clean | 0 markers in draws 1 and 2 (189 of 578 windows), LVS clean | 0 markers in draws 1 to 4 (267 of 578 windows), LVS clean | met in the windows judged |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches; mutants 96.7% | 99.8%, 98.7%; mutants 96.7% | same RTL | met |
 | Metal-only fix | a late fix in the metal masks alone | patch A: 2 spares, 7 nets; patch B: 24 spares with 1 flop, 55 nets; no other net rerouted, M1 mask unchanged, all four proofs EQUIVALENT (M9); patch B's whole sign-off OPEN on the rate goal alone (W13M) | n/a | patch A: 2 spares, 7 nets; patch B: 28 spares with 1 flop and 9 INVx1, 61 nets; no other net rerouted, M1 mask unchanged, all four proofs EQUIVALENT (M12); patch B's whole sign-off OPEN on the rate goal alone (W16M) | met |
 
@@ -185,7 +185,7 @@ Closed in release 1.5:
   1.2 ps (run H5), where the slow session's constraints read 5.7 to 6.0 ps
   above it (H4).
 * CI: `.ci/run` on a fresh clone of 2f1001e with an empty HOME passed in
-  23 min 55 s beside two drc runs (run C19); the later commits change
+  23 min 55 s beside drc runs (run C19); the later commits change
   documents only.
 
 Closed in release 1.4:
@@ -229,9 +229,9 @@ Open:
   `scan_in[4]`, has its port buffer 94 um from its pin, and its 18.1 fF net
   enters the model as a lumped pin capacitance.
 * `signoff run --release` on the configurations of releases 1.4 and 1.5.
-* Of the 578 drc windows, 389 of release 1.5's frozen layout and 389 of its
-  hand-off layout are judged by no draw (draws 1 and 2, runs W14, W15S, D25,
-  D26); 298 of release 1.4's hand-off windows and 391 of its frozen layout's
+* Of the 578 drc windows, 389 of release 1.5's frozen layout and 311 of its
+  hand-off layout are judged by no draw (draws 1 and 2, and 1 to 4, runs W14,
+  W15S, D25 to D28); 298 of release 1.4's hand-off windows and 391 of its frozen layout's
   were judged by no draw (runs W13, W13S, D20 to D24).
 * The 616 heap bits without a synthesis gate of their own (0.23 mW of clock
   pin power, run PW6).
@@ -243,7 +243,7 @@ Open:
 ## Releases
 
 Release 1.5 is commit 9b91fe7, with the frozen layout R12 and its ECO (runs
-W14, W15S, M12, W16M, PW6, H5); the commits after it hold records and
+W14, W15S, M12, W16M, PW6, H5, D25 to D28); the commits after it hold records and
 documents only. It changes the RTL of release 1.4 in the controller's rate
 window count (commit 61b8501, with its bench `tb/window_tb.sv` and the
 model's window count), the metal fix's synthesis and map stage
